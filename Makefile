@@ -1,0 +1,39 @@
+# Residual entropy encoder build
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+CONFIG := signoff/entropy_encoder.toml
+PYTHON ?= python3
+
+.PHONY: all model-test unit-test cases bench mutants early ci signoff clean
+
+all: bench place
+
+# Check the reference model
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Run the unit benches
+unit-test:
+	@for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+# Regenerate the testbench cases from the model
+cases:
+	$(PYTHON) tests/make_cases.py
+
+# Run the top-level testbench through sign-off
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Run the mutants and coverage
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+include flow/flow.mk
+
+# Everything that CI runs
+ci: model-test bench place-check
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,49 @@
+{
+  "top": "entropy_encoder",
+  "files": [
+    "rtl/synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_reset.sv",
+    "rtl/histogram_ram.sv",
+    "rtl/symbol_ram.sv",
+    "rtl/size_ram.sv",
+    "rtl/coefficient_input.sv",
+    "rtl/run_length_coder.sv",
+    "rtl/symbol_writer.sv",
+    "rtl/histogram_unit.sv",
+    "rtl/table_builder.sv",
+    "rtl/second_pass.sv",
+    "rtl/bit_packer.sv",
+    "rtl/lane_output.sv",
+    "rtl/encoder_lane.sv",
+    "rtl/size_msb_bins.sv",
+    "rtl/size_unit.sv",
+    "rtl/payload_arbiter.sv",
+    "rtl/config_registers.sv",
+    "rtl/entropy_encoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "entropy_encoder_tb",
+    "files": ["tb/entropy_encoder_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/entropy_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "bench_coefficients_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

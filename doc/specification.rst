@@ -151,6 +151,12 @@ first, and the last beat is padded with zeros.
 An RLE-only chunk has no table. Its symbols follow the header, symbol *i* in
 byte ``i mod 16`` of beat ``i / 16``.
 
+The bytes of the last beat that ``payload_tkeep`` leaves out are zero. For an
+RLE-only chunk the header's length error bit is always 0, because the header
+leaves before the chunk ends; its length error shows in ``STATUS`` and
+``LENGTH_ERRORS`` only. The header's code-length limit of an RLE-only chunk is
+the chunk's snapshot of ``CODE_LIMIT``, although no code is used.
+
 A chunk's size is its number of valid bytes, header and table included.
 
 Chunk tag
@@ -226,7 +232,8 @@ A size-field chunk has the header fields above with kind 2. Its tag holds the
 stream, plane and layer of the layer, zero tile fields, the last-tile flag set
 and the sequence number of the layer's last chunk. Its 12 table beats hold the
 256 LSB lengths and then the 128 MSB lengths, in the same packing as a lane
-chunk's table, and its payload follows in the same bit stream form.
+chunk's table, and its payload follows in the same bit stream form. The field is built with
+the value of ``CODE_LIMIT`` at the time the build starts.
 
 Units
 -----
@@ -277,3 +284,368 @@ macro                      count  use
 A bin is 16 bits, four to a 64-bit word, bin *b* in bits ``[16(b mod 4)+15 :
 16(b mod 4)]`` of word ``b / 4``. The size field's 128 MSB bins are in flops
 beside the macro.
+
+Cycle budgets
+-------------
+
+The budgets below are in ``core_clk`` cycles. A chunk has *N* coefficients
+(8,192 for a full tile) and *S* symbols, and its symbol density is
+:math:`d = S / N`. *L* is the number of enabled lanes and *B* the chunk's table
+build time (see Table build time). The required rate of 2.5 G coefficients/s
+is 2.78 coefficients a cycle at 900 MHz.
+
+Arbiter hold
+~~~~~~~~~~~~
+
+The arbiter carries one chunk at a time. A Huffman chunk holds it for the
+header beat, the 24 table beats and one cycle a symbol, because the lane packs
+one code a cycle and packs only while it holds the grant:
+
+.. math::
+
+   H_H = 25 + S
+
+An RLE-only chunk is ready as soon as it overflows, and it holds the arbiter
+until its last coefficient has been coded and its last symbol word sent. If the
+lane has coded *c* coefficients of the chunk when the grant arrives, the hold
+is about
+
+.. math::
+
+   H_R = 1 + \max\left(N - c,\ \lceil S / 16 \rceil\right)
+
+The second term counts the raw beats of 16 symbols, and it matters only when
+the whole chunk is already in the buffer.
+
+Bank-free deadline
+~~~~~~~~~~~~~~~~~~
+
+While a lane codes a chunk into one histogram bank and one half of its symbol
+buffer, the chunk before it is built, waits for the grant and is packed from
+the other bank and half. That bank is then cleared, which takes 128 cycles.
+Both must be free again when the lane starts the chunk after next, so for a
+Huffman chunk followed by a chunk of :math:`N_{next}` coefficients
+
+.. math::
+
+   B + W + H_H + 128 \le N_{next}
+
+where *W* is the wait for the grant after the tables are built. When the sum is
+larger, the lane holds ``tready`` low for the difference. This costs rate but
+loses nothing. Note that the deadline is the length of the next chunk, and a
+short edge tile tightens it. On a plane 3,840 pixels wide each row has 8
+tiles, the last of them 4,096 coefficients, and with four lanes all of those
+fall on lane 3.
+
+In step and after drift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the lanes are fed in step, their chunks end in the same cycle and their
+tables are ready together. The last lane in the rotation waits for the other
+:math:`L - 1`, so :math:`W = (L - 1) H_H`, and the deadline with
+:math:`N_{next} = N` gives the in-step bound
+
+.. math::
+
+   S \le \frac{N - B - 128}{L} - 25
+
+With *B* at the table builder's target of 3,600 cycles this is 1,091 symbols
+for four lanes (about 1,100) and 1,463 for three. A chunk above the bound makes
+the last lane stall, and the lanes drift apart. Once they are spread over a
+chunk, a lane's tables are ready by the time the arbiter has finished with the
+lane before it, *W* is zero, and the limit is the arbiter itself, which must
+carry *L* chunks in the time one lane takes for one:
+
+.. math::
+
+   L\,(25 + S) \le N, \qquad S \le \frac{N}{L} - 25
+
+This is 2,023 symbols for four lanes. Size-field chunks (about two cycles for
+each lane chunk of a layer) and the cycles in which the second pass waits for
+the single-port symbol buffer come off it. About 1,900 symbols a chunk is
+therefore the working bound after drift. With three lanes the bound is 2,706, above any
+Huffman chunk.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+For a layer of Huffman chunks (:math:`dN \le 2048`) the rate *R* in
+coefficients a cycle is set by the lanes or by the arbiter:
+
+.. math::
+
+   R_H(d) = \min\left(L,\ \frac{N}{25 + dN}\right)
+
+For a full tile with four lanes :math:`R_H` is 4 up to 2,023 symbols and 3.95
+at 2,048. A layer of Huffman chunks therefore keeps 2.5 G/s.
+
+For a layer of RLE-only chunks, a lane that waits for the grant keeps coding
+into its ring until 4,096 symbols wait, which is :math:`4096 / d`
+coefficients. The chunk then holds the arbiter for the rest of its
+coefficients:
+
+.. math::
+
+   R_R(d) = \min\left(L,\ \frac{N}{\max\left(N - 4096 / d,\ dN / 16\right)}\right)
+
+This rate falls to 2.78 coefficients a cycle at
+
+.. math::
+
+   d = \frac{4096}{N\,(1 - 1 / 2.78)} = 0.78
+
+for a full tile, which is about 6,400 symbols a chunk. The figure holds for
+three lanes and for four.
+
+=============================  ================  ===================
+layer                          coefficients a    G coefficients/s
+                               cycle, 4 lanes    at 900 MHz
+=============================  ================  ===================
+Huffman, 2,048 symbols         3.95              3.56
+RLE-only, *d* = 0.5            4.00              3.60
+RLE-only, *d* = 0.78           2.78              2.50
+RLE-only, *d* = 1              2.00              1.80
+RLE-only, *d* = 2              1.33              1.20
+=============================  ================  ===================
+
+A layer that mixes RLE-only chunks with large Huffman chunks is slower than
+either formula gives, because a Huffman chunk packs only while it holds the
+grant. With Huffman chunks of 2,000 symbols the block can fall to 2.42 G/s.
+The density run of the testbench measures the rate at 0.5, 1 and 2 symbols a
+coefficient and on such mixes, and the dense_in_step run measures it with the
+lanes fed in step.
+
+Symbol buffer ring
+~~~~~~~~~~~~~~~~~~
+
+The symbol buffer is a ring of 256 words of 16 symbols. A chunk of at most
+2,048 symbols stays in one half of 128 words. A chunk that overflows continues
+into the other half as soon as the older chunk there has been sent, so it can
+take in the whole ring (4,096 symbols) while it waits for the grant. The lane
+holds ``tready`` low only while 4,096 symbols are waiting.
+
+Table build time
+----------------
+
+The table builder handles the contexts in order. For context *c* it reads the
+context's :math:`w_c` words (64 words of four bins each), sorts its
+:math:`n_c` occupied bins, runs :math:`m_c = n_c - 1` merges at one a cycle,
+and then derives the lengths and writes the codes back. Its time from start to
+done is
+
+.. math::
+
+   B = \sum_c \left( a\,(n_c + w_c) + m_c + k \right)
+
+where *a* is the builder's cycles for each word and bin it handles (about 2)
+and *k* its fixed cost per context. Both are properties of the implementation.
+The histogram drain adds at most 4 cycles, and the codes of each chunk must be
+written within 4,000 cycles of its last coefficient. The builder's target
+is 3,600 cycles. The table_build run of the testbench measures the worst case
+and reports it as ``table_build_cycles``.
+
+*B* grows with the occupied bins. The three contexts have 768 bins, but
+coefficients cannot fill the run context. Run bin 0 never occurs. The run bins
+of 1 to *k* zeros need :math:`k (k + 1) / 2` zeros and a non-zero coefficient
+between each two runs, and each bin of a run of 128 or more needs at least 128
+zeros. A chunk of 8,192 coefficients therefore occupies at most 127 run bins
+and fewer than 640 bins in all. The worst-case chunk of the reference model
+occupies all 256 LSB and 256 MSB bins and 118 run bins (630 in all) with
+2,048 symbols, and the table_build run uses it.
+
+Resets
+------
+
+Both reset inputs are asynchronous and active low. Each is synchronized on
+``core_clk`` by a two-stage synchronizer of its own, and all other flops have a
+synchronous reset. You must hold each reset low for at least 4 ``core_clk``
+cycles (4.44 ns). The resets can be asserted and released in any order.
+
+==================  ==========================  ===========================
+reset               clears                      keeps running
+==================  ==========================  ===========================
+``core_rst_n``      lanes, arbiter, size unit,  ``cfg_clk``,
+                    counters, sticky status     ``cfg_clk_out``, register
+                    bits                        port and its registers
+``cfg_rst_n``       ``LANE_ENABLE``,            the core domain, with the
+                    ``CODE_LIMIT``, geometry,   enables it is using
+                    register transactions in
+                    flight
+both                all of the above, and the   nothing
+                    divider
+==================  ==========================  ===========================
+
+After a core reset each lane clears both histogram banks, writing every word to
+zero in 128 cycles, and keeps ``coefN_tready`` low until the clear has
+finished. ``STATUS.CORE_RESET`` reads 1 from the reset until every lane has
+finished. The arbiter then expects sequence number 0 on the lowest enabled
+lane, and the core takes its enables from ``LANE_ENABLE``. Because
+``cfg_clk`` keeps running, you can program the registers while the core is
+held in reset.
+
+The register-domain reset is held for 4 ``core_clk`` cycles after the
+synchronized ``cfg_rst_n`` is released, counted from the restart of the
+divider if it was stopped, so that the register flops see at least two
+``cfg_clk`` edges in reset. A transaction in flight is dropped without a
+response. A reset of the register domain alone does not stop the core. The
+lanes take the reset geometry and code-length limit at the first beat of their
+next chunk, and the core keeps the enables it is using until every lane and the
+arbiter are idle and then takes the reset value (all ones).
+
+The divider is reset only while both synchronized resets are asserted. A reset
+of either domain alone therefore does not stop or shorten a ``cfg_clk`` pulse.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+===========================================  ====================================
+port                                         held
+===========================================  ====================================
+``coefN_tready``                             low from the core reset until the
+                                             bank clear has finished
+``payload_tvalid``, ``size_report_valid``    low during the core reset
+``cfg_awready``, ``cfg_wready``,             low during the register-domain
+``cfg_arready``, ``cfg_bvalid``,             reset
+``cfg_rvalid``
+===========================================  ====================================
+
+A transfer offered in the first cycle after a port's hold ends is accepted
+normally.
+
+Clocking
+--------
+
+=================  ==========  ============================================
+clock              period      source
+=================  ==========  ============================================
+``core_clk``       1.111 ns    port on the south edge, 900 MHz
+``cfg_clk``        2.222 ns    divider flop in ``clock_reset``, divide by 2,
+                               synchronous to ``core_clk``
+``cfg_clk_out``    2.222 ns    ``cfg_clk`` forwarded to its port
+``core_clk``,      10 ns       scan shift with ``test_mode`` = 1, which
+shift                          makes the clock mux pass ``core_clk`` as
+                               ``cfg_clk``
+=================  ==========  ============================================
+
+``cfg_clk`` clocks only the AXI4-Lite slave and its registers. Paths between
+the two clocks are ordinary single-cycle paths with no synchronizer. Clocks are
+gated per lane and per histogram bank. The gates are ASAP7 integrated clock
+gates behind the ``clock_gate`` wrapper, with ``scan_en`` on their test
+enable. A lane drops ``tready`` before its gate closes.
+
+===========================================  ====================
+clock tree target                            limit
+===========================================  ====================
+``core_clk`` insertion delay                 350 ps (built to
+                                             about 300 ps)
+``cfg_clk`` insertion delay                  420 ps
+skew per domain, macro clock pins included   80 ps
+transition on clock nets                     45 ps
+trunk layers, root to last buffer level      M6 and M7
+===========================================  ====================
+
+The ``cfg_clk`` insertion delay is the ``core_clk`` insertion up to the
+divider, plus the divider's clock-to-output of about 66 ps, the mux of about
+25 ps and the ``cfg_clk`` tree of about two buffer levels:
+
+.. math::
+
+   t_{cfg} = t_{div} + t_{cq} + t_{mux} + t_{tree} \approx t_{div} + 160\ \mathrm{ps}
+
+A divider clocked at the end of a 350 ps core tree would give about 510 ps.
+The divider and the mux are therefore placed beside the clock root and clocked
+from an early branch, which keeps :math:`t_{div}` short. Because the two
+domains exchange single-cycle paths, the ``cfg_clk`` sinks must still arrive
+close to the ``core_clk`` sinks. The core tree is built to about 300 ps, so
+that the ``cfg_clk`` tree can be balanced to it within 420 ps.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box has a width to height ratio of 1.6, and
+the northeast corner, 40% of the width by 45% of the height, is left to the
+rate-control block. The die is the bounding box. The notch holds no row,
+cell, pin, wire, via or strap of this block. The starting utilization is 52%,
+standard cells and macros over the core area of the L.
+
+With an estimate of 14,800 um2 of standard cells and the macro area below, the
+core area is :math:`(14800 + 10323) / 0.52 = 48300` um2. The L covers
+:math:`1 - 0.40 \times 0.45 = 0.82` of its bounding box, so
+:math:`0.82 \times 1.6\,H^2 = 48300` and the core is about 307 x 192 um. The
+lower arm is about 106 um high over the whole width, and the upper arm about
+86 um high over the west 184 um. The notch is about 123 x 86 um. Three lanes
+(about 11,000 um2 of cells and 7,888 um2 of macros) give about 266 x 166 um.
+The floorplan script recomputes the outline from the trial synthesis, and the
+outline is fixed at RTL freeze.
+
+=========================  ===============  =====  ==========
+macro                      size (um)        count  area (um2)
+=========================  ===============  =====  ==========
+``fakeram_256x128``        16.72 x 84       4      5,618
+``fakeregfile_128x64``     8.36 x 33.6      8      2,247
+``fakeregfile_64x64``      8.36 x 28        9      2,107
+``fakeram7_256x32``        8.36 x 42        1      351
+total                                       22     10,323
+=========================  ===============  =====  ==========
+
+The west 60% of the width holds the lanes as four columns of about 46 um. Each
+lane has its symbol buffer at the foot of its column, flush with the south
+edge, and its four register files at the head, flush with the north edge. The
+register files form a two-by-two block of 16.72 x 61.6 um, one bank in each
+half, with the 128x64 (33.6 um) above the 64x64 (28 um). Between the two a
+corridor of at least 10 um carries the lane-to-arbiter bus, so the core must be
+at least :math:`84 + 61.6 + 10 = 156` um high. At 192 um the corridor is about
+46 um. If the outline from the trial synthesis is lower than 156 um, the
+register files are placed beside the symbol buffers in the lower arm instead.
+
+Macros are placed in R0 or MY only. Their pins are on M4 along one vertical
+edge and their obstructions cover M1 to M4, so M5 to M7 pass over them. Lanes
+are mirrored in pairs so that their macro walls stand back to back, and each
+macro's pin edge faces the logic of its lane across a channel of about 10 um
+for hold buffers.
+
+The four ``coefficient_input`` skid buffers are placed in a strip along the
+west edge, each with one register stage into its lane. The lower arm east of
+the columns holds the shared units. The arbiter is placed by the inner corner,
+where the lane buses arrive, with the payload pins on the south edge below it.
+The size unit and its two macros are under the south edge of the notch, next
+to the size-report pins, and the register slave is by the east edge. Each lane
+bus (about 140 wires) runs east on M6 over the macros and through the
+corridor, with a register at the lane and one at the arbiter.
+
+=============================  ======================================
+pins                           edge
+=============================  ======================================
+``coef0_`` to ``coef3_``       west
+``payload_``                   south, below the arbiter
+``size_report_``               south-facing edge of the notch
+``cfg_``, ``cfg_clk_out``,     east edge of the lower arm
+``cfg_rst_n``
+``core_clk``                   south, near 0.3 of the width
+``core_rst_n``, ``scan_``,     south
+``test_mode``
+=============================  ======================================
+
+Signals are routed on M1 to M7. The ``core_clk`` trunk runs north from its pin
+to the centre of the flop distribution.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. The straps are on M8 and M9 only,
+joined to the rails and to the macros' M4 power pins by via stacks, and the
+notch gets no strap. The supply is fed from bumps over the M9 straps. Their
+pitch is the one set in the power-grid script, and its value is entered here
+from the flow once the grid has been built.
+
+The static IR drop must stay within 2.5% of the supply on each rail, at the
+power of the workload run of the testbench plus the macro powers below.
+
+=========================  ============  =====  ===========
+macro                      power each    count  total
+=========================  ============  =====  ===========
+``fakeram_256x128``        4 mW          4      16 mW
+``fakeregfile_128x64``     2 mW          8      16 mW
+``fakeregfile_64x64``      1.5 mW        9      13.5 mW
+``fakeram7_256x32``        1.5 mW        1      1.5 mW
+total                                    22     47 mW
+=========================  ============  =====  ===========

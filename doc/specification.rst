@@ -363,8 +363,8 @@ carry *L* chunks in the time one lane takes for one:
 This is 2,023 symbols for four lanes. Size-field chunks (about two cycles for
 each lane chunk of a layer) and the cycles in which the second pass waits for
 the single-port symbol buffer come off it. About 1,900 symbols a chunk is
-therefore the working bound after drift. With three lanes the bound is 2,706, above any
-Huffman chunk.
+therefore the working bound after drift. With three lanes the bound is 2,706,
+above any Huffman chunk.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -451,7 +451,7 @@ between each two runs, and each bin of a run of 128 or more needs at least 128
 zeros. A chunk of 8,192 coefficients therefore occupies at most 127 run bins
 and fewer than 640 bins in all. The worst-case chunk of the reference model
 occupies all 256 LSB and 256 MSB bins and 118 run bins (630 in all) with
-2,048 symbols, and the table_build run uses it.
+2,048 symbols. The table_build run must include a chunk at least as hard.
 
 Resets
 ------
@@ -483,14 +483,14 @@ lane, and the core takes its enables from ``LANE_ENABLE``. Because
 ``cfg_clk`` keeps running, you can program the registers while the core is
 held in reset.
 
-The register-domain reset is held for 4 ``core_clk`` cycles after the
-synchronized ``cfg_rst_n`` is released, counted from the restart of the
-divider if it was stopped, so that the register flops see at least two
-``cfg_clk`` edges in reset. A transaction in flight is dropped without a
-response. A reset of the register domain alone does not stop the core. The
-lanes take the reset geometry and code-length limit at the first beat of their
-next chunk, and the core keeps the enables it is using until every lane and the
-arbiter are idle and then takes the reset value (all ones).
+The register-domain reset is held until 4 ``core_clk`` cycles after the
+synchronized ``cfg_rst_n`` has been released and the divider is running, so
+that the register flops see at least two ``cfg_clk`` edges in reset. A
+transaction in flight is dropped without a response. A reset of the register
+domain alone does not stop the core. The lanes take the reset geometry and
+code-length limit at the first beat of their next chunk, and the core keeps the
+enables it is using until every lane and the arbiter are idle and then takes
+the reset value (all ones).
 
 The divider is reset only while both synchronized resets are asserted. A reset
 of either domain alone therefore does not stop or shorten a ``cfg_clk`` pulse.
@@ -531,6 +531,10 @@ the two clocks are ordinary single-cycle paths with no synchronizer. Clocks are
 gated per lane and per histogram bank. The gates are ASAP7 integrated clock
 gates behind the ``clock_gate`` wrapper, with ``scan_en`` on their test
 enable. A lane drops ``tready`` before its gate closes.
+
+Full scan has 16 chains, shifted at 100 MHz on ``core_clk`` with ``test_mode``
+and ``scan_en`` at 1. The reset synchronizer flops are kept out of the
+chains.
 
 ===========================================  ====================
 clock tree target                            limit

@@ -1,0 +1,627 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import random
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import entropy_model as model  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+DEFAULT_LOQ0 = 0x0037FF0E
+DEFAULT_LOQ1 = 0x001B7E87
+LANES = 4
+
+LANE_ENABLE = 0x04
+CODE_LIMIT = 0x08
+LOQ0_GEOMETRY = 0x14
+LOQ1_GEOMETRY = 0x18
+
+SEQUENCE_ERROR = 1 << 1
+LENGTH_ERROR = 1 << 2
+ORDER_ERROR = 1 << 3
+SATURATED = 1 << 4
+
+
+def geometry(columns, rows, last_width, last_height):
+    return (columns - 1) | (rows - 1) << 4 | (last_width - 1) << 9 | (last_height - 1) << 16
+
+
+def geometry_fields(value):
+    columns = (value & 15) + 1
+    rows = (value >> 4 & 31) + 1
+    return columns, rows, (value >> 9 & 127) + 1, (value >> 16 & 63) + 1
+
+
+def symbol_count(values):
+    return len(model.coefficient_symbols(values)[0])
+
+
+# Coefficient sources
+
+def magnitude(rng, long_share):
+    if rng.random() < long_share:
+        return rng.randint(33, 400)
+    return 1 + min(31, int(rng.expovariate(0.9)))
+
+
+def residuals(rng, count, probability, long_share=0.03):
+    values = []
+    for _ in range(count):
+        if rng.random() < probability:
+            values.append(rng.choice((-1, 1)) * magnitude(rng, long_share))
+        else:
+            values.append(0)
+    return values
+
+
+def with_symbols(rng, count, target, limit=None, long_share=0.03):
+    # tune the non-zero share until the symbol count is near the target
+    probability = min(0.95, target / (2.0 * count))
+    best = None
+    for _ in range(40):
+        seed = rng.random()
+        values = residuals(random.Random(seed), count, probability, long_share)
+        symbols = symbol_count(values)
+        error = abs(symbols - target)
+        if limit is not None and symbols > limit:
+            error += 1 << 20
+        if best is None or error < best[0]:
+            best = (error, values)
+        if error <= max(2, target // 100):
+            break
+        probability = min(0.98, max(0.0005, probability * target / max(symbols, 1)))
+    return best[1]
+
+
+def sparse(rng, count, density=0.15):
+    return with_symbols(rng, count, max(1, round(density * count)))
+
+
+def one_symbol_each(rng, count):
+    return [rng.choice((-1, 1)) * rng.randint(1, 32) for _ in range(count)]
+
+
+def two_symbols_each(rng, count):
+    return [rng.choice((-1, 1)) * rng.randint(33, 8192) for _ in range(count)]
+
+
+def saturating(rng, count, share=0.1):
+    values = sparse(rng, count, 0.3)
+    extremes = (8192, -8192, 8193, -8193, 32767, -32768, 20000, -12345)
+    for index in range(count):
+        if rng.random() < share:
+            values[index] = rng.choice(extremes)
+    return values
+
+
+# Case description
+
+class Chunk:
+    def __init__(self, tag, lane, gate, values, config):
+        self.tag = tag
+        self.lane = lane
+        self.gate = gate
+        self.values = values
+        self.config = dict(config)
+        self.sequence = tag & 0xFFF
+
+
+class Run:
+    """Sequence and rotation state of the block between the cases of one run."""
+
+    def __init__(self):
+        self.sequence = 0
+        self.lane = None
+        self.enables = 0xF
+
+    def core_reset(self):
+        self.sequence = 0
+        self.lane = None
+
+
+class Case:
+    def __init__(self, run, name, loq0=DEFAULT_LOQ0, loq1=DEFAULT_LOQ1, limit=12, enables=0xF):
+        self.run = run
+        self.name = name
+        self.config = {"loq0": loq0, "loq1": loq1, "limit": limit, "enables": enables}
+        self.initial = dict(self.config)
+        self.start_sequence = run.sequence
+        self.sequence = run.sequence
+        self.chunks = []
+        self.gates = []
+        self.gate = 0
+        self.segments = [[]]
+
+        # restart the rotation on a change of enables
+        if enables != run.enables:
+            run.lane = None
+        run.enables = enables
+        self.source_lane = self.first_lane(run.lane)
+        self.arbiter_lane = run.lane
+
+    def enabled(self):
+        return [lane for lane in range(LANES) if self.config["enables"] >> lane & 1]
+
+    def first_lane(self, previous):
+        lanes = self.enabled()
+        if previous is None:
+            return lanes[0]
+        later = [lane for lane in lanes if lane > previous]
+        return later[0] if later else lanes[0]
+
+    def write(self, address, data, idle=False):
+        self.gate += 1
+        self.gates.append((self.gate, address, data, idle))
+        key = {LOQ0_GEOMETRY: "loq0", LOQ1_GEOMETRY: "loq1", CODE_LIMIT: "limit", LANE_ENABLE: "enables"}[address]
+        changed = self.config[key] != data
+        self.config[key] = data
+        if address == LANE_ENABLE:
+            if not idle:
+                raise ValueError("enables change only while idle")
+            if changed:
+                self.segments.append([])
+                self.source_lane = self.enabled()[0]
+            self.run.enables = data
+
+    def skip_sequence(self, count=1):
+        self.sequence = (self.sequence + count) % 4096
+
+    def jump_sequence(self, value):
+        self.sequence = value % 4096
+
+    def send(self, values, stream, plane, layer, column, row, last=False, lane=None, beats=None):
+        tag = model.make_tag(self.sequence, stream, plane, layer, column, row, last)
+        self.sequence = (self.sequence + 1) % 4096
+        rotation = self.source_lane
+        lanes = self.enabled()
+        self.source_lane = lanes[(lanes.index(rotation) + 1) % len(lanes)]
+        chunk = Chunk(tag, rotation if lane is None else lane, self.gate, values, self.config)
+        if beats is not None:
+            chunk.values = values[:beats]
+        self.chunks.append(chunk)
+        self.segments[-1].append(chunk)
+        return chunk
+
+    def layer(self, source, stream, plane, layer, tiles=None, close=True):
+        # send the tiles of one layer in row order
+        columns, rows, last_width, last_height = geometry_fields(self.config["loq1" if plane else "loq0"])
+        places = [(column, row) for row in range(rows) for column in range(columns)]
+        places = places[:tiles] if tiles else places
+        sent = []
+        for index, (column, row) in enumerate(places):
+            width = last_width if column == columns - 1 else 128
+            height = last_height if row == rows - 1 else 64
+            last = close and index == len(places) - 1
+            sent.append(self.send(source(width * height), stream, plane, layer, column, row, last))
+        return sent
+
+
+# Expected results
+
+def tile_size(chunk):
+    return model.tile_coefficients(chunk.tag, chunk.config["loq0"], chunk.config["loq1"])
+
+
+def encode(chunk):
+    size = tile_size(chunk)
+    kept = chunk.values[:size]
+    length_error = len(chunk.values) != size
+    encoded = model.encode_chunk(kept, chunk.tag, chunk.config["limit"], length_error)
+
+    # clear the length error of an RLE-only header, which leaves before the chunk ends
+    if encoded.kind == model.RLE_ONLY and length_error:
+        data, keep, last = encoded.beats[0]
+        encoded.beats[0] = (data & ~(1 << 35), keep, last)
+    decoded = model.decode_chunk(encoded.beats, len(kept))
+    if decoded.coefficients != [max(-8192, min(8192, value)) for value in kept]:
+        raise ValueError("chunk %08x does not decode to its coefficients" % chunk.tag)
+    return encoded, length_error
+
+
+def arbitrate(segment, expected, previous_lane, enabled):
+    # serve lane heads in rotation, realigning on sequence errors
+    queues = {lane: [chunk for chunk in segment if chunk.lane == lane] for lane in enabled}
+    order = []
+    errors = 0
+    while any(queues.values()):
+        if previous_lane is None:
+            lane = enabled[0]
+        else:
+            later = [other for other in enabled if other > previous_lane]
+            lane = later[0] if later else enabled[0]
+        if not queues[lane]:
+            raise ValueError("the arbiter would wait for lane %d forever" % lane)
+        head = queues[lane][0]
+        flagged = False
+        if head.sequence != expected:
+            errors += 1
+            flagged = True
+            holders = [other for other in enabled if queues[other] and queues[other][0].sequence == expected]
+            if holders:
+                lane = holders[0]
+            else:
+                if not all(queues[other] for other in enabled):
+                    raise ValueError("the arbiter would wait for a head chunk forever")
+                lane = min(enabled, key=lambda other: (queues[other][0].sequence - expected) % 4096)
+        chunk = queues[lane].pop(0)
+        order.append((chunk, flagged))
+        previous_lane = lane
+        expected = (chunk.sequence + 1) % 4096
+    return order, expected, previous_lane, errors
+
+
+def write_hex(path, words, digits):
+    words = list(words) or [0]
+    path.write_text("".join("%0*x\n" % (digits, word) for word in words))
+
+
+def finish(case):
+    run = case.run
+    folder = CASES / case.name
+    folder.mkdir(parents=True)
+
+    # encode every chunk as the lane ends it
+    for chunk in case.chunks:
+        chunk.encoded, chunk.length_error = encode(chunk)
+
+    # order the chunks as the arbiter sends them
+    order = []
+    expected = case.start_sequence
+    previous_lane = case.arbiter_lane
+    sequence_errors = 0
+    for index, segment in enumerate(case.segments):
+        if index:
+            previous_lane = None
+        if not segment:
+            continue
+        enabled = [lane for lane in range(LANES) if segment[0].config["enables"] >> lane & 1]
+        served, expected, previous_lane, errors = arbitrate(segment, expected, previous_lane, enabled)
+        order += served
+        sequence_errors += errors
+    run.sequence = expected
+    run.lane = previous_lane
+
+    # follow the size unit through the layers
+    fields = []
+    order_errors = 0
+    open_layer = None
+    sizes = []
+    for position, (chunk, _) in enumerate(order):
+        tag = model.parse_tag(chunk.tag)
+        key = (tag.stream, tag.plane, tag.layer)
+        if open_layer is not None and key != open_layer:
+            order_errors += 1
+            open_layer = None
+        if open_layer is None:
+            open_layer = key
+            sizes = []
+        sizes.append(chunk.encoded.size_bytes)
+        if tag.last:
+            field = model.encode_size_field(sizes, chunk.tag, chunk.config["limit"])
+            decoded = model.decode_chunk(field.beats, len(sizes))
+            if decoded.sizes != sizes:
+                raise ValueError("size field does not decode")
+            fields.append((field, position))
+            open_layer = None
+
+    # lane chunk and beat tables
+    lane_chunks = []
+    lane_beats = []
+    for chunk, flagged in order:
+        beats = chunk.encoded.beats
+        if flagged:
+            beats = model.with_sequence_error(chunk.encoded).beats
+        lane_chunks.append(chunk.tag | chunk.encoded.size_bytes << 32 | len(beats) << 48
+                           | len(lane_beats) << 64 | chunk.encoded.kind << 88)
+        lane_beats += [data | keep << 128 | int(last) << 144 for data, keep, last in beats]
+    field_chunks = []
+    field_beats = []
+    for field, position in fields:
+        field_chunks.append(field.tag | field.size_bytes << 32 | len(field.beats) << 48
+                            | len(field_beats) << 64 | field.kind << 88 | position << 96)
+        field_beats += [data | keep << 128 | int(last) << 144 for data, keep, last in field.beats]
+
+    # coefficient lines per lane, runs of one value folded into one line
+    lane_lines = {lane: [] for lane in range(LANES)}
+    chunk_lines = []
+    for chunk in case.chunks:
+        lines = lane_lines[chunk.lane]
+        offset = len(lines)
+        values = [value & 0xFFFF for value in chunk.values]
+        index = 0
+        while index < len(values):
+            end = index + 1
+            while end < len(values) and values[end] == values[index] and end - index < 65536:
+                end += 1
+            lines.append((end - index - 1) << 16 | values[index])
+            index = end
+        if len(chunk.values) > 65535:
+            raise ValueError("chunk too long")
+        chunk_lines.append(chunk.tag | chunk.lane << 32 | chunk.gate << 40 | offset << 48 | len(chunk.values) << 72)
+
+    # counters and sticky status
+    length_errors = sum(chunk.length_error for chunk in case.chunks)
+    rle_only = sum(chunk.encoded.kind == model.RLE_ONLY for chunk in case.chunks)
+    saturated = sum(chunk.encoded.saturated for chunk in case.chunks)
+    counters = [len(case.chunks), len(order), sequence_errors, length_errors, rle_only, saturated,
+                order_errors, len(fields)]
+    status = ((SEQUENCE_ERROR if sequence_errors else 0) | (LENGTH_ERROR if length_errors else 0)
+              | (ORDER_ERROR if order_errors else 0) | (SATURATED if saturated else 0))
+    coefficients = sum(len(chunk.values) for chunk in case.chunks)
+    summary = [len(case.chunks), len(order), len(fields), len(case.gates),
+               case.initial["loq0"], case.initial["loq1"], case.initial["limit"], case.initial["enables"],
+               case.start_sequence, run.sequence, coefficients, 0] + counters + [status, len(lane_beats), len(field_beats)]
+
+    write_hex(folder / "case.hex", summary, 8)
+    write_hex(folder / "chunks.hex", chunk_lines, 24)
+    for lane in range(LANES):
+        write_hex(folder / ("lane%d.hex" % lane), lane_lines[lane], 8)
+    write_hex(folder / "lane_chunks.hex", lane_chunks, 32)
+    write_hex(folder / "lane_beats.hex", lane_beats, 37)
+    write_hex(folder / "field_chunks.hex", field_chunks, 32)
+    write_hex(folder / "field_beats.hex", field_beats, 37)
+    write_hex(folder / "gates.hex", [data | address << 32 | gate << 40 | int(idle) << 48
+                                     for gate, address, data, idle in case.gates], 16)
+
+    kinds = [chunk.encoded.kind for chunk in case.chunks]
+    symbols = [chunk.encoded.symbol_count for chunk in case.chunks if chunk.encoded.kind == model.HUFFMAN]
+    print("  %-22s %4d chunks %7d coefficients %4d fields  huffman %3d rle %3d  symbols %s  errors seq %d len %d order %d sat %d" % (
+        case.name, len(case.chunks), coefficients, len(fields), kinds.count(model.HUFFMAN), kinds.count(model.RLE_ONLY),
+        "%d..%d" % (min(symbols), max(symbols)) if symbols else "-", sequence_errors, length_errors, order_errors, saturated))
+    return case
+
+
+# Runs
+
+def workload(rng):
+    # LoQ-0 layer, then a LoQ-1 layer of a 3840-wide plane whose edge tiles fall on lane 3
+    run = Run()
+    case = Case(run, "workload", loq0=geometry(4, 1, 128, 64), loq1=geometry(8, 2, 64, 64))
+    case.layer(lambda count: sparse(rng, count), 0, 0, 0)
+    case.layer(lambda count: sparse(rng, count), 0, 1, 0)
+    finish(case)
+
+
+def table_build(rng):
+    # worst-case bin occupancy at the tightest and the loosest limit
+    run = Run()
+    for limit in (8, 12):
+        case = Case(run, "table_build_limit%d" % limit, loq0=geometry(1, 1, 128, 64), limit=limit)
+        case.send(model.worst_case_table_coefficients(), 0, 0, limit - 8, 0, 0, True)
+        finish(case)
+
+
+def dense_in_step(rng):
+    run = Run()
+    case = Case(run, "dense_in_step", loq0=geometry(12, 1, 128, 64))
+    case.layer(lambda count: with_symbols(rng, count, 1500, limit=2048), 0, 0, 0)
+    finish(case)
+
+
+def density(rng):
+    run = Run()
+    sources = {
+        "half": lambda count: with_symbols(rng, count, count // 2, long_share=0.0),
+        "one": lambda count: one_symbol_each(rng, count),
+        "two": lambda count: two_symbols_each(rng, count),
+    }
+    for name, source in sources.items():
+        case = Case(run, "density_" + name, loq1=geometry(8, 1, 128, 64))
+        case.layer(source, 0, 1, 0)
+        finish(case)
+
+    # RLE-only chunks between Huffman chunks near the symbol limit
+    case = Case(run, "density_mix", loq1=geometry(8, 1, 128, 64))
+    case.layer(lambda count: (one_symbol_each(rng, count) if len(case.chunks) % 2 == 0
+                              else with_symbols(rng, count, 2000, limit=2048)), 0, 1, 1)
+    finish(case)
+
+
+def resets(rng):
+    run = Run()
+    small = geometry(1, 16, 32, 64)
+
+    # traffic cut by a core reset
+    case = Case(run, "resets_core", loq0=small, limit=10)
+    case.layer(lambda count: sparse(rng, count, 0.3), 0, 0, 0)
+    finish(case)
+
+    # restart at sequence 0 after each core reset
+    run.core_reset()
+    case = Case(run, "resets_restart", loq0=geometry(1, 8, 32, 64), limit=10)
+    case.layer(lambda count: sparse(rng, count, 0.3), 0, 0, 1)
+    finish(case)
+
+    # register-domain reset in mid-traffic, the host writes the geometry again
+    case = Case(run, "resets_cfg", loq1=geometry(1, 12, 32, 64))
+    sent = case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 0, tiles=8, close=False)
+    case.write(LOQ1_GEOMETRY, geometry(1, 12, 32, 64))
+    columns, rows, width, height = geometry_fields(case.config["loq1"])
+    for row in range(len(sent), rows):
+        case.send(sparse(rng, width * (height if row == rows - 1 else 64), 0.3), 1, 1, 0, 0, row, row == rows - 1)
+    finish(case)
+
+    # short traffic after each minimum-length reset
+    run.core_reset()
+    case = Case(run, "resets_short", loq0=geometry(1, 4, 2, 20), limit=11)
+    case.layer(lambda count: sparse(rng, count, 0.4), 2, 0, 2)
+    finish(case)
+
+    # enables and limit written while the core is held in reset
+    run.core_reset()
+    case = Case(run, "resets_three_lanes", loq1=geometry(1, 6, 8, 64), limit=9, enables=0x7)
+    case.layer(lambda count: sparse(rng, count, 0.3), 3, 1, 3)
+    finish(case)
+
+
+def registers(rng):
+    run = Run()
+    tall = geometry(1, 16, 64, 64)
+
+    # four lanes in step, so that events of all lanes fall in the same cycles
+    case = Case(run, "registers_step", loq0=tall)
+    rounds = [
+        ("early", saturating(rng, 4096, 0.2), 700),
+        ("late", saturating(rng, 4096 + 60, 0.05), 4096 + 60),
+        ("sparse", sparse(rng, 4096), 4096),
+        ("rle", one_symbol_each(rng, 4096), 4096),
+    ]
+    row = 0
+    for name, values, beats in rounds:
+        # keep the dropped beats of a late tlast in range
+        if name == "late":
+            values = values[:4096] + [value if -8192 <= value <= 8192 else 5 for value in values[4096:]]
+        for _ in range(LANES):
+            case.send(values, 0, 0, 0, 0, row, row == 15, beats=beats)
+            row += 1
+    finish(case)
+
+    # saturating coefficients in every cycle while the counters are cleared
+    case = Case(run, "registers_clear", loq0=geometry(1, 16, 8, 64))
+    case.layer(lambda count: [20000] * count, 0, 0, 1)
+    finish(case)
+
+    # limit and geometry written while chunks are in flight, enable write refused
+    case = Case(run, "registers_busy", loq0=geometry(1, 8, 64, 64))
+    sent = case.layer(lambda count: sparse(rng, count), 1, 0, 2, tiles=4, close=False)
+    case.write(CODE_LIMIT, 9)
+    case.write(LOQ0_GEOMETRY, geometry(1, 8, 48, 64))
+    columns, rows, width, height = geometry_fields(case.config["loq0"])
+    for row in range(len(sent), rows):
+        case.send(sparse(rng, width * height), 1, 0, 2, 0, row, row == rows - 1)
+    finish(case)
+
+
+def framing(rng):
+    run = Run()
+    case = Case(run, "framing", loq0=geometry(1, 25, 16, 64))
+    row = [0]
+
+    def tile(values, lane=None, beats=None, last=False):
+        chunk = case.send(values, 0, 0, 0, 0, row[0], last, lane=lane, beats=beats)
+        row[0] += 1
+        return chunk
+
+    for _ in range(4):
+        tile(sparse(rng, 1024, 0.3))
+
+    # early tlast, then lanes 1 and 2 swapped
+    tile(sparse(rng, 1024, 0.3), beats=700)
+    tile(sparse(rng, 1024, 0.3), lane=2)
+    tile(sparse(rng, 1024, 0.3), lane=1)
+    tile(sparse(rng, 1024, 0.3))
+
+    # late tlast, saturating values, tlast on the first beat
+    late = sparse(rng, 1024 + 100, 0.3)
+    tile(late)
+    tile(saturating(rng, 1024, 0.3))
+    tile([7])
+    tile(sparse(rng, 1024, 0.3))
+
+    # a sequence number that no lane ever holds
+    case.skip_sequence()
+    for _ in range(12):
+        tile(sparse(rng, 1024, 0.3))
+    tile(sparse(rng, 1024, 0.3), last=True)
+    finish(case)
+
+
+def backpressure(rng):
+    run = Run()
+    case = Case(run, "backpressure", loq1=geometry(1, 16, 64, 64))
+    sources = [
+        lambda count: sparse(rng, count),
+        lambda count: with_symbols(rng, count, 1800, limit=2048),
+        lambda count: one_symbol_each(rng, count),
+        lambda count: with_symbols(rng, count, 2900, long_share=0.0),
+        lambda count: sparse(rng, count, 0.05),
+    ]
+    case.layer(lambda count: rng.choice(sources)(count), 2, 1, 5)
+    finish(case)
+
+
+def size_field(rng):
+    run = Run()
+    case = Case(run, "size_field", loq0=geometry(1, 3, 2, 40), loq1=geometry(1, 4, 4, 64))
+    tiny = lambda count: sparse(rng, count, 0.4)
+
+    # LoQ-0 and LoQ-1 layers in turn, geometry written while the other plane streams
+    case.layer(tiny, 0, 0, 0)
+    case.layer(tiny, 0, 1, 0)
+    case.write(LOQ0_GEOMETRY, geometry(1, 5, 3, 64))
+    case.layer(tiny, 0, 0, 1)
+    case.write(LOQ1_GEOMETRY, geometry(1, 1, 5, 7))
+    case.layer(tiny, 0, 1, 1)
+    case.write(LOQ0_GEOMETRY, geometry(1, 2, 16, 16))
+    case.layer(tiny, 0, 0, 2)
+
+    # a full LoQ-0 layer of 255 tiles cut short by tlast, then a layer coded behind its field
+    case.write(LOQ0_GEOMETRY, DEFAULT_LOQ0)
+    columns, rows, _, _ = geometry_fields(DEFAULT_LOQ0)
+    for row in range(rows):
+        for column in range(columns):
+            count = rng.randint(1, 48)
+            last = row == rows - 1 and column == columns - 1
+            case.send(sparse(rng, count, 0.5), 1, 0, 3, column, row, last)
+    case.write(LOQ1_GEOMETRY, geometry(1, 6, 4, 32))
+    case.layer(tiny, 1, 1, 3)
+
+    # stream, plane and layer changes inside an open layer
+    case.write(LOQ0_GEOMETRY, geometry(1, 4, 4, 64))
+    case.layer(tiny, 2, 0, 4, tiles=3, close=False)
+    case.layer(tiny, 3, 0, 4)
+    case.layer(tiny, 3, 1, 5, tiles=2, close=False)
+    case.layer(tiny, 3, 0, 5)
+    case.layer(tiny, 3, 0, 6, tiles=2, close=False)
+    case.layer(tiny, 3, 0, 7)
+
+    # four streams interleaved chunk by chunk
+    for index in range(8):
+        case.send(tiny(4 * 64), index % 4, 0, 8, 0, index // 4, index == 7)
+    case.send(tiny(4 * 64), 3, 0, 8, 0, 2)
+    case.send(tiny(4 * 64), 3, 0, 8, 0, 3, True)
+    finish(case)
+
+
+def edge_tiles(rng):
+    run = Run()
+
+    # a 1920x1080-like LoQ-0 plane cut to two rows: lane 3 takes a dense edge tile, then the 1,344 corner
+    case = Case(run, "edge_dense", loq0=geometry(4, 2, 96, 14))
+    dense = lambda count: with_symbols(rng, count, min(2040, count // 3), limit=2048)
+    case.layer(dense, 0, 0, 0)
+    case.layer(dense, 0, 0, 1)
+    finish(case)
+
+    # six chunks, then three lanes across the wrap of the sequence number, then four again
+    case = Case(run, "edge_enables", loq1=geometry(1, 6, 8, 64))
+    case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 0)
+    case.write(LANE_ENABLE, 0xB, idle=True)
+    case.jump_sequence(4090)
+    case.write(LOQ1_GEOMETRY, geometry(1, 9, 8, 64))
+    case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 1)
+    case.write(LANE_ENABLE, 0xF, idle=True)
+    case.write(LOQ1_GEOMETRY, geometry(1, 4, 8, 64))
+    case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 2)
+    finish(case)
+
+
+def main():
+    if CASES.exists():
+        shutil.rmtree(CASES)
+    CASES.mkdir(parents=True)
+    for generate in (workload, table_build, dense_in_step, density, resets, registers, framing, backpressure,
+                     size_field, edge_tiles):
+        print(generate.__name__)
+        generate(random.Random(generate.__name__))
+    total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())
+    print("cases: %.2f MB in %s" % (total / 1e6, CASES.relative_to(ROOT)))
+
+
+if __name__ == "__main__":
+    main()

@@ -314,7 +314,8 @@ def encode_chunk(coefficients, tag, limit, length_error=False):
     # send raw symbols beyond one buffer half
     if len(symbols) > HUFFMAN_SYMBOLS:
         raw = sum(symbol << (8 * i) for i, (symbol, _) in enumerate(symbols))
-        header = header_word(tag, RLE_ONLY, run_start, length_error, 0, 0, limit)
+        # leave the length error out: the header goes before the chunk ends
+        header = header_word(tag, RLE_ONLY, run_start, False, 0, 0, limit)
         beats = frame([header], raw, 8 * len(symbols))
         return Chunk(beats, chunk_size_bytes(beats), RLE_ONLY, len(symbols), 0,
                      run_start, tag, limit, length_error, saturated)

@@ -1,0 +1,89 @@
+// Clocks and resets
+
+module clock_reset (
+    input  logic core_clk,
+    input  logic core_rst_n,
+    input  logic cfg_rst_n,
+    input  logic test_mode,
+    output logic cfg_clk,
+    output logic core_rst,
+    output logic cfg_rst,
+    output logic divider_phase
+);
+
+    logic core_reset_sync_n;
+    logic cfg_reset_sync_n;
+    logic core_reset_sync;
+    logic cfg_reset_sync;
+    logic both_reset;
+    logic u_divider_flop;
+    logic phase;
+    logic [2:0] cfg_hold;
+    logic cfg_reset_register;
+
+    // Synchronize both reset inputs on core_clk
+    synchronizer u_core_reset_sync (
+        .clk     (core_clk),
+        .data_in (core_rst_n),
+        .data_out(core_reset_sync_n)
+    );
+
+    synchronizer u_cfg_reset_sync (
+        .clk     (core_clk),
+        .data_in (cfg_rst_n),
+        .data_out(cfg_reset_sync_n)
+    );
+
+    assign core_reset_sync = ~core_reset_sync_n;
+    assign cfg_reset_sync = ~cfg_reset_sync_n;
+    assign both_reset = core_reset_sync & cfg_reset_sync;
+
+    // Divide core_clk by two
+    // The register keeps the instance name that the clock constraints look for.
+    always_ff @(posedge core_clk) begin
+        if (both_reset) begin
+            u_divider_flop <= 1'b0;
+        end else begin
+            u_divider_flop <= ~u_divider_flop;
+        end
+    end
+
+    clock_mux u_clock_mux (
+        .clock0   (u_divider_flop),
+        .clock1   (core_clk),
+        .select   (test_mode),
+        .clock_out(cfg_clk)
+    );
+
+    // Track the divider in the core domain
+    // The copy is high in the core cycle that follows a rising cfg_clk edge, so a
+    // cfg_clk strobe seen there acts once. In test mode cfg_clk is core_clk.
+    always_ff @(posedge core_clk) begin
+        if (both_reset) begin
+            phase <= 1'b0;
+        end else begin
+            phase <= ~phase;
+        end
+    end
+
+    assign divider_phase = phase | test_mode;
+
+    // Stretch the cfg reset past the divider restart
+    // The divider restarts as soon as the synchronized cfg reset ends, so four more
+    // core cycles give the cfg flops two cfg_clk edges in reset.
+    always_ff @(posedge core_clk) begin
+        if (cfg_reset_sync) begin
+            cfg_hold <= 3'd4;
+        end else if (cfg_hold != 3'd0) begin
+            cfg_hold <= cfg_hold - 3'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        cfg_reset_register <= cfg_reset_sync | (cfg_hold != 3'd0);
+    end
+
+    assign core_rst = core_reset_sync;
+    assign cfg_rst = cfg_reset_register;
+
+endmodule

@@ -34,6 +34,18 @@ module table_builder #(
     } state_t;
 
     state_t state;
+    state_t state_next;
+
+    // Registered decodes of the state, so that wide fan-outs start at a flop
+    logic in_idle;
+    logic in_count;
+    logic in_setup;
+    logic in_merge;
+    logic in_flush;
+    logic in_limit;
+    logic in_table;
+    logic in_assign;
+    logic in_next;
 
     // Context in progress
     logic [1:0] context_index;
@@ -46,7 +58,7 @@ module table_builder #(
     assign half_context = (CONTEXTS == 2) && (context_index == 2'd1);
     assign last_word = half_context ? 6'd31 : 6'd63;
     assign last_context = (context_index == 2'(CONTEXTS - 1));
-    assign context_begin = ((state == IDLE) && start) || ((state == NEXT) && !last_context);
+    assign context_begin = (in_idle && start) || (in_next && !last_context);
 
     // Word front end of both bin passes
     logic        front_run;
@@ -58,7 +70,9 @@ module table_builder #(
     logic [3:0]  hold_mask;
     logic [3:0]  hold_empty;
     logic        hold_first;
-    logic [2:0]  hold_count;
+    logic        hold_two;
+    logic [3:0]  hold_mask_next;
+    logic [3:0]  item_hot;
     logic [1:0]  item_position;
     logic [11:0] item_field;
     logic [6:0]  item_tag;
@@ -73,14 +87,12 @@ module table_builder #(
     logic [6:0]  fetch_target;
     logic        fetch_issue;
 
-    assign front_run = (state == COUNT) || (state == ASSIGN);
-    assign hold_count = 3'(hold_mask[0]) + 3'(hold_mask[1]) + 3'(hold_mask[2]) + 3'(hold_mask[3]);
-    assign item_position = hold_mask[0] ? 2'd0 : hold_mask[1] ? 2'd1 : hold_mask[2] ? 2'd2 : 2'd3;
-    assign item_field = hold_field[item_position];
+    assign front_run = in_count || in_assign;
+    assign item_field = ({12{item_hot[0]}} & hold_field[0]) | ({12{item_hot[1]}} & hold_field[1]) |
+                        ({12{item_hot[2]}} & hold_field[2]) | ({12{item_hot[3]}} & hold_field[3]);
     assign item_tag = item_field[6:0];
     assign item_valid = front_run && hold_valid && !item_wait;
     assign item_bin = |hold_mask;
-    assign item_last = (hold_count <= 3'd1);
     assign item_small = (item_field[11:6] == 6'd0);
     assign hold_finish = item_valid && item_last;
     assign front_last = hold_finish && (fetch_word > {1'b0, last_word});
@@ -89,7 +101,19 @@ module table_builder #(
     assign accept = fetch_pending && (!hold_valid || hold_finish);
     assign fetch_target = accept ? fetch_word + 7'd1 : fetch_word;
     assign fetch_issue = front_run && (fetch_target <= {1'b0, last_word}) &&
-                         (accept || (hold_valid && (hold_count == 3'd2)) || (!hold_valid && !fetch_pending));
+                         (accept || (hold_valid && hold_two) || (!hold_valid && !fetch_pending));
+
+    // Keep the next bin of the held word decoded one cycle ahead
+    always_comb begin
+        hold_mask_next = hold_mask;
+        if (accept) begin
+            for (int b = 0; b < 4; b++) begin
+                hold_mask_next[b] = in_assign ? (read_data[16*b +: 7] != 7'd0) : (read_data[16*b +: 12] != 12'd0);
+            end
+        end else if (item_valid) begin
+            hold_mask_next = hold_mask & ~item_hot;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst || !front_run) begin
@@ -105,16 +129,19 @@ module table_builder #(
                 hold_valid <= 1'b0;
             end
         end
+        hold_mask <= hold_mask_next;
+        item_hot <= hold_mask_next & (~hold_mask_next + 4'd1);
+        item_position <= hold_mask_next[0] ? 2'd0 : hold_mask_next[1] ? 2'd1 : hold_mask_next[2] ? 2'd2 : 2'd3;
+        item_last <= (hold_mask_next & (hold_mask_next - 4'd1)) == 4'd0;
+        hold_two <= ((3'(hold_mask_next[0]) + 3'(hold_mask_next[1]) + 3'(hold_mask_next[2]) + 3'(hold_mask_next[3])) == 3'd2);
         if (accept) begin
             hold_word <= fetch_word[5:0];
             hold_first <= 1'b1;
             for (int b = 0; b < 4; b++) begin
-                hold_field[b] <= (state == ASSIGN) ? {5'd0, read_data[16*b +: 7]} : read_data[16*b +: 12];
-                hold_mask[b] <= (state == ASSIGN) ? (read_data[16*b +: 7] != 7'd0) : (read_data[16*b +: 12] != 12'd0);
-                hold_empty[b] <= (state == ASSIGN) ? (read_data[16*b +: 7] == 7'd0) : (read_data[16*b +: 12] == 12'd0);
+                hold_field[b] <= in_assign ? {5'd0, read_data[16*b +: 7]} : read_data[16*b +: 12];
+                hold_empty[b] <= !hold_mask_next[b];
             end
         end else if (item_valid) begin
-            hold_mask[item_position] <= 1'b0;
             hold_first <= 1'b0;
         end
     end
@@ -127,9 +154,9 @@ module table_builder #(
     logic       assign_item;
     logic       single;
 
-    assign count_item = (state == COUNT) && item_valid && item_bin;
-    assign assign_item = (state == ASSIGN) && item_valid;
-    assign single = (state == SETUP) && (occupied == 9'd1);
+    assign count_item = in_count && item_valid && item_bin;
+    assign assign_item = in_assign && item_valid;
+    assign single = in_setup && (occupied == 9'd1);
 
     // Small counts in buckets, later the first rank of each bucket
     logic [63:0] bucket_decode;
@@ -143,6 +170,8 @@ module table_builder #(
     logic        sweep_active;
     logic [5:0]  sweep_index;
     logic [8:0]  sweep_running;
+    logic [8:0]  sweep_count;
+    logic [8:0]  sweep_total;
 
     assign bucket_index = sweep_active ? sweep_index : item_field[5:0];
     assign bucket_write = sweep_active || (count_item && item_small) ||
@@ -154,7 +183,7 @@ module table_builder #(
         bucket_decode[bucket_index] = 1'b1;
     end
 
-    assign bucket_select = ((state == SETUP) || (state == MERGE)) ? first_hot[63:1] : bucket_decode[63:1];
+    assign bucket_select = (in_setup || in_merge) ? first_hot[63:1] : bucket_decode[63:1];
 
     table_builder_buckets u_buckets (
         .clk         (clk),
@@ -173,16 +202,17 @@ module table_builder #(
     logic        big_ready;
 
     // A large count waits while the one before it is still being placed
-    assign item_wait = (state == COUNT) && item_bin && !item_small && !big_ready;
+    assign item_wait = in_count && item_bin && !item_small && !big_ready;
 
     table_builder_large u_large (
         .clk         (clk),
+        .rst         (rst),
         .clear       (context_begin),
         .insert      (count_item && !item_small),
         .insert_count(item_field),
         .ready       (big_ready),
         .total       (big_total),
-        .find        (state == ASSIGN),
+        .find        (in_assign),
         .arrival     (item_tag[4:0]),
         .found_rank  (big_rank),
         .rank        (big_pointer[4:0]),
@@ -197,7 +227,6 @@ module table_builder #(
     logic        gen_take;
     logic [5:0]  first_index;
 
-
     // Find the lowest bucket left in log depth
     always_comb begin
         logic [63:0] below;
@@ -207,6 +236,7 @@ module table_builder #(
         end
         first_hot = run_mask & ~below;
     end
+
     assign gen_bucket = |run_mask;
     assign gen_valid = gen_bucket || (big_pointer < big_total);
 
@@ -259,13 +289,15 @@ module table_builder #(
     logic [11:0] sum_mixed;
     logic [11:0] sum_nodes;
     logic [11:0] node_sum;
+    logic [11:0] node_last;
+    logic [1:0]  node_taken;
     logic [1:0]  leaf_pops;
     logic [1:0]  node_pops;
 
     // Wait while a leaf the decision needs is still on its way
     assign runs_left = run2_valid || gen_valid;
     assign window_stall = runs_left && (!run0_valid || ((run0_count == 9'd1) && !run1_valid));
-    assign merge_fire = (state == MERGE) && !queue_stall && !window_stall;
+    assign merge_fire = in_merge && !queue_stall && !window_stall;
 
     assign leaf1_valid = run0_valid && ((run0_count > 9'd1) || run1_valid);
     assign leaf1 = (run0_count > 9'd1) ? run0_weight : run1_weight;
@@ -282,11 +314,12 @@ module table_builder #(
 
     table_builder_queue u_queue (
         .clk         (clk),
-        .run         (state == MERGE),
+        .run         (in_merge),
         .fire        (merge_fire),
         .pops        (node_pops),
         .sum         (node_sum),
         .sum_slot    (merge_count[2:0]),
+        .last_sum    (node_last),
         .head0       (head0),
         .head1       (head1),
         .head0_exists(head0_exists),
@@ -321,7 +354,7 @@ module table_builder #(
     end
 
     assign run2_take = run2_valid && !(shift_valid && rest_valid);
-    assign gen_take = ((state == SETUP) || (state == MERGE)) && gen_valid && (run2_take || !run2_valid);
+    assign gen_take = (in_setup || in_merge) && gen_valid && (run2_take || !run2_valid);
 
     always_ff @(posedge clk) begin
         if (rst || context_begin) begin
@@ -399,7 +432,7 @@ module table_builder #(
             arrive_valid <= 1'b0;
             record_valid <= 1'b0;
         end else begin
-            if (state == FLUSH) begin
+            if (in_flush) begin
                 walk_issue <= 1'b1;
                 walk_pair <= 7'((merges_needed - 9'd1) >> 1);
             end else if (walk_issue) begin
@@ -434,14 +467,14 @@ module table_builder #(
         .clear           (context_begin),
         .limit           (limit),
         .single          (single),
-        .walk_begin      (state == FLUSH),
+        .walk_begin      (in_flush),
         .record_valid    (record_valid),
         .record_odd_valid(record_odd_valid),
         .record_odd      (record_odd),
         .record_even     (record_even),
-        .limit_run       (state == LIMIT),
+        .limit_run       (in_limit),
         .limit_done      (limit_done),
-        .table_run       (state == TABLE),
+        .table_run       (in_table),
         .table_done      (table_done),
         .rank            (stage_a_rank),
         .length          (rank_length),
@@ -450,16 +483,20 @@ module table_builder #(
         .code            (code)
     );
 
-    // Turn bucket counts into first ranks
+    // Turn bucket counts into first ranks, the sum running one bucket behind
+    assign sweep_running = sweep_total + sweep_count;
+
     always_ff @(posedge clk) begin
         if (rst || context_begin) begin
             sweep_active <= 1'b0;
-        end else if ((state == FLUSH) || single) begin
+        end else if (in_flush || single) begin
             sweep_active <= 1'b1;
             sweep_index <= 6'd1;
-            sweep_running <= '0;
+            sweep_total <= '0;
+            sweep_count <= '0;
         end else if (sweep_active) begin
-            sweep_running <= sweep_running + bucket_value;
+            sweep_total <= sweep_running;
+            sweep_count <= bucket_value;
             sweep_index <= sweep_index + 6'd1;
             if (sweep_index == 6'd63) begin
                 sweep_active <= 1'b0;
@@ -486,7 +523,7 @@ module table_builder #(
     logic        count_done;
 
     always_ff @(posedge clk) begin
-        if (rst || (state != ASSIGN)) begin
+        if (rst || !in_assign) begin
             stage_a_valid <= 1'b0;
             stage_b_valid <= 1'b0;
         end else begin
@@ -510,7 +547,7 @@ module table_builder #(
         stage_b_count <= stage_a_count;
 
         product <= (stage_b_valid && stage_b_bin) ? 16'(stage_b_count) * 16'(stage_b_length) : 16'd0;
-        if ((state == IDLE) && start) begin
+        if (in_idle && start) begin
             payload_total <= '0;
         end else begin
             payload_total <= payload_total + 24'(product);
@@ -534,17 +571,17 @@ module table_builder #(
             write_valid <= 1'b0;
             write_node <= 1'b0;
         end else begin
-            write_valid <= (count_item && !item_small) || merge_fire || ((state == ASSIGN) && stage_b_valid);
+            write_valid <= (count_item && !item_small) || merge_fire || (in_assign && stage_b_valid);
             write_node <= merge_fire;
         end
-        if (state == COUNT) begin
+        if (in_count) begin
             write_address_reg <= {context_index, hold_word};
             write_value <= {9'd0, 2'b10, big_total[4:0]};
             write_position <= item_position;
             write_bins <= 4'd1 << item_position;
-        end else if (state == MERGE) begin
+        end else if (in_merge) begin
             write_address_reg <= {context_index, (half_context ? {1'b0, merge_count[5:1]} : merge_count[6:1])};
-            write_value <= {2'd0, taken, node_sum};
+            node_taken <= taken;
             write_parity <= merge_count[0];
             write_lap <= half_context ? merge_count[6] : merge_count[7];
         end else begin
@@ -559,9 +596,9 @@ module table_builder #(
     always_comb begin
         node_spare = '0;
         node_spare_mask = '0;
-        node_spare[12*write_parity +: 12] = write_value[11:0];
+        node_spare[12*write_parity +: 12] = node_last;
         node_spare_mask[12*write_parity +: 12] = 12'hfff;
-        node_spare[24 + 4*write_lap + 2*write_parity +: 2] = write_value[13:12];
+        node_spare[24 + 4*write_lap + 2*write_parity +: 2] = node_taken;
         node_spare_mask[24 + 4*write_lap + 2*write_parity +: 2] = 2'b11;
         for (int b = 0; b < 4; b++) begin
             write_data[16*b +: 16] = write_node ? {node_spare[8*b +: 8], 8'd0} :
@@ -595,101 +632,108 @@ module table_builder #(
         end else if (count_item) begin
             occupied <= occupied + 9'd1;
         end
-        if (state == SETUP) begin
+        if (in_setup) begin
             merges_needed <= occupied - 9'd1;
             small_total <= occupied - 9'(big_total);
         end
     end
 
     // Sequence the build
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    state_next = COUNT;
+                end
+            end
+            COUNT: begin
+                if ((front_last || count_done) && big_ready) begin
+                    state_next = SETUP;
+                end
+            end
+            SETUP: begin
+                if (occupied == 9'd0) begin
+                    state_next = NEXT;
+                end else if (occupied == 9'd1) begin
+                    state_next = LIMIT;
+                end else begin
+                    state_next = MERGE;
+                end
+            end
+            MERGE: begin
+                if (merge_fire && (merge_count + 9'd1 == merges_needed)) begin
+                    state_next = FLUSH;
+                end
+            end
+            FLUSH: begin
+                state_next = WALK;
+            end
+            WALK: begin
+                if (!walk_issue && !arrive_valid && !record_valid) begin
+                    state_next = LIMIT;
+                end
+            end
+            LIMIT: begin
+                if (limit_done) begin
+                    state_next = TABLE;
+                end
+            end
+            TABLE: begin
+                if (table_done) begin
+                    state_next = SETTLE;
+                end
+            end
+            SETTLE: begin
+                if (!sweep_active) begin
+                    state_next = ASSIGN;
+                end
+            end
+            ASSIGN: begin
+                if (assign_front_done && !stage_a_valid && !stage_b_valid && !write_valid) begin
+                    state_next = NEXT;
+                end
+            end
+            NEXT: begin
+                state_next = last_context ? IDLE : COUNT;
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
+            {in_idle, in_count, in_setup, in_merge, in_flush, in_limit, in_table, in_assign, in_next} <= 9'b1_0000_0000;
             context_index <= '0;
             done <= 1'b0;
             assign_front_done <= 1'b0;
             count_done <= 1'b0;
         end else begin
-            done <= 1'b0;
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= COUNT;
-                        context_index <= '0;
-                    end
-                end
-                COUNT: begin
-                    if (front_last) begin
-                        count_done <= 1'b1;
-                    end
-                    if ((front_last || count_done) && big_ready) begin
-                        state <= SETUP;
-                        count_done <= 1'b0;
-                    end
-                end
-                SETUP: begin
-                    if (occupied == 9'd0) begin
-                        state <= NEXT;
-                    end else if (occupied == 9'd1) begin
-                        state <= LIMIT;
-                    end else begin
-                        state <= MERGE;
-                    end
-                end
-                MERGE: begin
-                    if (merge_fire && (merge_count + 9'd1 == merges_needed)) begin
-                        state <= FLUSH;
-                    end
-                end
-                FLUSH: begin
-                    state <= WALK;
-                end
-                WALK: begin
-                    if (!walk_issue && !arrive_valid && !record_valid) begin
-                        state <= LIMIT;
-                    end
-                end
-                LIMIT: begin
-                    if (limit_done) begin
-                        state <= TABLE;
-                    end
-                end
-                TABLE: begin
-                    if (table_done) begin
-                        state <= SETTLE;
-                    end
-                end
-                SETTLE: begin
-                    if (!sweep_active) begin
-                        state <= ASSIGN;
-                        assign_front_done <= 1'b0;
-                    end
-                end
-                ASSIGN: begin
-                    if (front_last) begin
-                        assign_front_done <= 1'b1;
-                    end
-                    if (assign_front_done && !stage_a_valid && !stage_b_valid && !write_valid) begin
-                        state <= NEXT;
-                    end
-                end
-                NEXT: begin
-                    if (last_context) begin
-                        state <= IDLE;
-                        done <= 1'b1;
-                    end else begin
-                        state <= COUNT;
-                        context_index <= context_index + 2'd1;
-                    end
-                end
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
+            state <= state_next;
+            in_idle <= (state_next == IDLE);
+            in_count <= (state_next == COUNT);
+            in_setup <= (state_next == SETUP);
+            in_merge <= (state_next == MERGE);
+            in_flush <= (state_next == FLUSH);
+            in_limit <= (state_next == LIMIT);
+            in_table <= (state_next == TABLE);
+            in_assign <= (state_next == ASSIGN);
+            in_next <= (state_next == NEXT);
+            done <= in_next && last_context;
+            if (in_idle) begin
+                context_index <= '0;
+            end else if (in_next) begin
+                context_index <= context_index + 2'd1;
+            end
+            count_done <= in_count && (count_done || front_last) && !big_ready;
+            assign_front_done <= in_assign && (assign_front_done || front_last);
         end
     end
 
-    assign busy = (state != IDLE);
+    assign busy = !in_idle;
     assign payload_bits = payload_total;
 
 endmodule

@@ -2,6 +2,7 @@
 
 module table_builder_large (
     input  logic        clk,
+    input  logic        rst,
     input  logic        clear,
     input  logic        insert,
     input  logic [11:0] insert_count,
@@ -20,32 +21,29 @@ module table_builder_large (
     logic [5:0]  scan;
     logic [11:0] pending_count;
     logic [4:0]  pending_order;
-    logic [5:0]  index;
-    logic [11:0] value;
-    logic [4:0]  value_order;
     logic [31:0] select;
     logic [31:0] match;
     logic [11:0] entry_count;
     logic [4:0]  entry_order;
+    logic [11:0] scan_count;
+    logic [4:0]  scan_order;
+    logic [5:0]  fetch_index;
     logic        greater;
-    logic        active;
     logic [4:0]  target;
 
     // Entries are kept in count order, equal counts in bin order
     assign ready = !scanning;
-    assign active = scanning || insert;
-    assign index = scanning ? scan : total - 6'd1;
-    assign value = scanning ? pending_count : insert_count;
-    assign value_order = scanning ? pending_order : total[4:0];
 
-    // One read path: the compared entry, the generator rank, or the bin found by order
+    // One read path: the entry to compare next, the bin found by order, or the generator rank
+    assign fetch_index = insert ? total - 6'd1 : scan - 6'd1;
+
     always_comb begin
         for (int i = 0; i < 32; i++) begin
             match[i] = (6'(i) < total) && (order[i] == arrival);
-            if (find) begin
+            if (insert || scanning) begin
+                select[i] = (fetch_index == 6'(i));
+            end else if (find) begin
                 select[i] = match[i];
-            end else if (active) begin
-                select[i] = (index == 6'(i));
             end else begin
                 select[i] = (rank == 5'(i));
             end
@@ -66,19 +64,22 @@ module table_builder_large (
 
     assign count_out = entry_count;
 
-    // Move a larger entry up one place a cycle, then place the new count
-    assign greater = !index[5] && (entry_count > value);
-    assign target = 5'(index + 6'd1);
+    // Move a larger entry up one place a cycle, then place the new count.
+    // The entry below is read a cycle ahead, so the compare starts at a flop.
+    assign greater = !scan[5] && (scan_count > pending_count);
+    assign target = 5'(scan + 6'd1);
 
     always_ff @(posedge clk) begin
-        if (active) begin
-            count[target] <= greater ? entry_count : value;
-            order[target] <= greater ? entry_order : value_order;
+        if (scanning) begin
+            count[target] <= greater ? scan_count : pending_count;
+            order[target] <= greater ? scan_order : pending_order;
         end
+        scan_count <= entry_count;
+        scan_order <= entry_order;
     end
 
     always_ff @(posedge clk) begin
-        if (clear) begin
+        if (rst || clear) begin
             total <= '0;
             scanning <= 1'b0;
         end else begin
@@ -86,10 +87,11 @@ module table_builder_large (
                 total <= total + 6'd1;
                 pending_count <= insert_count;
                 pending_order <= total[4:0];
-            end
-            if (active) begin
+                scanning <= 1'b1;
+                scan <= total - 6'd1;
+            end else if (scanning) begin
                 scanning <= greater;
-                scan <= index - 6'd1;
+                scan <= scan - 6'd1;
             end
         end
     end

@@ -49,8 +49,10 @@ module table_builder_lengths (
     logic [4:0]  partial_level;
     logic [4:0]  partial_sink;
     logic [4:0]  partial_index;
-    logic [8:0]  partial_half;
-    logic        partial_full;
+    logic [8:0]  partial_add;
+    logic [7:0]  partial_left;
+    logic [21:0] partial_first;
+    logic [21:0] partial_after;
     logic [16:1] nonzero;
     logic        found;
     logic [4:0]  top;
@@ -150,10 +152,24 @@ module table_builder_lengths (
     assign moves = ({1'b0, pairs} < read_value[0]) ? {1'b0, pairs} : read_value[0];
     assign full_span = ({1'b0, 9'd1 << plan_height}) - 10'd1;
     assign full = (plan_height <= 5'd7) && ({2'b0, pairs} >= full_span);
-    assign partial_index = (partial_budget == 8'd0) ? partial_level :
-                           partial_full ? partial_sink : partial_level + 5'd1;
-    assign partial_half = 9'd1 << (partial_height - 4'd1);
-    assign partial_full = (partial_height <= 4'd8) && ({1'b0, partial_budget} >= partial_half);
+
+    // Plan a partial step: the count to raise, by how much, and the budget left
+    function automatic logic [21:0] partial_plan(input logic [7:0] budget, input logic [3:0] height,
+                                                 input logic [4:0] level, input logic [4:0] sink);
+        logic [8:0] half;
+        logic       whole;
+        half = 9'd1 << (height - 4'd1);
+        whole = (height != 4'd0) && (height <= 4'd8) && ({1'b0, budget} >= half);
+        if (budget == 8'd0) begin
+            return {5'(level), 9'd1, 8'd0};
+        end else if (whole) begin
+            return {5'(sink), 9'(half), 8'(budget - half[7:0])};
+        end
+        return {5'(level + 5'd1), 9'd1, 8'(budget - 8'd1)};
+    endfunction
+
+    assign partial_first = partial_plan(pairs, plan_height[3:0], plan_split, plan_top - 5'd1);
+    assign partial_after = partial_plan(partial_left, partial_height - 4'd1, partial_level + 5'd1, partial_sink);
 
     always_comb begin
         for (int p = 0; p < 3; p++) begin
@@ -177,7 +193,7 @@ module table_builder_lengths (
             write_value[0] = 9'd1;
         end else if (partial) begin
             write_valid[0] = 1'b1;
-            write_value[0] = read_value[0] + (((partial_budget != 8'd0) && partial_full) ? partial_half : 9'd1);
+            write_value[0] = read_value[0] + partial_add;
         end else if (applying) begin
             write_valid[0] = 1'b1;
             write_valid[1] = 1'b1;
@@ -219,13 +235,11 @@ module table_builder_lengths (
         end else if (partial) begin
             if (partial_budget == 8'd0) begin
                 partial <= 1'b0;
-            end else if (partial_full) begin
-                partial_budget <= partial_budget - partial_half[7:0];
-            end else begin
-                partial_budget <= partial_budget - 8'd1;
             end
+            partial_budget <= partial_left;
             partial_height <= partial_height - 4'd1;
             partial_level <= partial_level + 5'd1;
+            {partial_index, partial_add, partial_left} <= partial_after;
         end else if (applying) begin
             applying <= 1'b0;
             if ((plan_height != 5'd1) && !full) begin
@@ -234,6 +248,7 @@ module table_builder_lengths (
                 partial_height <= plan_height[3:0];
                 partial_level <= plan_split;
                 partial_sink <= plan_top - 5'd1;
+                {partial_index, partial_add, partial_left} <= partial_first;
             end
         end else if (found) begin
             applying <= 1'b1;

@@ -7,6 +7,7 @@ module table_builder_queue (
     input  logic [1:0]  pops,
     input  logic [11:0] sum,
     input  logic [2:0]  sum_slot,
+    output logic [11:0] last_sum,
     output logic [11:0] head0,
     output logic [11:0] head1,
     output logic        head0_exists,
@@ -25,14 +26,16 @@ module table_builder_queue (
     logic [2:0]       head_slot;
     logic [2:0]       next_slot;
     logic [2:0]       last_slot;
+
     // Queue length, sums fetched ahead of the head, sums only in the memory
     logic [8:0]       length;
-    logic [8:0]       length_after_pops;
+    logic [8:0]       unread;
+    logic [2:0]       room_last;
+    logic [2:0]       room_sum;
     logic [3:0]       ahead;
     logic [6:0]       fetch;
     logic [8:0]       backlog;
     logic [1:0]       read_count;
-    logic [11:0]      last_sum;
     logic             read_valid;
     logic [2:0]       read_slot;
     logic             read_two;
@@ -42,8 +45,6 @@ module table_builder_queue (
     logic             capture_sum;
     logic [SLOTS-1:0] slot_write;
     logic [SLOTS-1:0] slot_pop;
-
-    assign length_after_pops = length - 9'(pops);
 
     // Heads of the queue
     assign head0_exists = (length != 9'd0);
@@ -59,10 +60,17 @@ module table_builder_queue (
     assign read_pair = fetch[6:1];
     assign read_count = read_enable ? (read_both ? 2'd2 : 2'd1) : 2'd0;
 
-    // Take the last sum while the memory writes it, and this sum directly
-    assign capture_last = (backlog - 9'(read_count) == 9'd1) && (length_after_pops <= 9'(SLOTS));
-    assign capture_sum = fire && (backlog - 9'(read_count) - 9'(capture_last) == 9'd0) &&
-                         (length_after_pops < 9'(SLOTS));
+    // Take the last sum while the memory writes it, and this sum directly.
+    // The room checks are decoded per pop count because the pops arrive late.
+    assign unread = backlog - 9'(read_count);
+    assign room_last[0] = (length <= 9'(SLOTS));
+    assign room_last[1] = (length <= 9'(SLOTS + 1));
+    assign room_last[2] = (length <= 9'(SLOTS + 2));
+    assign room_sum[0] = (length < 9'(SLOTS));
+    assign room_sum[1] = (length < 9'(SLOTS + 1));
+    assign room_sum[2] = (length < 9'(SLOTS + 2));
+    assign capture_last = (unread == 9'd1) && room_last[pops];
+    assign capture_sum = fire && ((unread == 9'd0) || capture_last) && room_sum[pops];
     assign last_slot = sum_slot - 3'd1;
 
     // Spare bits [15:8] of the first three bins hold the two sums of a word
@@ -110,9 +118,9 @@ module table_builder_queue (
         end else begin
             slot_valid <= (slot_valid & ~slot_pop) | slot_write;
             head_slot <= head_slot + 3'(pops);
-            length <= length_after_pops + 9'(fire);
+            length <= length - 9'(pops) + 9'(fire);
             ahead <= ahead - 4'(pops) + 4'(read_count) + 4'(capture_last) + 4'(capture_sum);
-            backlog <= backlog + 9'(fire) - 9'(read_count) - 9'(capture_last) - 9'(capture_sum);
+            backlog <= unread + 9'(fire) - 9'(capture_last) - 9'(capture_sum);
             fetch <= fetch + 7'(read_count) + 7'(capture_last) + 7'(capture_sum);
             read_valid <= read_enable;
         end

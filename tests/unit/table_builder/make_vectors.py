@@ -63,6 +63,26 @@ def fibonacci_counts(bins, occupied):
     return counts
 
 
+def runs_counts(runs, total=None):
+    # counts given as (count, bins) runs over all 256 bins, in a scrambled bin order
+    values = [count for count, bins in runs for _ in range(bins)]
+    assert len(values) == 256
+    while total is not None and sum(values) > total:
+        index = max(range(256), key=lambda i: values[i])
+        values[index] -= 1
+    counts = [0] * 256
+    for i, count in enumerate(values):
+        counts[(i * 101 + 7) % 256] = count
+    return counts
+
+
+# Count shapes that keep the length limit busy, found by a search on the model
+LIMIT_HARD_768 = [(18, 2), (15, 2), (14, 1), (13, 2), (12, 2), (11, 6), (10, 7), (9, 16), (6, 10), (5, 15),
+                  (3, 1), (2, 28), (1, 164)]
+LIMIT_HARD_683 = [(19, 2), (18, 3), (12, 1), (11, 2), (10, 7), (9, 16), (6, 7), (5, 13), (3, 3), (2, 25),
+                  (1, 177)]
+
+
 def worst_chunk_counts(contexts):
     # histogram of the model's worst-case chunk
     symbols, _, _ = model.coefficient_symbols(model.worst_case_table_coefficients())
@@ -159,6 +179,15 @@ def directed_cases(contexts):
     cases.append(("three heavy bins", 8, counts))
 
     if contexts == 3:
+        counts = [runs_counts(LIMIT_HARD_768), runs_counts(LIMIT_HARD_683), runs_counts(LIMIT_HARD_683, 597)]
+        cases.append(("every bin, hard length limit", 8, counts))
+
+        counts = empty(contexts)
+        counts[0] = [1] * 239 + [80 - i for i in range(17)]
+        counts[1] = [1] * 256
+        counts[2] = [1] * 256
+        cases.append(("every bin, large counts falling", 8, counts))
+
         cases.append(("model worst-case chunk", 12, worst_chunk_counts(3)))
         cases.append(("model worst-case chunk, limit 8", 8, worst_chunk_counts(3)))
     return cases

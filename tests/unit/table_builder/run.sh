@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Table builder unit test
-#
-# Usage: run.sh [--corrupt]
-# --corrupt flips one expected word, so the run must end in FAIL.
 
 set -euo pipefail
 
@@ -11,6 +8,7 @@ ROOT=$(cd "$HERE/../../.." && pwd)
 BUILD=$ROOT/build/unit_table_builder
 SOURCES="$ROOT/rtl/table_builder_buckets.sv $ROOT/rtl/table_builder_large.sv $ROOT/rtl/table_builder_queue.sv
          $ROOT/rtl/table_builder_lengths.sv $ROOT/rtl/table_builder.sv"
+# Flip one expected word with --corrupt to see the check fail
 CORRUPT=""
 if [ "${1:-}" = "--corrupt" ]; then
     CORRUPT="--corrupt"

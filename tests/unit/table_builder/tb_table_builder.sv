@@ -97,6 +97,15 @@ module tb_table_builder;
         end
     end
 
+    // Cycles spent in each state during the current case
+    int state_cycles [string];
+
+    always @(posedge clk) begin
+        if (busy) begin
+            state_cycles[dut.state.name()] = state_cycles[dut.state.name()] + 1;
+        end
+    end
+
     // Vectors and case names
     logic [63:0] vectors [1 << 17];
     string vector_file;
@@ -111,11 +120,16 @@ module tb_table_builder;
         string line;
         longint worst_cycles;
         int worst_case;
+        int worst_states [string];
+        int limit_cycles;
+        int limit_case;
 
         passed = 0;
         failed = 0;
         worst_cycles = 0;
         worst_case = 0;
+        limit_cycles = 0;
+        limit_case = 0;
 
         if (!$value$plusargs("vectors=%s", vector_file)) begin
             $fatal(1, "no +vectors= given");
@@ -147,7 +161,6 @@ module tb_table_builder;
             longint cycles;
             int done_pulses;
             int errors_before;
-            int stalls_before;
             bit ok;
             string name;
 
@@ -162,7 +175,7 @@ module tb_table_builder;
             end
             limit <= vectors[base][3:0];
             errors_before = access_errors;
-            stalls_before = merge_stalls;
+            state_cycles.delete();
             @(posedge clk);
             start <= 1'b1;
             started = cycle;
@@ -198,9 +211,6 @@ module tb_table_builder;
             if (done_pulses != 1) begin
                 $display("    done high for %0d cycles after %0d cycles", done_pulses, cycles);
             end
-            if (merge_stalls != stalls_before) begin
-                $display("    %0d merge stalls", merge_stalls - stalls_before);
-            end
             $display("  %-4s %4d cycles  %s", ok ? "ok" : "FAIL", cycles, name);
             if (ok) begin
                 passed++;
@@ -210,11 +220,29 @@ module tb_table_builder;
             if (cycles > worst_cycles) begin
                 worst_cycles = cycles;
                 worst_case = index;
+                worst_states = state_cycles;
+            end
+            if (state_cycles.exists("LIMIT") && (state_cycles["LIMIT"] > limit_cycles)) begin
+                limit_cycles = state_cycles["LIMIT"];
+                limit_case = index;
             end
         end
 
         $display("worst case %0d cycles (%s)", worst_cycles,
                  (worst_case < names.size()) ? names[worst_case] : "");
+        begin
+            string line_out;
+            string state_name;
+            line_out = "  cycles by state:";
+            if (worst_states.first(state_name) != 0) begin
+                do begin
+                    line_out = {line_out, $sformatf(" %s %0d", state_name, worst_states[state_name])};
+                end while (worst_states.next(state_name) != 0);
+            end
+            $display("%s", line_out);
+        end
+        $display("most length-limit cycles %0d (%s)", limit_cycles,
+                 (limit_case < names.size()) ? names[limit_case] : "");
         $display("merge stalls %0d (%0d waiting for a node), access errors %0d",
                  merge_stalls, queue_stalls, access_errors);
         $display("%0d passed, %0d failed", passed, failed);

@@ -19,6 +19,7 @@ module clock_reset (
     logic u_divider_flop;
     logic phase;
     logic [2:0] cfg_hold;
+    logic cfg_reset_request;
     logic cfg_reset_register;
 
     // Synchronize both reset inputs on core_clk
@@ -69,7 +70,7 @@ module clock_reset (
     assign divider_phase = phase | test_mode;
 
     // Stretch the cfg reset past the divider restart
-    // The divider restarts as soon as the synchronized cfg reset ends, so four more
+    // The divider may be stopped until the synchronized cfg reset ends, so four more
     // core cycles give the cfg flops two cfg_clk edges in reset.
     always_ff @(posedge core_clk) begin
         if (cfg_reset_sync) begin
@@ -80,10 +81,19 @@ module clock_reset (
     end
 
     always_ff @(posedge core_clk) begin
-        cfg_reset_register <= cfg_reset_sync | (cfg_hold != 3'd0);
+        cfg_reset_request <= cfg_reset_sync | (cfg_hold != 3'd0);
+    end
+
+    // End the cfg reset on a cfg_clk edge
+    // The AXI ready outputs are decoded from this reset. Released by a core_clk flop, it
+    // would change on the shared edge, and a zero-delay simulation would then disagree
+    // with the hardware about whether the first transfer was accepted. The core_clk term
+    // still asserts the reset while cfg_clk is stopped.
+    always_ff @(posedge cfg_clk) begin
+        cfg_reset_register <= cfg_reset_request;
     end
 
     assign core_rst = core_reset_sync;
-    assign cfg_rst = cfg_reset_register;
+    assign cfg_rst = cfg_reset_request | cfg_reset_register;
 
 endmodule

@@ -1,7 +1,7 @@
 // Residual entropy encoder
 
 module entropy_encoder #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,

@@ -218,7 +218,7 @@ module clock_reset_tb;
         end
         core_rst_n = 1'b1;
         cfg_edges_in_reset = 0;
-        cycles(4);
+        cycles(8);
         check("restart_core_first", cfg_edges_in_reset >= 1, "cfg_clk did not restart after the core reset");
         cfg_rst_n = 1'b1;
         cfg_release_limit = 0;

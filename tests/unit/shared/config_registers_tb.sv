@@ -147,6 +147,24 @@ module config_registers_tb;
                $sformatf("%s read 0x%08x, expected 0x%08x", text, actual, expected));
     endtask
 
+    // Slave outputs must not move between the last core_clk fall and the cfg_clk edge
+    // A master samples them there, so a change would let the two sides disagree. Only a
+    // reset that starts may drop them there, and it drops the transfer anyway.
+    logic [4:0] outputs_before;
+    int         cfg_low_cycles = 0;
+
+    always @(negedge core_clk) begin
+        outputs_before = {awready, wready, arready, bvalid, rvalid};
+        cfg_low_cycles = cfg_rst_n ? 0 : cfg_low_cycles + 1;
+    end
+
+    always @(posedge cfg_clk) begin
+        if (core_rst_n !== 1'bx && (cfg_rst_n && cfg_low_cycles == 0 || (outputs_before & ~{awready, wready, arready, bvalid, rvalid}) == '0)) begin
+            check("ready_stable", {awready, wready, arready, bvalid, rvalid} == outputs_before,
+                  "a handshake output changed at the cfg_clk edge");
+        end
+    end
+
     // Expected register contents
     logic [31:0] model_lane_enable;
     logic [31:0] model_code_limit;

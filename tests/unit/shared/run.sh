@@ -1,5 +1,6 @@
 #!/bin/bash
 # Shared unit testbenches
+# Run with the argument negative to break each check once and see it fail.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 

@@ -2,7 +2,9 @@
 
 module entropy_encoder_tb;
 
-    localparam int LANES = 4;
+    localparam int LANES = 3;
+    localparam int PORTS = 4;
+    localparam logic [3:0] ALL_LANES = 4'((1 << LANES) - 1);
 
     localparam logic [7:0] VERSION = 8'h00;
     localparam logic [7:0] LANE_ENABLE = 8'h04;
@@ -15,7 +17,7 @@ module entropy_encoder_tb;
     localparam logic [7:0] SATURATED_COEFFICIENTS = 8'h34;
     localparam logic [7:0] SIZE_FIELDS = 8'h3C;
 
-    localparam logic [31:0] VERSION_VALUE = 32'h0001_0004;
+    localparam logic [31:0] VERSION_VALUE = {16'h0001, 8'h00, 8'(LANES)};
     localparam logic [31:0] DEFAULT_LOQ0 = 32'h0037_FF0E;
     localparam logic [31:0] DEFAULT_LOQ1 = 32'h001B_7E87;
     localparam logic [1:0] OKAY = 2'd0;
@@ -52,11 +54,11 @@ module entropy_encoder_tb;
     always @(posedge core_clk) cycle <= cycle + 1;
 
     // Design
-    logic [15:0]  coef_tdata [LANES];
-    logic         coef_tvalid [LANES];
-    logic         coef_tlast [LANES];
-    logic [31:0]  coef_tuser [LANES];
-    logic         coef_tready [LANES];
+    logic [15:0]  coef_tdata [PORTS];
+    logic         coef_tvalid [PORTS];
+    logic         coef_tlast [PORTS];
+    logic [31:0]  coef_tuser [PORTS];
+    logic         coef_tready [PORTS];
     logic [127:0] payload_tdata;
     logic [15:0]  payload_tkeep;
     logic         payload_tvalid;
@@ -162,6 +164,11 @@ module entropy_encoder_tb;
     int          lane_next_index [LANES];
     bit          lane_finished [LANES];
 
+    string       load_folder;
+    int          load_count;
+    int          lanes_loaded;
+    event        load_request;
+
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         coefficient_driver #(.LANE(lane)) u_driver (
             .clk            (core_clk),
@@ -186,6 +193,20 @@ module entropy_encoder_tb;
             lane_next_index[lane] = u_driver.next_index;
             lane_finished[lane] = u_driver.finished;
         end
+
+        // Load this lane's chunks of the case being prepared
+        always @(load_request) begin
+            u_driver.load(load_folder, load_count);
+            lanes_loaded++;
+        end
+    end
+
+    // Hold the ports without a lane idle
+    for (genvar port = LANES; port < PORTS; port++) begin : g_idle
+        assign coef_tdata[port] = '0;
+        assign coef_tvalid[port] = 1'b0;
+        assign coef_tlast[port] = 1'b0;
+        assign coef_tuser[port] = '0;
     end
 
     payload_scoreboard u_scoreboard (
@@ -313,8 +334,8 @@ module entropy_encoder_tb;
         core_low_cycles = 0;
         cfg_low_cycles = 0;
         core_release_cycle = 0;
-        core_enables = 4'hF;
-        register_enables = 4'hF;
+        core_enables = ALL_LANES;
+        register_enables = ALL_LANES;
         enables_settled_cycle = 0;
         last_cfg_edge = -100.0;
         cfg_edges = 0;
@@ -341,6 +362,10 @@ module entropy_encoder_tb;
                 fail($sformatf("coef%0d_tready high during the core reset or the bank clear", lane));
             if (coef_tready[lane] && !core_enables[lane] && cycle > enables_settled_cycle)
                 fail($sformatf("coef%0d_tready high on a disabled lane", lane));
+        end
+        for (int port = LANES; port < PORTS; port++) begin
+            if (coef_tready[port] !== 1'b0)
+                fail($sformatf("coef%0d_tready is %b on a port without a lane", port, coef_tready[port]));
         end
         if (cfg_low_cycles >= HOLD_LATENCY && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
             fail("register port active during the register-domain reset");
@@ -481,12 +506,17 @@ module entropy_encoder_tb;
         gates_open = '0;
         for (int lane = 0; lane < LANES; lane++)
             lane_has_chunks[lane] = 1'b0;
-        for (int index = 0; index < chunk_count; index++)
-            lane_has_chunks[chunk_table[index][35:32]] = 1'b1;
-        g_lane[0].u_driver.load(folder, chunk_count);
-        g_lane[1].u_driver.load(folder, chunk_count);
-        g_lane[2].u_driver.load(folder, chunk_count);
-        g_lane[3].u_driver.load(folder, chunk_count);
+        for (int index = 0; index < chunk_count; index++) begin
+            if (chunk_table[index][35:32] >= LANES)
+                fail($sformatf("case %s puts chunk %0d on lane %0d of %0d", name, index, chunk_table[index][35:32], LANES));
+            else
+                lane_has_chunks[chunk_table[index][35:32]] = 1'b1;
+        end
+        load_folder = folder;
+        load_count = chunk_count;
+        lanes_loaded = 0;
+        -> load_request;
+        wait (lanes_loaded == LANES);
         u_scoreboard.load(folder, int'(summary[1]), int'(summary[21]), int'(summary[2]), int'(summary[22]),
                           sequence_offset);
         $display("case %s: %0d chunks, %0d coefficients, %0d size fields, sequence from %0d",
@@ -570,7 +600,7 @@ module entropy_encoder_tb;
     task automatic finish_case(input bit check_counters = 1'b1);
         logic [31:0] status;
         int attempt;
-        while (!u_scoreboard.done() || !(lane_finished[0] && lane_finished[1] && lane_finished[2] && lane_finished[3]))
+        while (!u_scoreboard.done() || !all_finished())
             step();
         step(20);
         for (attempt = 0; attempt < 200; attempt++) begin
@@ -590,6 +620,13 @@ module entropy_encoder_tb;
         $display("case %s: %0d lane chunks and %0d size fields match, done at cycle %0d",
                  case_name, u_scoreboard.lane_received, u_scoreboard.field_received, cycle);
     endtask
+
+    function automatic bit all_finished();
+        for (int lane = 0; lane < LANES; lane++)
+            if (!lane_finished[lane])
+                return 1'b0;
+        return 1'b1;
+    endfunction
 
     task automatic check_counter_values();
         string names [8];
@@ -643,6 +680,7 @@ module entropy_encoder_tb;
 
     // Power-up with both resets together
     task automatic power_up(input int length);
+        logic [31:0] version;
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
         cfg_in_reset = 1'b1;
@@ -662,6 +700,14 @@ module entropy_encoder_tb;
         $display("reset: both resets released after %0d cycles", length);
         wait_lanes_ready();
         check_register(STATUS, 0, CORE_RESET | BUSY, "after the bank clear");
+
+        // Compare the lane count of the design with the bench
+        read_register(VERSION, version);
+        $display("reset: VERSION reads %h, %0d lanes", version, version[7:0]);
+        if (version[7:0] != 8'(LANES)) begin
+            fail($sformatf("VERSION gives %0d lanes, the bench is built for %0d", version[7:0], LANES));
+            finish_bench();
+        end
     endtask
 
     // Core reset alone; the source drops its chunk and restarts at sequence 0
@@ -691,15 +737,15 @@ module entropy_encoder_tb;
         cfg_rst_n = 1'b1;
         cfg_in_reset = 1'b0;
         cfg_release_cycle = cycle;
-        register_enables = 4'hF;
-        core_enables = 4'hF;
+        register_enables = ALL_LANES;
+        core_enables = ALL_LANES;
         if (core_rst_n && cfg_edges - edges < length - 2)
             fail($sformatf("cfg_clk_out gave %0d edges in a register reset of %0d cycles", cfg_edges - edges, length));
     endtask
 
     task automatic check_reset_values();
         check_register(VERSION, VERSION_VALUE);
-        check_register(LANE_ENABLE, 32'hF);
+        check_register(LANE_ENABLE, 32'(ALL_LANES));
         check_register(CODE_LIMIT, 32'd12);
         check_register(COUNTER_CLEAR, 32'h0);
         check_register(LOQ0_GEOMETRY, DEFAULT_LOQ0);
@@ -707,9 +753,9 @@ module entropy_encoder_tb;
         $display("registers: reset values read back");
     endtask
 
-    // Sustained workload (DR-1 edge tiles on lane 3, DR-6 LoQ-0 and LoQ-1 in turn, DR-13)
+    // Sustained workload (DR-1 edge tiles, DR-6 LoQ-0 and LoQ-1 in turn, DR-13)
     task automatic run_workload();
-        $display("workload: sparse layers of LoQ-0 and of a 3840-wide LoQ-1 plane on four lanes");
+        $display("workload: sparse layers of LoQ-0 and of a 3840-wide LoQ-1 plane on %0d lanes", LANES);
         play_case("workload");
         report_rate("coefficients_per_cycle");
     endtask
@@ -761,8 +807,8 @@ module entropy_encoder_tb;
                     symbols += longint'(u_scoreboard.lane_chunks[chunk][47:32]) - 16;
                 density = real'(symbols) / real'(summary[10]);
                 formula = 8192.0 / ((8192.0 - 4096.0 / density) > 512.0 * density ? 8192.0 - 4096.0 / density : 512.0 * density);
-                if (formula > 4.0)
-                    formula = 4.0;
+                if (formula > real'(LANES))
+                    formula = real'(LANES);
                 $display("case %s: %0.3f symbols a coefficient, the specification's rate formula gives %0.3f",
                          case_name, density, formula);
             end
@@ -828,12 +874,12 @@ module entropy_encoder_tb;
         step(8);
         write_register(LOQ1_GEOMETRY, 32'h003F_0E05);
         write_register(CODE_LIMIT, 32'd9);
-        set_enables(4'h7);
-        check_register(LANE_ENABLE, 32'h7, '1, "written during the core reset");
+        set_enables(4'h3);
+        check_register(LANE_ENABLE, 32'h3, '1, "written during the core reset");
         check_register(CODE_LIMIT, 32'd9, '1, "written during the core reset");
         check_register(STATUS, CORE_RESET, CORE_RESET | BUSY, "during the core reset");
         next_sequence = 0;
-        prepare_case("resets_three_lanes", 1'b1, 1'b0);
+        prepare_case("resets_two_lanes", 1'b1, 1'b0);
         step(4);
         core_rst_n = 1'b1;
         core_release_cycle = cycle;
@@ -845,7 +891,7 @@ module entropy_encoder_tb;
         $display("resets: register reset alone returns the enables to all ones once idle");
         cfg_reset(4);
         step(8);
-        check_register(LANE_ENABLE, 32'hF, '1, "after the register reset");
+        check_register(LANE_ENABLE, 32'(ALL_LANES), '1, "after the register reset");
         play_case("resets_short");
 
         $display("resets: minimum-length resets in each phase of a register transfer");
@@ -896,8 +942,8 @@ module entropy_encoder_tb;
                     next_sequence = 0;
                 end
                 if (registers) begin
-                    register_enables = 4'hF;
-                    core_enables = 4'hF;
+                    register_enables = ALL_LANES;
+                    core_enables = ALL_LANES;
                 end
             end
         join
@@ -921,7 +967,7 @@ module entropy_encoder_tb;
         check_reset_values();
         write_register(LANE_ENABLE, 32'hFFFF_FFF5);
         check_register(LANE_ENABLE, 32'h5);
-        write_register(LANE_ENABLE, 32'hF);
+        write_register(LANE_ENABLE, 32'(ALL_LANES));
         for (int limit = 8; limit <= 12; limit++) begin
             write_register(CODE_LIMIT, limit);
             check_register(CODE_LIMIT, limit);
@@ -949,7 +995,7 @@ module entropy_encoder_tb;
         u_master.write_split(LOQ0_GEOMETRY, 32'h0000_0000, 4'b0010, 0, 0, response, completed);
         check_register(LOQ0_GEOMETRY, 32'h003B_00DD, '1, "strobes 0010");
         u_master.write_split(LANE_ENABLE, 32'h0000_0000, 4'b1110, 0, 0, response, completed);
-        check_register(LANE_ENABLE, 32'hF, '1, "strobes 1110");
+        check_register(LANE_ENABLE, 32'(ALL_LANES), '1, "strobes 1110");
 
         $display("registers: read-only, write-only and unmapped addresses");
         write_register(VERSION, 32'h0, SLVERR);
@@ -991,7 +1037,7 @@ module entropy_encoder_tb;
                  u_master.read_accept_cycle, u_master.write_accept_cycle, data);
         check_register(CODE_LIMIT, 32'd8);
 
-        $display("registers: counters with four lanes in step, events in the same cycles");
+        $display("registers: counters with every lane in step, events in the same cycles");
         play_case("registers_step");
         write_register(STATUS, LENGTH_ERROR);
         check_register(STATUS, SATURATED, STICKY, "after the W1C of LENGTH_ERROR");
@@ -1009,7 +1055,7 @@ module entropy_encoder_tb;
         step(200);
         check_register(STATUS, BUSY, BUSY, "in traffic");
         write_register(LANE_ENABLE, 32'h3, SLVERR);
-        check_register(LANE_ENABLE, 32'hF, '1, "after a refused enable write");
+        check_register(LANE_ENABLE, 32'(ALL_LANES), '1, "after a refused enable write");
         serve_gates();
         finish_case();
 
@@ -1024,7 +1070,9 @@ module entropy_encoder_tb;
         write_register(STATUS, SATURATED);
         check_register(STATUS, SATURATED, SATURATED, "W1C while saturating coefficients keep coming");
         finish_case(1'b0);
-        total = lane_saturated[0] + lane_saturated[1] + lane_saturated[2] + lane_saturated[3];
+        total = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            total += lane_saturated[lane];
         read_register(SATURATED_COEFFICIENTS, data);
         if (data < total - lower || data > total - upper)
             fail($sformatf("SATURATED_COEFFICIENTS %0d after a clear in traffic, expected %0d to %0d",
@@ -1079,12 +1127,12 @@ module entropy_encoder_tb;
         play_case("size_field");
     endtask
 
-    // Dense chunk then a short edge chunk on one lane, and three lanes enabled (DR-1, DR-6, R2-5)
+    // Dense chunk then a short edge chunk on one lane, and two lanes enabled (DR-1, DR-6, R2-5)
     task automatic run_edge_tiles();
-        $display("edge_tiles: dense edge tiles and 1,344-coefficient corners on lane 3");
+        $display("edge_tiles: dense tiles followed on their lanes by edge tiles and 1,344-coefficient corners");
         play_case("edge_dense");
         report_rate("edge_dense_coefficients_per_cycle");
-        $display("edge_tiles: enables changed between segments, three lanes across the sequence wrap");
+        $display("edge_tiles: enables changed between segments, two lanes across the sequence wrap");
         play_case("edge_enables");
     endtask
 

@@ -14,7 +14,8 @@ import entropy_model as model  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 DEFAULT_LOQ0 = 0x0037FF0E
 DEFAULT_LOQ1 = 0x001B7E87
-LANES = 4
+LANES = 3
+ALL_LANES = (1 << LANES) - 1
 
 LANE_ENABLE = 0x04
 CODE_LIMIT = 0x08
@@ -112,12 +113,15 @@ class Chunk:
 
 
 class Run:
-    """Sequence and rotation state of the block between the cases of one run."""
+    """Sequence and rotation state of the block between the cases of one run.
+
+    The rotation carries from case to case, so the cases of a run must be made in the order the bench plays them.
+    """
 
     def __init__(self):
         self.sequence = 0
         self.lane = None
-        self.enables = 0xF
+        self.enables = ALL_LANES
 
     def core_reset(self):
         self.sequence = 0
@@ -125,7 +129,7 @@ class Run:
 
 
 class Case:
-    def __init__(self, run, name, loq0=DEFAULT_LOQ0, loq1=DEFAULT_LOQ1, limit=12, enables=0xF):
+    def __init__(self, run, name, loq0=DEFAULT_LOQ0, loq1=DEFAULT_LOQ1, limit=12, enables=ALL_LANES):
         self.run = run
         self.name = name
         self.config = {"loq0": loq0, "loq1": loq1, "limit": limit, "enables": enables}
@@ -376,15 +380,28 @@ def finish(case):
     return case
 
 
+def print_edge_lanes(case):
+    # show which lane takes each short chunk and what that lane coded before it
+    previous = {}
+    for chunk in case.chunks:
+        size = tile_size(chunk)
+        if size < 8192:
+            before = previous.get(chunk.lane)
+            after = "after %5d coefficients of %4d symbols" % (tile_size(before), symbol_count(before.values)) if before else "first on its lane"
+            print("    tag %08x: %5d coefficients on lane %d, %s" % (chunk.tag, size, chunk.lane, after))
+        previous[chunk.lane] = chunk
+
+
 # Runs
 
 def workload(rng):
-    # LoQ-0 layer, then a LoQ-1 layer of a 3840-wide plane whose edge tiles fall on lane 3
+    # LoQ-0 layer, then two rows of a 3840-wide LoQ-1 plane, whose edge tiles move from lane to lane
     run = Run()
     case = Case(run, "workload", loq0=geometry(4, 1, 128, 64), loq1=geometry(8, 2, 64, 64))
     case.layer(lambda count: sparse(rng, count), 0, 0, 0)
     case.layer(lambda count: sparse(rng, count), 0, 1, 0)
     finish(case)
+    print_edge_lanes(case)
 
 
 def table_build(rng):
@@ -447,23 +464,24 @@ def resets(rng):
     finish(case)
 
     # short traffic after each minimum-length reset
+    # Give every lane exactly one chunk, because the case is replayed after a register reset alone, which keeps the rotation.
     run.core_reset()
-    case = Case(run, "resets_short", loq0=geometry(1, 4, 2, 20), limit=11)
+    case = Case(run, "resets_short", loq0=geometry(1, LANES, 2, 20), limit=11)
     case.layer(lambda count: sparse(rng, count, 0.4), 2, 0, 2)
     finish(case)
 
     # enables and limit written while the core is held in reset
     run.core_reset()
-    case = Case(run, "resets_three_lanes", loq1=geometry(1, 6, 8, 64), limit=9, enables=0x7)
+    case = Case(run, "resets_two_lanes", loq1=geometry(1, 6, 8, 64), limit=9, enables=0x3)
     case.layer(lambda count: sparse(rng, count, 0.3), 3, 1, 3)
     finish(case)
 
 
 def registers(rng):
     run = Run()
-    tall = geometry(1, 16, 64, 64)
+    tall = geometry(1, 4 * LANES, 64, 64)
 
-    # four lanes in step, so that events of all lanes fall in the same cycles
+    # every lane in step, so that events of all lanes fall in the same cycles
     case = Case(run, "registers_step", loq0=tall)
     rounds = [
         ("early", saturating(rng, 4096, 0.2), 700),
@@ -477,13 +495,8 @@ def registers(rng):
         if name == "late":
             values = values[:4096] + [value if -8192 <= value <= 8192 else 5 for value in values[4096:]]
         for _ in range(LANES):
-            case.send(values, 0, 0, 0, 0, row, row == 15, beats=beats)
+            case.send(values, 0, 0, 0, 0, row, row == 4 * LANES - 1, beats=beats)
             row += 1
-    finish(case)
-
-    # saturating coefficients in every cycle while the counters are cleared
-    case = Case(run, "registers_clear", loq0=geometry(1, 16, 8, 64))
-    case.layer(lambda count: [20000] * count, 0, 0, 1)
     finish(case)
 
     # limit and geometry written while chunks are in flight, enable write refused
@@ -494,6 +507,11 @@ def registers(rng):
     columns, rows, width, height = geometry_fields(case.config["loq0"])
     for row in range(len(sent), rows):
         case.send(sparse(rng, width * height), 1, 0, 2, 0, row, row == rows - 1)
+    finish(case)
+
+    # saturating coefficients in every cycle while the counters are cleared
+    case = Case(run, "registers_clear", loq0=geometry(1, 16, 8, 64))
+    case.layer(lambda count: [20000] * count, 0, 0, 1)
     finish(case)
 
 
@@ -507,10 +525,10 @@ def framing(rng):
         row[0] += 1
         return chunk
 
-    for _ in range(4):
+    for _ in range(LANES):
         tile(sparse(rng, 1024, 0.3))
 
-    # early tlast, then lanes 1 and 2 swapped
+    # early tlast on lane 0, then lanes 1 and 2 swapped
     tile(sparse(rng, 1024, 0.3), beats=700)
     tile(sparse(rng, 1024, 0.3), lane=2)
     tile(sparse(rng, 1024, 0.3), lane=1)
@@ -525,7 +543,7 @@ def framing(rng):
 
     # a sequence number that no lane ever holds
     case.skip_sequence()
-    for _ in range(12):
+    while row[0] < 24:
         tile(sparse(rng, 1024, 0.3))
     tile(sparse(rng, 1024, 0.3), last=True)
     finish(case)
@@ -591,21 +609,22 @@ def size_field(rng):
 def edge_tiles(rng):
     run = Run()
 
-    # a 1920x1080-like LoQ-0 plane cut to two rows: lane 3 takes a dense edge tile, then the 1,344 corner
+    # a 1920x1080-like LoQ-0 plane cut to two rows: dense tiles followed on their lane by short edge and last-row tiles
     case = Case(run, "edge_dense", loq0=geometry(4, 2, 96, 14))
     dense = lambda count: with_symbols(rng, count, min(2040, count // 3), limit=2048)
     case.layer(dense, 0, 0, 0)
     case.layer(dense, 0, 0, 1)
     finish(case)
+    print_edge_lanes(case)
 
-    # six chunks, then three lanes across the wrap of the sequence number, then four again
+    # six chunks, then lanes 0 and 2 across the wrap of the sequence number, then all three again
     case = Case(run, "edge_enables", loq1=geometry(1, 6, 8, 64))
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 0)
-    case.write(LANE_ENABLE, 0xB, idle=True)
+    case.write(LANE_ENABLE, 0x5, idle=True)
     case.jump_sequence(4090)
     case.write(LOQ1_GEOMETRY, geometry(1, 9, 8, 64))
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 1)
-    case.write(LANE_ENABLE, 0xF, idle=True)
+    case.write(LANE_ENABLE, ALL_LANES, idle=True)
     case.write(LOQ1_GEOMETRY, geometry(1, 4, 8, 64))
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 2)
     finish(case)

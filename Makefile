@@ -33,7 +33,7 @@ mutants:
 include flow/flow.mk
 
 # Everything that CI runs
-ci: model-test bench place-check
+ci: model-test unit-test bench place-check
 
 clean:
 	rm -rf build/*

@@ -8,6 +8,7 @@ module clock_reset (
     output logic cfg_clk,
     output logic core_rst,
     output logic cfg_rst,
+    output logic cfg_port_reset,
     output logic divider_phase
 );
 
@@ -16,6 +17,8 @@ module clock_reset (
     logic core_reset_sync;
     logic cfg_reset_sync;
     logic both_reset;
+    logic [2:0] divider_stop_delay;
+    logic divider_stop;
     logic u_divider_flop;
     logic phase;
     logic [2:0] cfg_hold;
@@ -39,10 +42,19 @@ module clock_reset (
     assign cfg_reset_sync = ~cfg_reset_sync_n;
     assign both_reset = core_reset_sync & cfg_reset_sync;
 
+    // Stop the divider three core cycles late
+    // cfg_clk then makes one more rising edge after the cfg reset request is raised,
+    // so the cfg_clk register of that request holds 1 while the clock is stopped.
+    always_ff @(posedge core_clk) begin
+        divider_stop_delay <= {divider_stop_delay[1:0], both_reset};
+    end
+
+    assign divider_stop = divider_stop_delay[2];
+
     // Divide core_clk by two
     // The register keeps the instance name that the clock constraints look for.
     always_ff @(posedge core_clk) begin
-        if (both_reset) begin
+        if (divider_stop) begin
             u_divider_flop <= 1'b0;
         end else begin
             u_divider_flop <= ~u_divider_flop;
@@ -60,7 +72,7 @@ module clock_reset (
     // The copy is high in the core cycle that follows a rising cfg_clk edge, so a
     // cfg_clk strobe seen there acts once. In test mode cfg_clk is core_clk.
     always_ff @(posedge core_clk) begin
-        if (both_reset) begin
+        if (divider_stop) begin
             phase <= 1'b0;
         end else begin
             phase <= ~phase;
@@ -95,5 +107,10 @@ module clock_reset (
 
     assign core_rst = core_reset_sync;
     assign cfg_rst = cfg_reset_request | cfg_reset_register;
+
+    // Hold the AXI4-Lite readies low from the cfg_clk register alone
+    // A core_clk term would change the ready outputs between cfg_clk edges, inside the
+    // output budget of the register master.
+    assign cfg_port_reset = cfg_reset_register;
 
 endmodule

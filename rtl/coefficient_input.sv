@@ -30,10 +30,16 @@ module coefficient_input (
     logic [15:0] main_data;
     logic        main_last;
     logic [31:0] main_user;
+    logic [6:0]  main_width_minus_one;
+    logic [5:0]  main_height_minus_one;
+    logic [3:0]  main_limit;
     logic        spare_valid;
     logic [15:0] spare_data;
     logic        spare_last;
     logic [31:0] spare_user;
+    logic [6:0]  spare_width_minus_one;
+    logic [5:0]  spare_height_minus_one;
+    logic [3:0]  spare_limit;
 
     logic        in_chunk;
     logic        dropping;
@@ -46,22 +52,23 @@ module coefficient_input (
     logic        take;
     logic        main_free;
 
-    // Size the tile of a first beat
+    // Size the tile of every beat as the port accepts it.
+    // A first beat can wait in the buffer while the registers change, so the settings travel with the beat.
     logic [21:0] geometry;
-    logic [6:0]  first_width_minus_one;
-    logic [5:0]  first_height_minus_one;
+    logic [6:0]  port_width_minus_one;
+    logic [5:0]  port_height_minus_one;
 
-    assign geometry = main_user[14] ? geometry_loq1 : geometry_loq0;
-    assign first_width_minus_one = (main_user[22:19] == geometry[3:0]) ? geometry[15:9] : 7'd127;
-    assign first_height_minus_one = (main_user[27:23] == geometry[8:4]) ? geometry[21:16] : 6'd63;
+    assign geometry = coef_tuser[14] ? geometry_loq1 : geometry_loq0;
+    assign port_width_minus_one = (coef_tuser[22:19] == geometry[3:0]) ? geometry[15:9] : 7'd127;
+    assign port_height_minus_one = (coef_tuser[27:23] == geometry[8:4]) ? geometry[21:16] : 6'd63;
 
     // Check the beat count
     logic [6:0] current_width_minus_one;
     logic [5:0] current_height_minus_one;
     logic       end_by_count;
 
-    assign current_width_minus_one = in_chunk ? width_minus_one : first_width_minus_one;
-    assign current_height_minus_one = in_chunk ? height_minus_one : first_height_minus_one;
+    assign current_width_minus_one = in_chunk ? width_minus_one : main_width_minus_one;
+    assign current_height_minus_one = in_chunk ? height_minus_one : main_height_minus_one;
     assign end_by_count = (column == current_width_minus_one) && (row == current_height_minus_one);
 
     // Hand a beat to the coder
@@ -78,7 +85,7 @@ module coefficient_input (
     assign beat_last = end_by_count || main_last;
     assign beat_length_error = end_by_count != main_last;
     assign chunk_tag = main_user;
-    assign chunk_limit = code_limit;
+    assign chunk_limit = main_limit;
 
     // Buffer port beats
     always_ff @(posedge clk) begin
@@ -109,16 +116,25 @@ module coefficient_input (
                 main_data <= spare_data;
                 main_last <= spare_last;
                 main_user <= spare_user;
+                main_width_minus_one <= spare_width_minus_one;
+                main_height_minus_one <= spare_height_minus_one;
+                main_limit <= spare_limit;
             end
         end else if (push) begin
             if (main_free) begin
                 main_data <= coef_tdata;
                 main_last <= coef_tlast;
                 main_user <= coef_tuser;
+                main_width_minus_one <= port_width_minus_one;
+                main_height_minus_one <= port_height_minus_one;
+                main_limit <= code_limit;
             end else begin
                 spare_data <= coef_tdata;
                 spare_last <= coef_tlast;
                 spare_user <= coef_tuser;
+                spare_width_minus_one <= port_width_minus_one;
+                spare_height_minus_one <= port_height_minus_one;
+                spare_limit <= code_limit;
             end
         end
     end
@@ -171,8 +187,8 @@ module coefficient_input (
     // Keep the tile size
     always_ff @(posedge clk) begin
         if (take && !in_chunk && !dropping) begin
-            width_minus_one <= first_width_minus_one;
-            height_minus_one <= first_height_minus_one;
+            width_minus_one <= main_width_minus_one;
+            height_minus_one <= main_height_minus_one;
         end
     end
 

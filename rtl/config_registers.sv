@@ -5,6 +5,7 @@ module config_registers #(
 ) (
     input  logic             cfg_clk,
     input  logic             cfg_rst,
+    input  logic             cfg_port_reset,
     input  logic             core_clk,
     input  logic             core_rst,
     input  logic             divider_phase,
@@ -112,9 +113,9 @@ module config_registers #(
     logic [31:0] read_value;
     logic        read_error;
 
-    assign awready = ~cfg_rst & ~aw_held & ~bvalid;
-    assign wready = ~cfg_rst & ~w_held & ~bvalid;
-    assign arready = ~cfg_rst & ~ar_held & ~rvalid;
+    assign awready = ~cfg_port_reset & ~aw_held & ~bvalid;
+    assign wready = ~cfg_port_reset & ~w_held & ~bvalid;
+    assign arready = ~cfg_port_reset & ~ar_held & ~rvalid;
 
     // Hold the write address and data
     always_ff @(posedge cfg_clk) begin

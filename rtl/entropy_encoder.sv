@@ -67,6 +67,7 @@ module entropy_encoder #(
     logic cfg_clk;
     logic core_rst;
     logic cfg_rst;
+    logic cfg_port_reset;
     logic divider_phase;
 
     // Configuration
@@ -132,6 +133,7 @@ module entropy_encoder #(
         .cfg_clk      (cfg_clk),
         .core_rst     (core_rst),
         .cfg_rst      (cfg_rst),
+        .cfg_port_reset (cfg_port_reset),
         .divider_phase(divider_phase)
     );
 
@@ -142,6 +144,7 @@ module entropy_encoder #(
     ) u_config_registers (
         .cfg_clk             (cfg_clk),
         .cfg_rst             (cfg_rst),
+        .cfg_port_reset (cfg_port_reset),
         .core_clk            (core_clk),
         .core_rst            (core_rst),
         .divider_phase       (divider_phase),

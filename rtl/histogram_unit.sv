@@ -36,17 +36,19 @@ module histogram_unit (
     // Sort the group into updates of each macro
     logic [2:0]  large_push_valid;
     logic [29:0] large_push_entries;
-    logic [0:0]  small_push_valid;
-    logic [8:0]  small_push_entries;
+    logic [1:0]  small_push_valid;
+    logic [17:0] small_push_entries;
 
     always_comb begin
         int large_index;
+        int small_index;
 
         large_index = 0;
+        small_index = 0;
         large_push_valid = 3'b000;
         large_push_entries = 30'd0;
-        small_push_valid = 1'b0;
-        small_push_entries = 9'd0;
+        small_push_valid = 2'b00;
+        small_push_entries = 18'd0;
         for (int slot = 0; slot < 4; slot++) begin
             logic [7:0] symbol;
             logic [1:0] symbol_context;
@@ -55,8 +57,12 @@ module histogram_unit (
             symbol_context = push_contexts[2*slot +: 2];
             if (push_enable && slot < int'(push_count)) begin
                 if (symbol_context == MSB) begin
-                    small_push_valid = 1'b1;
-                    small_push_entries = {push_bank, symbol};
+                    // The last group of a chunk carries two MSB symbols when its last two coefficients are long
+                    if (small_index < 2) begin
+                        small_push_valid[small_index] = 1'b1;
+                        small_push_entries[9*small_index +: 9] = {push_bank, symbol};
+                        small_index = small_index + 1;
+                    end
                 end else if (large_index < 3) begin
                     large_push_valid[large_index] = 1'b1;
                     large_push_entries[10*large_index +: 10] = {push_bank, symbol_context == RUN, symbol};
@@ -112,8 +118,8 @@ module histogram_unit (
 
     bin_updater #(
         .ADDRESS_BITS(6),
-        .PUSHES      (1),
-        .DEPTH       (2)
+        .PUSHES      (2),
+        .DEPTH       (3)
     ) u_small_updater (
         .clk            (clk),
         .rst            (rst),

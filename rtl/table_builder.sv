@@ -695,7 +695,11 @@ module table_builder #(
                 end
             end
             NEXT: begin
-                state_next = last_context ? IDLE : COUNT;
+                if (last_context) begin
+                    state_next = IDLE;
+                end else begin
+                    state_next = COUNT;
+                end
             end
             default: begin
                 state_next = IDLE;

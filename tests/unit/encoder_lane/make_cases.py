@@ -108,10 +108,10 @@ class Writer:
     def settings(self, ready_percent, grant_delay, gap_percent, grant_delay_min=0):
         self.inputs.write("S %d %d %d %d\n" % (ready_percent, grant_delay, gap_percent, grant_delay_min))
 
-    def config(self, limit, geometry_loq0, geometry_loq1):
+    def config(self, limit, geometry_loq0, geometry_loq1, kind="C"):
         self.limit = limit
         self.geometry = [geometry_loq0, geometry_loq1]
-        self.inputs.write("C %x %x %x\n" % (limit, geometry_loq0, geometry_loq1))
+        self.inputs.write("%s %x %x %x\n" % (kind, limit, geometry_loq0, geometry_loq1))
 
     def marker(self, text):
         self.inputs.write(text + "\n")
@@ -127,19 +127,23 @@ class Writer:
         row = fields["rows"] - 1 if edge_row else 0
         return self.tag(plane, column, row)
 
-    def chunk(self, coefficients, tag, beats=None, early=False):
+    def chunk(self, coefficients, tag, beats=None, early=False, change=None):
         # Beats that the lane sees, then the coefficients that it codes
         size = model.tile_coefficients(tag, *self.geometry)
+        limit = self.limit
         if beats is None:
             beats = coefficients
         coded = beats[:size]
         length_error = len(beats) != size
         for index, value in enumerate(beats):
+            # Change the settings inside the chunk, which keeps its snapshot
+            if change is not None and index == change[0]:
+                self.config(*change[1:])
             last = index == len(beats) - 1
             self.inputs.write("B %x %d %x\n" % (value & 0xFFFF, int(last), tag if index == 0 else 0))
         self.totals["beats"] += len(beats)
 
-        chunk = model.encode_chunk(coded, tag, self.limit, length_error)
+        chunk = model.encode_chunk(coded, tag, limit, length_error)
         symbols, run_start, saturated = model.coefficient_symbols(coded)
         assert chunk.symbol_count == len(symbols) or chunk.kind == model.RLE_ONLY
 
@@ -219,6 +223,20 @@ def main():
         out.close()
         print("  %d chunks, %d beats" % (out.totals["chunks"], out.totals["beats"]))
         return
+
+    # One occupied bin in the LSB and MSB contexts
+    describe("one leaf a context, 3x64", out.chunk([20000] * 192, out.tile_tag(1, True, False)))
+
+    # Settings written while a first beat waits in the skid buffer for a free bank
+    narrow = make_geometry(1, 5, 3, 64)
+    out.settings(100, 0, 0, 1500)
+    out.config(12, narrow, GEOMETRY_LOQ1)
+    for index in range(2):
+        describe("ahead of a waiting chunk %d" % index, out.chunk(sparse_coefficients(rng, 192, 0.3), out.tile_tag(0)))
+    describe("limit and loq1 written at beat 1", out.chunk(sparse_coefficients(rng, 192, 0.3), out.tile_tag(0),
+                                                           change=(1, 9, narrow, make_geometry(1, 1, 5, 7), "G")))
+    describe("loq0 written at beat 1", out.chunk(sparse_coefficients(rng, 192, 0.3), out.tile_tag(0),
+                                                 change=(1, 12, make_geometry(1, 5, 2, 8), GEOMETRY_LOQ1, "G")))
 
     # Early and late tlast
     out.config(12, GEOMETRY_LOQ0, GEOMETRY_LOQ1)

@@ -4,7 +4,7 @@ set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-build="$root/build/unit_encoder_lane"
+build="${BUILD:-$root/build/unit_encoder_lane}"
 seed="${SEED:-1}"
 mkdir -p "$build"
 

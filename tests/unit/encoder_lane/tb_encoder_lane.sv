@@ -123,7 +123,7 @@ module tb_encoder_lane;
                 values = '{0, 0, 0, 0};
                 if (token == "S") begin
                     code = $fscanf(fd, "%d %d %d %d", values[0], values[1], values[2], values[3]);
-                end else if (token == "C") begin
+                end else if (token == "C" || token == "G") begin
                     code = $fscanf(fd, "%h %h %h", values[0], values[1], values[2]);
                 end else begin
                     code = $fscanf(fd, "%d", values[0]);
@@ -352,8 +352,9 @@ module tb_encoder_lane;
                             break;
                         end
                         disabled_done = 1'b0;
-                    end else if (event_kind[event_index] == "C") begin
-                        if (dut.u_input.main_valid || dut.u_input.spare_valid) begin
+                    end else if (event_kind[event_index] == "C" || event_kind[event_index] == "G") begin
+                        // Write G at once, even with a first beat still waiting in the skid buffer
+                        if (event_kind[event_index] == "C" && (dut.u_input.main_valid || dut.u_input.spare_valid)) begin
                             events_done = 1'b0;
                             break;
                         end

@@ -25,6 +25,7 @@ module config_registers_tb;
     logic cfg_clk;
     logic core_rst;
     logic cfg_rst;
+    logic cfg_port_reset;
     logic divider_phase;
 
     logic [7:0]  awaddr = '0;
@@ -73,6 +74,7 @@ module config_registers_tb;
         .cfg_clk      (cfg_clk),
         .core_rst     (core_rst),
         .cfg_rst      (cfg_rst),
+        .cfg_port_reset (cfg_port_reset),
         .divider_phase(divider_phase)
     );
 
@@ -81,6 +83,7 @@ module config_registers_tb;
     ) dut (
         .cfg_clk             (cfg_clk),
         .cfg_rst             (cfg_rst),
+        .cfg_port_reset      (cfg_port_reset),
         .core_clk            (core_clk),
         .core_rst            (core_rst),
         .divider_phase       (divider_phase),
@@ -158,8 +161,17 @@ module config_registers_tb;
         cfg_low_cycles = cfg_rst_n ? 0 : cfg_low_cycles + 1;
     end
 
+    // Judge nothing before the register reset has reached the ports once
+    bit reset_acted = 1'b0;
+
     always @(posedge cfg_clk) begin
-        if (core_rst_n !== 1'bx && (cfg_rst_n && cfg_low_cycles == 0 || (outputs_before & ~{awready, wready, arready, bvalid, rvalid}) == '0)) begin
+        if (cfg_port_reset === 1'b1) begin
+            reset_acted <= 1'b1;
+        end
+    end
+
+    always @(posedge cfg_clk) begin
+        if (reset_acted && core_rst_n !== 1'bx && (cfg_rst_n && cfg_low_cycles == 0 || (outputs_before & ~{awready, wready, arready, bvalid, rvalid}) == '0)) begin
             check("ready_stable", {awready, wready, arready, bvalid, rvalid} == outputs_before,
                   "a handshake output changed at the cfg_clk edge");
         end

@@ -46,7 +46,7 @@ break_each() {
     done
 }
 
-build clock_reset_tb $HERE/clock_reset_tb.sv $RTL/clock_reset.sv $RTL/clock_mux.sv $RTL/synchronizer.sv
+build clock_reset_tb $HERE/clock_reset_tb.sv $RTL/clock_reset.sv $HERE/clock_mux_cells.v $RTL/clock_mux.sv $RTL/synchronizer.sv
 if [ "$MODE" = negative ]; then
     break_each clock_reset_tb +seed=1
 else
@@ -55,7 +55,7 @@ else
 fi
 
 build config_registers_tb $HERE/config_registers_tb.sv $RTL/config_registers.sv $RTL/clock_reset.sv \
-    $RTL/clock_mux.sv $RTL/synchronizer.sv
+    $HERE/clock_mux_cells.v $RTL/clock_mux.sv $RTL/synchronizer.sv
 if [ "$MODE" = negative ]; then
     break_each config_registers_tb +seed=1
 else

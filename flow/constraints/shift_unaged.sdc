@@ -1,0 +1,4 @@
+# Scan shift mode, unaged
+
+set aging_applies 0
+source flow/constraints/shift_mode.sdc

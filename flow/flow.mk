@@ -1,0 +1,100 @@
+# Flow stages through placement
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_WORK ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/entropy_encoder/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+GRADE = build/flow/grade/long_life.tcl
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's
+# configuration, so the list goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_LIST = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+NETLIST_INPUTS = $(if $(RTL_FILES),$(RTL_FILES),$(RTL_LIST)) flow/config.mk flow/scripts/keep_units.tcl
+CONSTRAINT_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(wildcard flow/constraints/*.sdc) flow/scripts/unit_cells.tcl $(GRADE)
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk \
+    $(addprefix flow/scripts/,footprint.tcl outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_flops.tcl)
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
+    flow/scripts/place_repair.tcl flow/scripts/place_supply.tcl
+
+# Rewrite a stage's hash only when its inputs' content changed
+# Make then reruns the stage only when the hash file is newer than the stage's database.
+define update_hash
+	@mkdir -p $(FLOW_STAMPS)
+	@(sha256sum $(1); echo "$(2)") | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+.PHONY: grade synth floorplan place place-check FORCE
+
+# Long-life grade
+grade:
+	@FLOW_HOME=$(FLOW_HOME) tclsh flow/grade/long_life.tcl $(GRADE)
+
+$(GRADE): FORCE
+	@FLOW_HOME=$(FLOW_HOME) tclsh flow/grade/long_life.tcl $(GRADE)
+
+# Synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_STAMPS)/netlist.hash: $(NETLIST_INPUTS) FORCE
+	$(call update_hash,$(NETLIST_INPUTS),LANES=$(LANES) KEEP_UNITS=$(KEEP_UNITS) $(DONT_USE))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/netlist.hash
+	@echo "flow: synthesis ($$(date +%H:%M:%S))"
+	$(ORFS) clean_synth
+	$(ORFS) $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v
+	@echo "flow: synthesis done ($$(date +%H:%M:%S))"
+
+# Read the netlist with the constraints
+# A change of constraints alone reruns only this step, with a fresh copy of the SDC.
+$(FLOW_STAMPS)/constraints.hash: $(CONSTRAINT_INPUTS) FORCE
+	$(call update_hash,$(CONSTRAINT_INPUTS),)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/constraints.hash
+	cp flow/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@echo "flow: cells per unit in $(FLOW_WORK)/reports/asap7/entropy_encoder/base/synth_units.txt"
+
+# Floorplan, macros, taps, power grid and scan flops
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
+	$(call update_hash,$(FLOORPLAN_INPUTS),)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash
+	@echo "flow: floorplan ($$(date +%H:%M:%S))"
+	$(ORFS) do-floorplan
+	@echo "flow: floorplan done ($$(date +%H:%M:%S))"
+
+# Global placement, repair and detailed placement
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
+	$(call update_hash,$(PLACE_INPUTS),)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
+	@echo "flow: placement ($$(date +%H:%M:%S))"
+	$(ORFS) do-place
+	@echo "flow: placement done ($$(date +%H:%M:%S))"
+
+# Checks on the placed design
+# Every check runs, and the target fails at the end if any of them failed.
+place-check: $(FLOW_RESULTS)/3_place.odb $(GRADE)
+	@status=0; \
+	for mode in func func_unaged shift shift_unaged; do \
+	    echo "flow: constraint check, $$mode ($$(date +%H:%M:%S))"; \
+	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_MODE=$$mode openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	        flow/checks/constraints.tcl || status=1; \
+	done; \
+	echo "flow: early sign-off ($$(date +%H:%M:%S))"; \
+	signoff run signoff/entropy_encoder.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early || status=1; \
+	echo "flow: floorplan and scan check ($$(date +%H:%M:%S))"; \
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl || status=1; \
+	echo "flow: place-check done ($$(date +%H:%M:%S))"; \
+	exit $$status

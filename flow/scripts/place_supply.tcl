@@ -1,0 +1,4 @@
+# Supply pins of new cells
+
+# Buffers from repair and placement join no supply net on their own.
+global_connect

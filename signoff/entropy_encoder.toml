@@ -44,3 +44,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; scan ports stand in the RTL with scan_out tied low"
+
+# Scan shift: every port gets 40% of the 10 ns shift period each way
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "shift_unaged"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the SS corner in
+the ``func`` mode with the long-life grade, ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial-synthesis, 4 and 3 lanes
+     - Trial synthesis and the lane count
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,616 (4 lanes), 25,470 (3 lanes)
+   * - place-lanes3-a
+     - Run place-lanes3-a
+     - detailed placement
+     - -205.5
+     - -0.61
+     - +15.9
+     - not routed
+     - not routed
+     - die 315.0 x 196.8

@@ -49,8 +49,8 @@ Open:
   `signoff/pending`.
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
 - The RTL as Yosys reads it fails the workload run under `signoff run --only mutants` (the header's payload length
-  differs). A zero-delay race between the lane's gated clock and the bank clocks gated from it is the suspected
-  cause. Mutants, coverage and gate-level simulation are therefore not yet in CI.
+  differs, with the same symbol count). The cause is not found yet: moving the bank clock gates onto the root clock
+  did not change it. Mutants, coverage and gate-level simulation are therefore not yet in CI.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Clock tree, scan stitching, routing, GDS and the full sign-off have not been run.
 

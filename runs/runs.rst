@@ -34,3 +34,12 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - not routed
      - not routed
      - die 315.0 x 196.8
+   * - place-ci-aa184d3
+     - Run place-ci-aa184d3
+     - detailed placement
+     - -0.6 (flow: +1.2)
+     - 0.00
+     - +16.2
+     - not routed
+     - not routed
+     - die 315.0 x 196.8

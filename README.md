@@ -11,25 +11,25 @@ placement only, and the open items below stand.
 
 ![placed block](runs/placed.png)
 
-The picture shows run place-lanes3-a (placement, before the ready-output fix): the three lane columns (blue,
+The picture shows run place-ci-aa184d3, the placement that CI made from a clean checkout: the three lane columns (blue,
 green, orange) with their register files at the head and symbol buffers at the foot, the arbiter (cyan) by the inner
 corner, the size unit (red) and the register slave (yellow) under the notch (dark), which the rate-control block
 takes. It is drawn by `runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
 
 ## Targets and results
 
-Figures come from the testbench run on commit 8d2d8ef (all ten runs pass) and from run place-lanes3-a, whose record
-is in `runs/`.
+Figures come from the CI run on commit aa184d3 (all ten testbench runs pass, placement, checks) and from run
+place-lanes3-a, whose records are in `runs/`.
 
 | target | specification | measured | from |
 |---|---|---|---|
 | throughput | 3.99 coefficients a cycle (four lanes) | 2.975 (three lanes, bound 3.0) | testbench, workload run |
 | table build | 4,000 cycles after the last coefficient | 2,408 | testbench, table_build run |
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
-| size | about 50,000 placed cells, 22 macros | 151,079 placed cells, 17 macros | place-lanes3-a |
-| setup at SS, OCV and aging | met | -205.5 ps (AXI4-Lite readies, fixed since in the RTL), -0.7 ps otherwise | place-lanes3-a, ideal clocks |
-| hold at SS and FF | met | +15.9 ps at SS, ideal clocks; FF not run | place-lanes3-a |
-| SLVT share | at most 25% | 26.0% of cells at synthesis | place-lanes3-a |
+| size | about 50,000 placed cells, 22 macros | 151,071 placed cells, 17 macros | place-ci-aa184d3 |
+| setup at SS, OCV and aging | met | -0.6 ps placed, ideal clocks (-205.5 ps before the AXI4-Lite ready fix) | place-ci-aa184d3, place-lanes3-a |
+| hold at SS and FF | met | +16.2 ps at SS, ideal clocks; FF not run | place-ci-aa184d3 |
+| SLVT share | at most 25% | 26.6% of cells at synthesis | place-ci-aa184d3 |
 | transition, skew, insertion, trunk layers | 80/45 ps, 80 ps, 350/420 ps, M6 and M7 | not measured: no clock tree yet | |
 | static IR drop | 2.5% per rail | not measured | |
 

@@ -22,9 +22,8 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/a
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # Constraints and long-life grade
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
-export GRADE_FILE ?= $(PROJECT_DIR)/build/flow/grade/long_life.tcl
 
 # Corners: synthesis maps at SS, the stages from floorplan on repair at SS and FF
 export CORNER = WC
@@ -63,6 +62,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_ports.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_supply.tcl
 export SKIP_REPORT_METRICS = 1

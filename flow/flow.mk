@@ -20,7 +20,7 @@ CONSTRAINT_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(wildcard flow/constraints/*.sd
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk \
     $(addprefix flow/scripts/,footprint.tcl outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_flops.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
-    flow/scripts/place_repair.tcl flow/scripts/place_supply.tcl
+    flow/scripts/place_repair.tcl flow/scripts/place_ports.tcl flow/scripts/place_supply.tcl
 
 # Rewrite a stage's hash only when its inputs' content changed
 # Make then reruns the stage only when the hash file is newer than the stage's database.
@@ -57,7 +57,7 @@ $(FLOW_STAMPS)/constraints.hash: $(CONSTRAINT_INPUTS) FORCE
 	$(call update_hash,$(CONSTRAINT_INPUTS),)
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/constraints.hash
-	cp flow/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp flow/constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	@echo "flow: cells per unit in $(FLOW_WORK)/reports/asap7/entropy_encoder/base/synth_units.txt"
 
@@ -87,7 +87,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
 # Every check runs, and the target fails at the end if any of them failed.
 place-check: $(FLOW_RESULTS)/3_place.odb $(GRADE)
 	@status=0; \
-	for mode in func func_unaged shift shift_unaged; do \
+	for mode in flow func func_unaged shift shift_unaged; do \
 	    echo "flow: constraint check, $$mode ($$(date +%H:%M:%S))"; \
 	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_MODE=$$mode openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	        flow/checks/constraints.tcl || status=1; \

@@ -311,6 +311,30 @@ report_item supply_layers [expr {$strap_layers eq {M1 M2 M8 M9}}] "rails and str
 source build/flow/grade/long_life.tcl
 report_item trunk_layers [expr {$grade_trunk_layers eq {M6 M7}}] "clock trunk layers $grade_trunk_layers"
 
+# Trace a net back through buffers to the port that drives it
+proc driving_port {net} {
+    global port_of_net
+    if {[info exists port_of_net($net)]} {
+        return $port_of_net($net)
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port [$bterm getName]
+        }
+    }
+    if {$port eq ""} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set port [driving_port [[$inst findITerm A] getNet]]
+            }
+        }
+    }
+    set port_of_net($net) $port
+    return $port
+}
+
 # Check scan flops
 # Every flop is a scan flop but the reset synchronizer stages, which stay out of the chains.
 set plain {}
@@ -327,7 +351,7 @@ foreach inst [$block getInsts] {
             lappend scanned_synchronizers $name
         }
         set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+        if {$enable eq "NULL" || [driving_port $enable] ne "scan_en"} {
             lappend loose_enable $name
         }
     } elseif {[regexp {^(DFF|DHL|DLL)} $master] && !$synchronizer} {
@@ -336,7 +360,7 @@ foreach inst [$block getInsts] {
 }
 report_item scan_flops [expr {![llength $plain] && ![llength $scanned_synchronizers] && $scan_flops > 0}] \
     "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $scanned_synchronizers] synchronizer stages in scan"
-report_item scan_enable [expr {![llength $loose_enable]}] "[llength $loose_enable] scan flops whose SE is not on scan_en"
+report_item scan_enable [expr {![llength $loose_enable]}] "[llength $loose_enable] scan flops whose SE is not driven from scan_en"
 
 if {$failures} {
     puts "floorplan_check: $failures checks failed"

@@ -39,6 +39,8 @@ module histogram_unit (
     logic [1:0]  small_push_valid;
     logic [17:0] small_push_entries;
 
+    // Entries go to fixed slices chosen by compare. A part-select written at a variable offset becomes a shift
+    // by a negative amount in the Yosys netlist, which Verilator evaluates wrongly in the mutant runs.
     always_comb begin
         int large_index;
         int small_index;
@@ -59,13 +61,21 @@ module histogram_unit (
                 if (symbol_context == MSB) begin
                     // The last group of a chunk carries two MSB symbols when its last two coefficients are long
                     if (small_index < 2) begin
-                        small_push_valid[small_index] = 1'b1;
-                        small_push_entries[9*small_index +: 9] = {push_bank, symbol};
+                        for (int entry = 0; entry < 2; entry++) begin
+                            if (small_index == entry) begin
+                                small_push_valid[entry] = 1'b1;
+                                small_push_entries[9*entry +: 9] = {push_bank, symbol};
+                            end
+                        end
                         small_index = small_index + 1;
                     end
                 end else if (large_index < 3) begin
-                    large_push_valid[large_index] = 1'b1;
-                    large_push_entries[10*large_index +: 10] = {push_bank, symbol_context == RUN, symbol};
+                    for (int entry = 0; entry < 3; entry++) begin
+                        if (large_index == entry) begin
+                            large_push_valid[entry] = 1'b1;
+                            large_push_entries[10*entry +: 10] = {push_bank, symbol_context == RUN, symbol};
+                        end
+                    end
                     large_index = large_index + 1;
                 end
             end

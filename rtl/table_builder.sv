@@ -593,13 +593,23 @@ module table_builder #(
     end
 
     // Place a merge entry: two sums a word, records in the last bin
+    // Fields go to fixed slices chosen by compare. A part-select written at a variable offset becomes a shift
+    // by a negative amount in the Yosys netlist, which Verilator evaluates wrongly in the mutant runs.
     always_comb begin
         node_spare = '0;
         node_spare_mask = '0;
-        node_spare[12*write_parity +: 12] = node_last;
-        node_spare_mask[12*write_parity +: 12] = 12'hfff;
-        node_spare[24 + 4*write_lap + 2*write_parity +: 2] = node_taken;
-        node_spare_mask[24 + 4*write_lap + 2*write_parity +: 2] = 2'b11;
+        for (int half = 0; half < 2; half++) begin
+            if (write_parity == 1'(half)) begin
+                node_spare[12*half +: 12] = node_last;
+                node_spare_mask[12*half +: 12] = 12'hfff;
+            end
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            if ({write_lap, write_parity} == 2'(slot)) begin
+                node_spare[24 + 2*slot +: 2] = node_taken;
+                node_spare_mask[24 + 2*slot +: 2] = 2'b11;
+            end
+        end
         for (int b = 0; b < 4; b++) begin
             write_data[16*b +: 16] = write_node ? {node_spare[8*b +: 8], 8'd0} :
                                      (2'(b) == write_position) ? write_value : 16'd0;

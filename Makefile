@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/entropy_encoder.toml
 PYTHON ?= python3
 
-.PHONY: all model-test unit-test cases bench mutants early ci signoff clean
+.PHONY: all model-test unit-test cases bench coverage mutants early ci signoff clean
 
 all: bench place
 
@@ -26,7 +26,11 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# Run the mutants and coverage
+# Measure the testbench's line and branch coverage of the RTL
+coverage:
+	signoff run $(CONFIG) --only lock,design,coverage --out build/signoff_coverage
+
+# Run the mutants
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
 

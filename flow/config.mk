@@ -69,3 +69,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Layout
 export GDS_ALLOW_EMPTY = fake.*
+
+
+# Stages after placement
+include $(FLOW_DIR)/stages/cts.mk
+include $(FLOW_DIR)/stages/route.mk
+include $(FLOW_DIR)/stages/final.mk

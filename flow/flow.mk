@@ -21,6 +21,13 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/
     $(addprefix flow/scripts/,footprint.tcl outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_flops.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
     flow/scripts/place_repair.tcl flow/scripts/place_ports.tcl flow/scripts/place_supply.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/stages/cts.mk \
+    flow/constraints/flow.sdc $(addprefix flow/scripts/,scan_chains.tcl cts_prepare.tcl cts_finish.tcl)
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/stages/route.mk \
+    flow/scripts/vt_recover.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/stages/final.mk \
+    flow/scripts/final_prepare.tcl
 
 # Rewrite a stage's hash only when its inputs' content changed
 # Make then reruns the stage only when the hash file is newer than the stage's database.
@@ -30,7 +37,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: grade synth floorplan place place-check FORCE
+.PHONY: grade synth floorplan place place-check cts grt route final FORCE
 
 # Long-life grade
 grade:
@@ -98,3 +105,48 @@ place-check: $(FLOW_RESULTS)/3_place.odb $(GRADE)
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl || status=1; \
 	echo "flow: place-check done ($$(date +%H:%M:%S))"; \
 	exit $$status
+
+# Clock tree with scan chains, then setup and hold repair
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call update_hash,$(CTS_INPUTS),)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash
+	@echo "flow: clock tree ($$(date +%H:%M:%S))"
+	$(ORFS) do-cts
+	@echo "flow: clock tree done ($$(date +%H:%M:%S))"
+
+# Global routing with repair and antenna diodes
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_STAMPS)/grt.hash: $(GRT_INPUTS) FORCE
+	$(call update_hash,$(GRT_INPUTS),)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.hash
+	@echo "flow: global route ($$(date +%H:%M:%S))"
+	$(ORFS) do-5_1_grt
+	@echo "flow: global route done ($$(date +%H:%M:%S))"
+
+# Detailed routing and fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(call update_hash,$(ROUTE_INPUTS),)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
+	@echo "flow: detailed route ($$(date +%H:%M:%S))"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "flow: detailed route done ($$(date +%H:%M:%S))"
+
+# Density fill, final report and layout
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
+	$(call update_hash,$(FINAL_INPUTS),)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.hash
+	@echo "flow: final ($$(date +%H:%M:%S))"
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	@echo "flow: final done ($$(date +%H:%M:%S))"

@@ -51,3 +51,9 @@ name = ["*"]
 modes = ["shift", "shift_unaged"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan lock-up latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where the last scan chain passes from core_clk flops to the cfg_clk branch behind the clock mux"

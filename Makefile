@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/entropy_encoder.toml
 PYTHON ?= python3
 
-.PHONY: all model-test unit-test cases bench coverage mutants early ci signoff clean
+.PHONY: all model-test unit-test cases bench coverage mutants early ci signoff scan-shift reset-x clean
 
 all: bench place
 
@@ -39,5 +39,28 @@ include flow/flow.mk
 # Everything that CI runs
 ci: model-test unit-test bench place-check
 
+# Build the layout and run every sign-off check, then the project's own
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: final
+	@status=0; \
+	echo "signoff: sign-off run ($$(date +%H:%M:%S))"; \
+	signoff run $(CONFIG) --out build/signoff || status=1; \
+	for check in clock-check design-check scan-shift reset-x; do \
+	    echo "signoff: $$check ($$(date +%H:%M:%S))"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "signoff: done ($$(date +%H:%M:%S))"; \
+	exit $$status
+
 clean:
 	rm -rf build/*
+
+# Shift a pattern through every scan chain of the final netlist
+NETLIST_DB ?= build/flow/results/asap7/entropy_encoder/base/6_final.odb
+
+scan-shift:
+	bash tests/netlist/scan_shift.sh $(NETLIST_DB)
+
+# Check the control outputs after reset in four-state simulation
+reset-x:
+	bash tests/netlist/reset_x.sh $(NETLIST_DB)

@@ -562,6 +562,30 @@ domains exchange single-cycle paths, the ``cfg_clk`` sinks must still arrive
 close to the ``core_clk`` sinks. The core tree is built to about 300 ps, so
 that the ``cfg_clk`` tree can be balanced to it within 420 ps.
 
+The tree is built in three steps. Before the tree builder runs, the scan chains
+are stitched and the clock pins of the memories and of the divider are
+detached, because the builder would give the memories a tree of their own that
+is clocked well ahead of the flops. The builder then makes one tree below
+``core_clk``, one below each lane gate and one below the clock mux, with the
+lane and bank gates as sinks of the tree above them. After it, each memory
+clock pin is joined to the nearest leaf net of its own tree (a bank gate's
+output when the gate clocks memories only), and the divider and each bank gate
+are joined to the net of their tree whose clock arrival comes nearest to the
+arrival that balances them: for the divider, the mean ``core_clk`` sink
+arrival less the mean ``cfg_clk`` sink arrival measured from the port net, and
+for a bank gate, the mean ``core_clk`` sink arrival less the gate's own delay.
+A net more than 40 um away from the pin counts a picosecond more for each
+further micron. The constraints are then read again with the built tree, since
+a generated clock keeps the source latency that it had when it was defined.
+
+Scan chains are stitched by placement. The scan flops are ordered along bands
+3 um high that are run west to east and east to west in turn, and the order is
+cut into 16 chains of equal length. The 133 flops behind the clock mux close
+the last chain, behind a lock-up latch clocked by the last ``core_clk`` flop's
+clock, so that no other link crosses between the two branches. Each chain
+starts at its ``scan_in`` pin and ends through a buffer on its ``scan_out``
+pin. Because the scan flops have only an inverted output, every link inverts.
+
 Floorplan
 ---------
 
@@ -637,9 +661,20 @@ Power grid
 
 The standard-cell rails are on M1 and M2. The straps are on M8 and M9 only,
 joined to the rails and to the macros' M4 power pins by via stacks, and the
-notch gets no strap. The supply is fed from bumps over the M9 straps. Their
-pitch is the one set in the power-grid script, and its value is entered here
-from the flow once the grid has been built.
+notch gets no strap. The M9 straps are 0.8 um wide at a pitch of 8.64 um for
+each net, VSS at 3.08 um and VDD at 7.40 um from the die's west edge, so every
+register file is crossed by one strap of each net.
+
+The supply is fed from a bump array over the block. Each rail has a bump every
+50 um in both directions, and the VSS array is offset from the VDD array by
+25 um, so that no point of the core is more than about 35 um from a bump of
+either rail. The sign-off IR-drop analysis feeds each rail at its bumps only,
+on the nearest M9 strap of the net: 20 points for VDD, at x = 24.68, 76.52,
+128.36 and 171.56 um and y = 25, 75, 125 and 175 um, and at x = 223.40 and
+275.24 um in the lower arm at y = 25 and 75 um, and 15 points for VSS, at
+x = 46.28, 98.12 and 149.96 um and y = 50, 100 and 150 um, and at x = 201.80,
+253.64 and 296.84 um at y = 50 and 100 um. Feeding the whole length of every
+M9 strap instead would hide the drop along the straps between bumps.
 
 The static IR drop must stay within 2.5% of the supply on each rail, at the
 power of the workload run of the testbench plus the macro powers below.

@@ -37,7 +37,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: grade synth floorplan place place-check cts grt route final FORCE
+.PHONY: grade synth floorplan place place-check cts grt route final clock-check design-check FORCE
 
 # Long-life grade
 grade:
@@ -150,3 +150,19 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.hash
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	@echo "flow: final done ($$(date +%H:%M:%S))"
+
+# Clock tree checks at each corner and mode on the final layout
+CLOCK_CHECK_MODES = func func_unaged shift shift_unaged
+
+clock-check: $(FLOW_RESULTS)/6_final.gds $(GRADE)
+	@status=0; \
+	for corner in slow fast; do for mode in $(CLOCK_CHECK_MODES); do \
+	    echo "flow: clock check, $$corner $$mode ($$(date +%H:%M:%S))"; \
+	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_SPEF=$(wildcard $(FLOW_RESULTS)/6_final.spef) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/checks/clock_check.tcl || status=1; \
+	done; done; exit $$status
+
+# Vt mix and utilization of the L on the final layout
+design-check: $(FLOW_RESULTS)/6_final.gds
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash flow/checks/design_check.tcl

@@ -137,15 +137,24 @@ foreach inst [$block getInsts] {
 
 # Balance the divider and the memory clock gates against the register trees
 # cfg_clk comes later by as much as the divider's clock pin does. A memory
-# gate's output wants the mean register arrival, less the gate's own delay.
+# gate's clock pin wants the mean register arrival, less the delay from it to
+# the memory clock pins below it.
 set core_mean [mean_clock_arrival core_clk slow]
 set cfg_mean [mean_clock_arrival cfg_clk slow]
 puts "cts_finish: mean arrival core_clk $core_mean ps, cfg_clk $cfg_mean ps"
 set moves [list [list [$divider findITerm CLK] \
     [expr {[clock_arrival [$divider getName]/CLK] + $core_mean - $cfg_mean}]]]
 foreach gate $memory_gates {
-    set gate_delay [expr {[clock_arrival [$gate getName]/GCLK] - [clock_arrival [$gate getName]/CLK]}]
-    lappend moves [list [$gate findITerm CLK] [expr {$core_mean - $gate_delay}]]
+    set arrivals {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend arrivals [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set below [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival [$gate getName]/CLK]}]
+    lappend moves [list [$gate findITerm CLK] [expr {$core_mean - $below}]]
 }
 foreach move $moves {
     move_clock_pin {*}$move
@@ -163,7 +172,10 @@ report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # Repair setup and hold at both corners
-repair_timing_helper
+# Setup repair is bounded: past about 200 iterations it stopped gaining on the
+# lane input paths, which global routing repairs again with better parasitics.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_iterations 200 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_connect
 estimate_parasitics -placement

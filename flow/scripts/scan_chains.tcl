@@ -66,6 +66,10 @@ foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
+    # Leave the divider out, since its output is a clock
+    if {[string match u_clock_reset/u_divider_flop* [$inst getName]]} {
+        continue
+    }
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$root eq "core_clk"} {
         lappend core_flops $inst

@@ -9,6 +9,7 @@ module coefficient_driver #(
     input  logic [7:0]  gates_open,
     input  logic [11:0] sequence_offset,
     input  logic [6:0]  gap_percent,
+    input  logic        offer_held,
     output logic [15:0] tdata,
     output logic        tvalid,
     output logic        tlast,
@@ -149,7 +150,7 @@ module coefficient_driver #(
             return;
         chunk = chunk_table[own_chunks[position]];
         if (beat == 0) begin
-            if (chunk[47:40] > gates_open) begin
+            if (chunk[47:40] > gates_open && !offer_held) begin
                 tvalid = 1'b0;
                 return;
             end

@@ -32,6 +32,9 @@ module entropy_encoder_tb;
 
     localparam int CLEAR_CYCLES = 128;
 
+    // 2.5 G coefficients/s at 900 MHz
+    localparam real REQUIRED_RATE = 2.78;
+
     // Cycles from a reset edge to the ports it holds: two synchronizer stages and a cfg_clk edge
     localparam int HOLD_LATENCY = 6;
     localparam int SHOWN_ERRORS = 12;
@@ -148,6 +151,7 @@ module entropy_encoder_tb;
     logic [7:0]  gates_open;
     logic [11:0] sequence_offset;
     logic [6:0]  gap_percent;
+    logic        offer_held [LANES];
     logic        checking;
     logic        cfg_in_reset;
     logic        cfg_settled;
@@ -177,6 +181,7 @@ module entropy_encoder_tb;
             .gates_open     (gates_open),
             .sequence_offset(sequence_offset),
             .gap_percent    (gap_percent),
+            .offer_held     (offer_held[lane]),
             .tdata          (coef_tdata[lane]),
             .tvalid         (coef_tvalid[lane]),
             .tlast          (coef_tlast[lane]),
@@ -504,8 +509,10 @@ module entropy_encoder_tb;
         sequence_offset = 12'(next_sequence - int'(summary[8]));
         lanes_running = 1'b0;
         gates_open = '0;
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < LANES; lane++) begin
             lane_has_chunks[lane] = 1'b0;
+            offer_held[lane] = 1'b0;
+        end
         for (int index = 0; index < chunk_count; index++) begin
             if (chunk_table[index][35:32] >= LANES)
                 fail($sformatf("case %s puts chunk %0d on lane %0d of %0d", name, index, chunk_table[index][35:32], LANES));
@@ -587,12 +594,41 @@ module entropy_encoder_tb;
                     wait_idle(first);
                 $display("gate %0d: write %h to %h before chunk %0d", gate, gate_table[entry][31:0],
                          gate_table[entry][39:32], first);
-                if (gate_table[entry][39:32] == LANE_ENABLE)
+                if (gate_table[entry][39:32] == LANE_ENABLE) begin
+                    offer_when_disabled(register_enables & ~gate_table[entry][3:0]);
                     set_enables(gate_table[entry][3:0]);
-                else
+                end else begin
                     write_register(gate_table[entry][39:32], gate_table[entry][31:0]);
+                end
             end
             gates_open = 8'(gate);
+        end
+    endtask
+
+    // Offer the next chunk of each lane being disabled in the first cycle that its tready is low.
+    // The beat then waits on the port until the lane is enabled again, and the lane must not take it before.
+    task automatic offer_when_disabled(input logic [3:0] lanes);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lanes[lane]) begin
+                fork
+                    automatic int held_lane = lane;
+                    begin
+                        int waited;
+                        waited = 0;
+                        while (coef_tready[held_lane] && waited < 2000) begin
+                            step();
+                            waited++;
+                        end
+                        if (waited == 2000)
+                            fail($sformatf("coef%0d_tready stayed high after the lane was disabled", held_lane));
+                        offer_held[held_lane] = 1'b1;
+                        $display("lane %0d: next chunk offered from cycle %0d while the lane is disabled", held_lane, cycle);
+                        while (!coef_tready[held_lane])
+                            step();
+                        offer_held[held_lane] = 1'b0;
+                    end
+                join_none
+            end
         end
     endtask
 
@@ -689,6 +725,8 @@ module entropy_encoder_tb;
         gates_open = '0;
         sequence_offset = '0;
         gap_percent = '0;
+        for (int lane = 0; lane < LANES; lane++)
+            offer_held[lane] = 1'b0;
         repeat (length) @(posedge core_clk);
         #(period / 8.0);
         core_rst_n = 1'b1;
@@ -753,11 +791,18 @@ module entropy_encoder_tb;
         $display("registers: reset values read back");
     endtask
 
+    // Layers of Huffman chunks keep the required rate
+    task automatic check_rate();
+        if (window_rate() < REQUIRED_RATE)
+            fail($sformatf("case %s: %0.3f coefficients a cycle, below the required %0.2f", case_name, window_rate(), REQUIRED_RATE));
+    endtask
+
     // Sustained workload (DR-1 edge tiles, DR-6 LoQ-0 and LoQ-1 in turn, DR-13)
     task automatic run_workload();
         $display("workload: sparse layers of LoQ-0 and of a 3840-wide LoQ-1 plane on %0d lanes", LANES);
         play_case("workload");
         report_rate("coefficients_per_cycle");
+        check_rate();
     endtask
 
     // Worst-case table build alone on the block
@@ -782,6 +827,9 @@ module entropy_encoder_tb;
                 worst = cycles;
         end
         $display("FIGURE table_build_cycles %0d", worst);
+
+        $display("table_build: limit 8 on every lane, edge tiles whose codes pass the limit through a partial level");
+        play_case("table_build_lanes");
     endtask
 
     // Dense chunks with the lanes in step (DR-2)
@@ -789,6 +837,7 @@ module entropy_encoder_tb;
         $display("dense_in_step: chunks of about 1,500 symbols, lanes started in the same cycle");
         play_case("dense_in_step");
         report_rate("dense_in_step_coefficients_per_cycle");
+        check_rate();
     endtask
 
     // RLE-only layers of 0.5, 1 and 2 symbols a coefficient, and a mix (DR-3, DR-9)
@@ -1123,7 +1172,10 @@ module entropy_encoder_tb;
     // Size fields of short layers, a 255-tile layer and layer order errors (DR-5, DR-6, R2-2, R2-3)
     task automatic run_size_field();
         $display("size_field: LoQ-0 and LoQ-1 layers in turn, geometry written in mid-stream, layer order broken");
+        $display("size_field: gaps on the inputs and payload stalls, a 255-tile layer sized for long and large-count codes");
         u_master.response_delay = 2;
+        u_scoreboard.ready_percent = 85;
+        gap_percent = 7'd10;
         play_case("size_field");
     endtask
 

@@ -91,6 +91,39 @@ def two_symbols_each(rng, count):
     return [rng.choice((-1, 1)) * rng.randint(33, 8192) for _ in range(count)]
 
 
+def chunk_bytes(values, limit=12):
+    return model.encode_chunk(values, 0, limit).size_bytes
+
+
+def ones_of_size(rng, size):
+    # a single-symbol chunk codes each coefficient in one bit behind 400 bytes of header and table
+    count = rng.randint(8 * (size - 401) + 1, 8 * (size - 400))
+    values = [1] * count
+    if chunk_bytes(values) != size:
+        raise ValueError("%d ones do not make %d bytes" % (count, size))
+    return values
+
+
+def of_size(rng, low, high, avoid=()):
+    # shortest prefix of random short coefficients whose chunk lands in low..high bytes
+    pool = [rng.choice((-1, 1)) * rng.randint(1, 32) for _ in range(6000)]
+    count = 1
+    while count < len(pool):
+        size = chunk_bytes(pool[:count])
+        if low <= size <= high and size % 256 not in avoid:
+            return pool[:count]
+        count += max(1, (low - size) // 2) if size < low else 1
+    raise ValueError("no chunk of %d to %d bytes" % (low, high))
+
+
+def long_chunk(rng, count, long_count):
+    # RLE-only: every coefficient non-zero, the long ones give two symbols
+    values = [rng.choice((-1, 1)) * rng.randint(1, 32) for _ in range(count - long_count)]
+    values += [rng.choice((-1, 1)) * rng.randint(33, 400) for _ in range(long_count)]
+    rng.shuffle(values)
+    return values
+
+
 def saturating(rng, count, share=0.1):
     values = sparse(rng, count, 0.3)
     extremes = (8192, -8192, 8193, -8193, 32767, -32768, 20000, -12345)
@@ -404,6 +437,13 @@ def workload(rng):
     print_edge_lanes(case)
 
 
+def partial_limit_chunk(rng):
+    # three common values and 40 rare codes, whose lengths reach the limit of 8 through a partial level
+    values = [1] * 160 + [-1] * 80 + [2] * 40 + [3 + index for index in range(40)]
+    rng.shuffle(values)
+    return values
+
+
 def table_build(rng):
     # worst-case bin occupancy at the tightest and the loosest limit
     run = Run()
@@ -411,6 +451,11 @@ def table_build(rng):
         case = Case(run, "table_build_limit%d" % limit, loq0=geometry(1, 1, 128, 64), limit=limit)
         case.send(model.worst_case_table_coefficients(), 0, 0, limit - 8, 0, 0, True)
         finish(case)
+
+    # limit 8 on every lane with 320-coefficient edge tiles
+    case = Case(run, "table_build_lanes", loq0=geometry(1, LANES, 5, 64), limit=8)
+    case.layer(lambda count: partial_limit_chunk(rng), 0, 0, 5)
+    finish(case)
 
 
 def dense_in_step(rng):
@@ -563,6 +608,40 @@ def backpressure(rng):
     finish(case)
 
 
+def layer_of_sizes(rng, case, columns, rows):
+    # Three LSB symbols of the field counted 68, 64 and 100 times, so that their codes get 2, 3 and 1 bits,
+    # and MSB symbols 2 to 5 and 41 counted 5, 3, 2, 1 and 1 times, which gives 41 a code of 5 bits.
+    common = {401: 68, 402: 64, 403: 100}
+    tiles = [("ones", size) for size, count in common.items() for _ in range(count)]
+    tiles += [("ones", size) for size in range(404, 415)]
+    for msb, count in ((2, 5), (3, 3), (4, 2), (5, 1)):
+        tiles += [("spread", msb)] * count
+    rng.shuffle(tiles)
+    tiles.insert(rng.randrange(columns * (rows - 1)), ("long", 41))
+    if len(tiles) != columns * rows:
+        raise ValueError("%d sizes for %d tiles" % (len(tiles), columns * rows))
+
+    sizes = []
+    for index, (kind, value) in enumerate(tiles):
+        if kind == "ones":
+            values = ones_of_size(rng, value)
+        elif kind == "spread":
+            values = of_size(rng, 256 * value, 256 * value + 255, avoid=common)
+        else:
+            values = long_chunk(rng, 8192, 2400)
+        sizes.append(chunk_bytes(values))
+        column, row = index % columns, index // columns
+        case.send(values, 1, 0, 3, column, row, index == len(tiles) - 1)
+
+    # check the code lengths that the layer is built for
+    field = model.encode_size_field(sizes, 0, 12)
+    lsb = [field.lengths[size % 256] for size in common]
+    msb = [field.lengths[256 + msb] for msb in (1, 2, 3, 4, 5, 41)]
+    print("    sizes %d..%d bytes, LSB code lengths %s, MSB code lengths %s" % (min(sizes), max(sizes), lsb, msb))
+    if lsb != [2, 3, 1] or msb != [1, 2, 3, 4, 5, 5]:
+        raise ValueError("the size field does not get the planned code lengths")
+
+
 def size_field(rng):
     run = Run()
     case = Case(run, "size_field", loq0=geometry(1, 3, 2, 40), loq1=geometry(1, 4, 4, 64))
@@ -578,14 +657,10 @@ def size_field(rng):
     case.write(LOQ0_GEOMETRY, geometry(1, 2, 16, 16))
     case.layer(tiny, 0, 0, 2)
 
-    # a full LoQ-0 layer of 255 tiles cut short by tlast, then a layer coded behind its field
+    # a full LoQ-0 layer of 255 tiles, most cut short by tlast, then a layer coded behind its field
     case.write(LOQ0_GEOMETRY, DEFAULT_LOQ0)
     columns, rows, _, _ = geometry_fields(DEFAULT_LOQ0)
-    for row in range(rows):
-        for column in range(columns):
-            count = rng.randint(1, 48)
-            last = row == rows - 1 and column == columns - 1
-            case.send(sparse(rng, count, 0.5), 1, 0, 3, column, row, last)
+    layer_of_sizes(rng, case, columns, rows)
     case.write(LOQ1_GEOMETRY, geometry(1, 6, 4, 32))
     case.layer(tiny, 1, 1, 3)
 
@@ -618,14 +693,15 @@ def edge_tiles(rng):
     print_edge_lanes(case)
 
     # six chunks, then lanes 0 and 2 across the wrap of the sequence number, then all three again
+    # The bench offers lane 1 its next chunk while the lane is disabled, so the geometry of that chunk is written first.
     case = Case(run, "edge_enables", loq1=geometry(1, 6, 8, 64))
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 0)
     case.write(LANE_ENABLE, 0x5, idle=True)
     case.jump_sequence(4090)
     case.write(LOQ1_GEOMETRY, geometry(1, 9, 8, 64))
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 1)
-    case.write(LANE_ENABLE, ALL_LANES, idle=True)
     case.write(LOQ1_GEOMETRY, geometry(1, 4, 8, 64))
+    case.write(LANE_ENABLE, ALL_LANES, idle=True)
     case.layer(lambda count: sparse(rng, count, 0.3), 1, 1, 2)
     finish(case)
 

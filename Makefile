@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/entropy_encoder.toml
 PYTHON ?= python3
 
-.PHONY: all model-test unit-test cases bench coverage mutants early ci signoff scan-shift reset-x clean
+.PHONY: all model-test unit-test cases bench coverage mutants verify early ci signoff scan-shift reset-x clean
 
 all: bench place
 
@@ -36,8 +36,15 @@ mutants:
 
 include flow/flow.mk
 
+# Run the testbench, its coverage and the mutants in one sign-off run
+verify:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(VERIFY_JOBS) --out build/signoff_verify
+
+VERIFY_JOBS ?= 4
+
 # Everything that CI runs
-ci: model-test unit-test bench place-check
+# With make -j2, the sign-off run of the testbench goes beside the flow.
+ci: model-test unit-test verify place-check
 
 # Build the layout and run every sign-off check, then the project's own
 # Every check runs, and the target fails at the end if any of them failed.

@@ -10,7 +10,7 @@ GRADE = build/flow/grade/long_life.tcl
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design's
 # configuration, so the list goes on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
     NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 

@@ -29,6 +29,13 @@ ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/stages/final.mk \
     flow/scripts/final_prepare.tcl
 
+# Each stage writes its SDC beside its database
+$(FLOW_RESULTS)/1_synth.sdc: $(FLOW_RESULTS)/1_synth.odb ;
+$(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb ;
+$(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb ;
+$(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_cts.odb ;
+$(FLOW_RESULTS)/5_route.sdc: $(FLOW_RESULTS)/5_route.odb ;
+
 # Rewrite a stage's hash only when its inputs' content changed
 # Make then reruns the stage only when the hash file is newer than the stage's database.
 define update_hash

@@ -43,3 +43,12 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - not routed
      - not routed
      - die 315.0 x 196.8
+   * - full-pass-a
+     - Run full-pass-a
+     - global route
+     - -101.5 after the tree (SS and FF); -46.6 at SS alone
+     - -5.29
+     - -134.0 (FF)
+     - none
+     - not routed
+     - die 315.0 x 196.8

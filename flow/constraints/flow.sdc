@@ -2,6 +2,7 @@
 
 # The flow reads the functional constraints with scan_en free, so that repair
 # buffers the scan enable net and times the scan paths in every stage.
+set scan_paths_timed 1
 source flow/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 

@@ -55,3 +55,10 @@ set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# Scan inputs of the flops
+# The flow's own constraints keep these paths, so that shift paths get hold repair.
+if {![info exists scan_paths_timed] || !$scan_paths_timed} {
+    # scan_en is held at 0 and drives every scan flop's SE (the floorplan and scan check proves it), so no flop takes SI in this mode; the kit's scan flops put no condition on their SI checks, so case analysis alone leaves them timed, and the shift modes time them at the shift clock.
+    set_false_path -to [get_pins -hierarchical */SI]
+}

@@ -33,7 +33,7 @@ fi
 # Build with Icarus
 start=$SECONDS
 echo "== build with Icarus"
-iverilog -g2012 -s reset_x_tb -o "$WORK/sim.vvp" $MODELS "$netlist" tests/netlist/reset_x_tb.sv \
+iverilog -g2012 -I tests/netlist -s reset_x_tb -o "$WORK/sim.vvp" $MODELS "$netlist" tests/netlist/reset_x_tb.sv \
     > "$WORK/build.log" 2>&1 || { tail -30 "$WORK/build.log"; echo "FAIL reset_x: build"; exit 1; }
 echo "   built in $((SECONDS - start)) s"
 

@@ -33,11 +33,11 @@ build() {
     echo "== build with $SIMULATOR"
     if [ "$SIMULATOR" = verilator ]; then
         verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            --top-module scan_shift_tb --Mdir "$2/obj" -o sim \
+            -Itests/netlist --top-module scan_shift_tb --Mdir "$2/obj" -o sim \
             $MODELS "$1" tests/netlist/scan_shift_tb.sv > "$2/build.log" 2>&1 \
             || { tail -30 "$2/build.log"; echo "FAIL build"; return 1; }
     else
-        iverilog -g2012 -s scan_shift_tb -o "$2/sim.vvp" \
+        iverilog -g2012 -I tests/netlist -s scan_shift_tb -o "$2/sim.vvp" \
             $MODELS "$1" tests/netlist/scan_shift_tb.sv > "$2/build.log" 2>&1 \
             || { tail -30 "$2/build.log"; echo "FAIL build"; return 1; }
     fi

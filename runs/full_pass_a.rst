@@ -92,6 +92,13 @@ corner.
 Global routing
 --------------
 
+The globally routed block, drawn by ``runs/tools/placement_picture.py`` from
+``5_1_grt.odb`` (lanes 0 to 2 blue, green and orange, size unit red, arbiter
+cyan, register slave yellow, macros grey, notch dark):
+
+.. image:: full_pass_a.png
+
+
 Global routing (``make grt``) found no overflow on M2 to M7:
 
 ::
@@ -152,10 +159,30 @@ unit is open. The hold misses are coefficient inputs
 captured by the late end of the lane trees against a hold budget that follows
 the tree's mean arrival.
 
+Detailed routing
+----------------
+
+Detailed routing (``make route``) was started twice from ``5_1_grt.odb`` and
+stopped both times in its first pass, before the machine's 47 GB ran out. Pin
+access took about 20 minutes. The router's memory then grew with its progress,
+about 1.2 GB for each percent of the first pass, whatever the thread count:
+
+=======  ===========  ==================  ===========
+threads  progress     elapsed in pass 0   memory
+=======  ===========  ==================  ===========
+12       10%          2 min 54 s          19.0 GB
+12       20%          5 min 16 s          30.3 GB
+6        10%          6 min 26 s          17.7 GB
+=======  ===========  ==================  ===========
+
+At that rate the first pass would need well over 100 GB. The cause is not
+found yet. The global route has no overflow, so congestion is not the first
+suspect. The design has 167,989 cells and 1.04 million route guides.
+
 Not done in this pass
 ---------------------
 
-Detailed routing, fill, the final report, the GDS and the sign-off run had not
-completed when this record was written. Repair after global routing, the
+Detailed routing, fill, the final report, the GDS and the sign-off run have
+not completed. Repair after global routing, the
 clock-tree fixes named above, the Vt and utilization checks on the final
 layout, and the trunk-layer check (it needs the routed wires) are open.

@@ -45,10 +45,10 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - die 315.0 x 196.8
    * - full-pass-a
      - Run full-pass-a
-     - global route
-     - -101.5 after the tree (SS and FF); -46.6 at SS alone
-     - -5.29
-     - -134.0 (FF)
+     - global route (detailed routing stopped for memory)
+     - -43.9 (flow, scan paths timed, SS and FF: -119.0)
+     - -3.57
+     - -9.8 (flow, FF included: -141.2)
      - none
      - not routed
      - die 315.0 x 196.8

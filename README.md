@@ -8,14 +8,15 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The trial synthesis set `LANES` to 3 (17 macros). The block is **not signed off**. Its first pass beyond
 placement (run full-pass-a) has a clock tree, 16 scan chains, hold repair and a global route without overflow;
-detailed routing, the GDS and the full sign-off run have not completed yet, and the open items below stand.
+detailed routing ran out of memory, so the GDS and the full sign-off run have not completed, and the open items
+below stand.
 
-![placed block](runs/placed.png)
+![globally routed block](runs/full_pass_a.png)
 
-The picture shows run place-ci-aa184d3, the placement that CI made from a clean checkout: the three lane columns (blue,
-green, orange) with their register files at the head and symbol buffers at the foot, the arbiter (cyan) by the inner
-corner, the size unit (red) and the register slave (yellow) under the notch (dark), which the rate-control block
-takes. It is drawn by `runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
+The picture shows run full-pass-a after global routing: the three lane columns (blue, green, orange) with their
+register files at the head and symbol buffers at the foot, the arbiter (cyan) by the inner corner, the size unit (red)
+and the register slave (yellow) under the notch (dark), which the rate-control block takes. It is drawn by
+`runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
 
 ## Targets and results
 
@@ -31,9 +32,9 @@ whose records are in `runs/`.
 | coverage | 90% of lines and branches | 99.4% of lines, 97.7% of branches | signoff coverage |
 | mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 80% (16 of 20) | signoff mutants |
 | size | about 50,000 placed cells, 22 macros | 151,071 placed cells, 17 macros | place-ci-aa184d3 |
-| setup at SS, OCV and aging | met | -0.6 ps placed, ideal clocks; -101.5 ps after the tree (flow, SS and FF), -46.6 ps at SS alone | place-ci-aa184d3, full-pass-a |
-| hold at SS and FF | met | -134.0 ps after the tree and repair (flow, FF) | full-pass-a |
-| SLVT share | at most 25% | 17.8% of cells after the tree | full-pass-a |
+| setup at SS, OCV and aging | met | -0.6 ps placed, ideal clocks; -43.9 ps at SS after global routing (`func`, placement parasitics); the flow read -119.0 ps with scan paths timed, SS and FF | place-ci-aa184d3, full-pass-a |
+| hold at SS and FF | met | -9.8 ps at SS after global routing (`func`); the flow read -141.2 ps with scan paths timed, FF included; FF alone not read with `func` | full-pass-a |
+| SLVT share | at most 25% | 16.9% of 167,989 cells after global routing | full-pass-a |
 | core_clk insertion | about 300 ps, at most 350 ps | mean 545.7 ps, latest 680.6 ps | full-pass-a, SS |
 | cfg_clk insertion | at most 420 ps | mean 598.1 ps | full-pass-a, SS |
 | skew per domain | 80 ps | core_clk 190.9 ps (register files included), cfg_clk 7.2 ps | full-pass-a, SS |
@@ -64,14 +65,16 @@ Open:
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
 - Clock tree: insertion, skew and slew are over their limits (see the table). Two levels of gating and lane columns
   that span the whole height set the insertion; the size unit's register files load the leaf nets they hang on.
-- Timing after the tree misses setup by 101 ps and hold by 134 ps. Repair after global routing is switched off in
-  this pass and left to an ECO stage on the routed database, which is not written yet.
+- Timing after global routing misses setup by 43.9 ps at SS (a lane's `tvalid` into its skid buffer, with lane 0
+  clocked early) and hold by 9.8 ps. Repair after global routing is switched off in this pass; a bounded repair
+  there and an ECO stage on the routed database are not written yet.
 - The four-state reset simulation fails: `coef0_tready` to `coef2_tready` and STATUS bits read unknown from cycle
   131 after reset. The core takes its copy of LANE_ENABLE from the register slave while `cfg_clk` is still stopped,
   and a reset folded into a lane counter's logic keeps BUSY unknown in the gate models. An RTL fix (load all ones
   while both resets are asserted) is drafted, not applied.
-- Detailed routing, GDS, the full sign-off run and `make signoff` end to end have not completed. RTL freeze is not
-  declared.
+- Detailed routing stops short: its memory grows about 1.2 GB for each percent of the first pass, whatever the
+  thread count, and it was stopped at 20% with 30 GB in use (run full-pass-a). The cause is not found. GDS, the full
+  sign-off run and `make signoff` end to end have therefore not completed, and RTL freeze is not declared.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
   held open), and three more (a length-limit bit on lane 1, the size unit's slot choice, its builder's third queue

@@ -173,7 +173,12 @@ threads  progress     elapsed in pass 0   memory
 12       10%          2 min 54 s          19.0 GB
 12       20%          5 min 16 s          30.3 GB
 6        10%          6 min 26 s          17.7 GB
+4        10%          8 min 31 s          16.7 GB
 =======  ===========  ==================  ===========
+
+The run with four threads was a plain ``detailed_route`` of ``5_1_grt.odb``
+in a session of its own, without the flow's maze log, so the log is not what
+holds the memory.
 
 At that rate the first pass would need well over 100 GB. The cause is not
 found yet. The global route has no overflow, so congestion is not the first

@@ -86,6 +86,15 @@ banks, and whenever the lane has no room for a coefficient. It can fall
 between any two beats, also inside a chunk. Each lane is flow-controlled on its
 own, and the lanes can drift apart by up to one chunk.
 
+A lane takes ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` straight into a
+port register, and ``coefN_tready`` comes from a register too. Behind the port
+register the lane buffers up to three beats, which keeps one beat a cycle
+while its coder keeps pace. Because ``tready`` is decided before ``tvalid`` is
+seen, the lane counts a beat on its way in every cycle in which ``tready`` is
+high, and ``tready`` falls once two of the three places are taken and such a
+beat could arrive. A beat reaches the run-length coder two cycles after it was
+accepted at the earliest.
+
 Payload output
 --------------
 

@@ -241,8 +241,9 @@ Units
 ============================  ==============================================
 unit (module)                 function
 ============================  ==============================================
-``coefficient_input``         AXI4-Stream skid buffer, chunk tag, beat count
-                              check, configuration snapshot at chunk start
+``coefficient_input``         AXI4-Stream port register and three-beat
+                              buffer, chunk tag, beat count check,
+                              configuration snapshot at chunk start
 ``run_length_coder``          coefficients to LSB, MSB and run symbols, up to
                               four symbols in a cycle
 ``symbol_writer``             16 symbols to a 128-bit word, ring writes,
@@ -495,6 +496,11 @@ the reset value (all ones).
 The divider is reset only while both synchronized resets are asserted. A reset
 of either domain alone therefore does not stop or shorten a ``cfg_clk`` pulse.
 
+While both resets are asserted, ``cfg_clk`` can stop before ``LANE_ENABLE`` has
+taken its reset value, so the core then enables every lane without reading the
+register. By the time the core takes ``LANE_ENABLE`` again, the register holds
+its reset value, and after a reset of both domains every lane is enabled.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 ===========================================  ====================================
@@ -631,14 +637,15 @@ are mirrored in pairs so that their macro walls stand back to back, and each
 macro's pin edge faces the logic of its lane across a channel of about 10 um
 for hold buffers.
 
-The four ``coefficient_input`` skid buffers are placed in a strip along the
-west edge, each with one register stage into its lane. The lower arm east of
-the columns holds the shared units. The arbiter is placed by the inner corner,
-where the lane buses arrive, with the payload pins on the south edge below it.
-The size unit and its two macros are under the south edge of the notch, next
-to the size-report pins, and the register slave is by the east edge. Each lane
-bus (about 140 wires) runs east on M6 over the macros and through the
-corridor, with a register at the lane and one at the arbiter.
+The four ``coefficient_input`` units, whose port registers take the inputs
+straight from the pins, are placed in a strip along the west edge, each with
+one register stage into its lane. The lower arm east of the columns holds the
+shared units. The arbiter is placed by the inner corner, where the lane buses
+arrive, with the payload pins on the south edge below it. The size unit and its
+two macros are under the south edge of the notch, next to the size-report pins,
+and the register slave is by the east edge. Each lane bus (about 140 wires)
+runs east on M6 over the macros and through the corridor, with a register at
+the lane and one at the arbiter.
 
 =============================  ======================================
 pins                           edge

@@ -25,21 +25,31 @@ module coefficient_input (
     output logic        busy
 );
 
+    typedef struct packed {
+        logic [15:0] data;
+        logic        last;
+        logic [31:0] user;
+        logic [6:0]  width_minus_one;
+        logic [5:0]  height_minus_one;
+        logic [3:0]  limit;
+    } beat_t;
+
     logic        ready;
+    logic        port_valid;
+    logic [15:0] port_data;
+    logic        port_last;
+    logic [31:0] port_user;
+    logic [3:0]  port_limit;
+    logic [21:0] port_geometry_loq0;
+    logic [21:0] port_geometry_loq1;
+
+    beat_t       arriving;
+    beat_t       main_beat;
+    beat_t       spare_beat;
+    beat_t       reserve_beat;
     logic        main_valid;
-    logic [15:0] main_data;
-    logic        main_last;
-    logic [31:0] main_user;
-    logic [6:0]  main_width_minus_one;
-    logic [5:0]  main_height_minus_one;
-    logic [3:0]  main_limit;
     logic        spare_valid;
-    logic [15:0] spare_data;
-    logic        spare_last;
-    logic [31:0] spare_user;
-    logic [6:0]  spare_width_minus_one;
-    logic [5:0]  spare_height_minus_one;
-    logic [3:0]  spare_limit;
+    logic        reserve_valid;
 
     logic        in_chunk;
     logic        dropping;
@@ -48,27 +58,47 @@ module coefficient_input (
     logic [6:0]  width_minus_one;
     logic [5:0]  height_minus_one;
 
-    logic        push;
     logic        take;
-    logic        main_free;
 
-    // Size the tile of every beat as the port accepts it.
+    // Register the port
+    // The settings are registered beside the beat, so each beat is sized with the values
+    // present in the cycle in which the port accepted it.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= coef_tvalid && coef_tready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        port_data <= coef_tdata;
+        port_last <= coef_tlast;
+        port_user <= coef_tuser;
+        port_limit <= code_limit;
+        port_geometry_loq0 <= geometry_loq0;
+        port_geometry_loq1 <= geometry_loq1;
+    end
+
+    // Size the tile of every beat
     // A first beat can wait in the buffer while the registers change, so the settings travel with the beat.
     logic [21:0] geometry;
-    logic [6:0]  port_width_minus_one;
-    logic [5:0]  port_height_minus_one;
 
-    assign geometry = coef_tuser[14] ? geometry_loq1 : geometry_loq0;
-    assign port_width_minus_one = (coef_tuser[22:19] == geometry[3:0]) ? geometry[15:9] : 7'd127;
-    assign port_height_minus_one = (coef_tuser[27:23] == geometry[8:4]) ? geometry[21:16] : 6'd63;
+    assign geometry = port_user[14] ? port_geometry_loq1 : port_geometry_loq0;
+    assign arriving.data = port_data;
+    assign arriving.last = port_last;
+    assign arriving.user = port_user;
+    assign arriving.width_minus_one = (port_user[22:19] == geometry[3:0]) ? geometry[15:9] : 7'd127;
+    assign arriving.height_minus_one = (port_user[27:23] == geometry[8:4]) ? geometry[21:16] : 6'd63;
+    assign arriving.limit = port_limit;
 
     // Check the beat count
     logic [6:0] current_width_minus_one;
     logic [5:0] current_height_minus_one;
     logic       end_by_count;
 
-    assign current_width_minus_one = in_chunk ? width_minus_one : main_width_minus_one;
-    assign current_height_minus_one = in_chunk ? height_minus_one : main_height_minus_one;
+    assign current_width_minus_one = in_chunk ? width_minus_one : main_beat.width_minus_one;
+    assign current_height_minus_one = in_chunk ? height_minus_one : main_beat.height_minus_one;
     assign end_by_count = (column == current_width_minus_one) && (row == current_height_minus_one);
 
     // Hand a beat to the coder
@@ -76,79 +106,60 @@ module coefficient_input (
 
     assign out_ready = dropping || (advance && (in_chunk || start_allowed));
     assign take = main_valid && out_ready;
-    assign push = coef_tvalid && coef_tready;
-    assign main_free = !main_valid || take;
 
     assign beat_valid = take && !dropping;
-    assign beat_data = main_data;
+    assign beat_data = main_beat.data;
     assign beat_first = !in_chunk;
-    assign beat_last = end_by_count || main_last;
-    assign beat_length_error = end_by_count != main_last;
-    assign chunk_tag = main_user;
-    assign chunk_limit = main_limit;
+    assign beat_last = end_by_count || main_beat.last;
+    assign beat_length_error = end_by_count != main_beat.last;
+    assign chunk_tag = main_beat.user;
+    assign chunk_limit = main_beat.limit;
 
-    // Buffer port beats
+    // Buffer beats in three slots, the oldest in main
+    // The slots fill from main upwards, so their flags read 000, 001, 011 or 111.
+    logic [2:0] kept;
+    logic [2:0] filled;
+
+    assign kept = take ? {1'b0, reserve_valid, spare_valid} : {reserve_valid, spare_valid, main_valid};
+    assign filled = port_valid ? {kept[1:0], 1'b1} : kept;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             main_valid <= 1'b0;
             spare_valid <= 1'b0;
+            reserve_valid <= 1'b0;
         end else begin
-            if (spare_valid) begin
-                if (take) begin
-                    main_valid <= 1'b1;
-                    spare_valid <= 1'b0;
-                end
-            end else if (push) begin
-                if (main_free) begin
-                    main_valid <= 1'b1;
-                end else begin
-                    spare_valid <= 1'b1;
-                end
-            end else if (take) begin
-                main_valid <= 1'b0;
-            end
+            main_valid <= filled[0];
+            spare_valid <= filled[1];
+            reserve_valid <= filled[2];
         end
     end
 
+    // Move the beats down on a take and put the arriving beat above them
     always_ff @(posedge clk) begin
-        if (spare_valid) begin
-            if (take) begin
-                main_data <= spare_data;
-                main_last <= spare_last;
-                main_user <= spare_user;
-                main_width_minus_one <= spare_width_minus_one;
-                main_height_minus_one <= spare_height_minus_one;
-                main_limit <= spare_limit;
-            end
-        end else if (push) begin
-            if (main_free) begin
-                main_data <= coef_tdata;
-                main_last <= coef_tlast;
-                main_user <= coef_tuser;
-                main_width_minus_one <= port_width_minus_one;
-                main_height_minus_one <= port_height_minus_one;
-                main_limit <= code_limit;
-            end else begin
-                spare_data <= coef_tdata;
-                spare_last <= coef_tlast;
-                spare_user <= coef_tuser;
-                spare_width_minus_one <= port_width_minus_one;
-                spare_height_minus_one <= port_height_minus_one;
-                spare_limit <= code_limit;
-            end
+        if (take && spare_valid) begin
+            main_beat <= spare_beat;
+        end else if (filled[0] && !kept[0]) begin
+            main_beat <= arriving;
+        end
+        if (take && reserve_valid) begin
+            spare_beat <= reserve_beat;
+        end else if (filled[1] && !kept[1]) begin
+            spare_beat <= arriving;
+        end
+        if (filled[2] && !kept[2]) begin
+            reserve_beat <= arriving;
         end
     end
 
     // Register tready
-    logic spare_next;
-
-    assign spare_next = spare_valid ? !take : (push && !main_free);
-
+    // The register cannot see tvalid, so it counts a beat on its way in every cycle
+    // with tready high. Three slots then still take one beat a cycle.
     always_ff @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
         end else begin
-            ready <= enable && !hold && !spare_next;
+            ready <= enable && !hold && !filled[2] && !(filled[1] && ready);
         end
     end
 
@@ -164,12 +175,12 @@ module coefficient_input (
             row <= 6'd0;
         end else if (take) begin
             if (dropping) begin
-                if (main_last) begin
+                if (main_beat.last) begin
                     dropping <= 1'b0;
                 end
             end else if (beat_last) begin
                 in_chunk <= 1'b0;
-                dropping <= end_by_count && !main_last;
+                dropping <= end_by_count && !main_beat.last;
                 column <= 7'd0;
                 row <= 6'd0;
             end else begin
@@ -187,11 +198,11 @@ module coefficient_input (
     // Keep the tile size
     always_ff @(posedge clk) begin
         if (take && !in_chunk && !dropping) begin
-            width_minus_one <= main_width_minus_one;
-            height_minus_one <= main_height_minus_one;
+            width_minus_one <= main_beat.width_minus_one;
+            height_minus_one <= main_beat.height_minus_one;
         end
     end
 
-    assign busy = main_valid || spare_valid || dropping || in_chunk;
+    assign busy = port_valid || main_valid || dropping || in_chunk;
 
 endmodule

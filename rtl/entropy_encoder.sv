@@ -197,8 +197,12 @@ module entropy_encoder #(
     assign core_idle = (lane_busy == '0) & (lane_clearing == '0) & ~arbiter_busy
                      & ((coef_tvalid[LANES-1:0] & coef_tready[LANES-1:0]) == '0);
 
+    // Enable every lane while both domains are in reset
+    // cfg_clk stops then, so the register may not have taken its own reset value yet.
     always_ff @(posedge core_clk) begin
-        if (core_rst | core_idle) begin
+        if (core_rst & cfg_rst) begin
+            lane_enable <= '1;
+        end else if (core_rst | core_idle) begin
             lane_enable <= lane_enable_register;
         end
     end

@@ -100,26 +100,34 @@ module symbol_writer (
     end
 
     // Count symbols and words of the chunk
+    // The counts start again from the chunk's first group, and only the one-bit flag
+    // is reset. With a reset in their feedback, synthesis made logic such as Q & ~Q,
+    // which holds the counts unknown after reset in gate-level simulation.
+    logic        counting;
+    logic [14:0] symbol_before;
+    logic [10:0] word_before;
     logic [14:0] symbol_total;
     logic [10:0] word_total;
 
-    assign symbol_total = symbol_count + {12'd0, group_count};
-    assign word_total = word_count + {9'd0, push_count};
+    assign symbol_before = counting ? symbol_count : 15'd0;
+    assign word_before = counting ? word_count : 11'd0;
+    assign symbol_total = symbol_before + {12'd0, group_count};
+    assign word_total = word_before + {9'd0, push_count};
     assign count_enable = accept_group && (symbol_total <= 15'd2048);
-    assign overflow = accept_group && (symbol_count <= 15'd2048) && (symbol_total > 15'd2048);
+    assign overflow = accept_group && (symbol_before <= 15'd2048) && (symbol_total > 15'd2048);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            symbol_count <= 15'd0;
-            word_count <= 11'd0;
+            counting <= 1'b0;
         end else if (accept_group) begin
-            if (group_last) begin
-                symbol_count <= 15'd0;
-                word_count <= 11'd0;
-            end else begin
-                symbol_count <= symbol_total;
-                word_count <= word_total;
-            end
+            counting <= !group_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept_group) begin
+            symbol_count <= symbol_total;
+            word_count <= word_total;
         end
     end
 
@@ -181,6 +189,6 @@ module symbol_writer (
     assign ring_data = queue_word[0];
     assign ring_used = used;
 
-    assign busy = (fill != 4'd0) || (queue_count != 2'd0) || (symbol_count != 15'd0);
+    assign busy = (fill != 4'd0) || (queue_count != 2'd0) || counting;
 
 endmodule

@@ -58,8 +58,12 @@ if [ -n "$first" ]; then
         vvp -n "$WORK/sim.vvp" "$@" +run_cycles=$((cycle + 1)) +dump="$WORK/unknown.vcd" \
             > "$WORK/dump.log" 2>&1 || true
         release=$(sed -n 's/^reset_x: resets released at \([0-9]*\) ps.*/\1/p' "$WORK/run.log")
-        python3 tests/netlist/trace_unknown.py "$netlist" "$WORK/unknown.vcd" "$name" "$time" \
-            --models $MODELS --reset "${release:-0}" --steps 40 | tee "$WORK/source.log" || true
+        # Report a trace that stops, since it only explains a failure already counted
+        if ! python3 tests/netlist/trace_unknown.py "$netlist" "$WORK/unknown.vcd" "$name" "$time" \
+            --models $MODELS --reset "${release:-0}" --steps 40 > "$WORK/source.log" 2>&1; then
+            echo "reset_x: the trace of the unknown value stopped (read a flat netlist; see $WORK/source.log)"
+        fi
+        cat "$WORK/source.log"
     fi
 fi
 

@@ -611,6 +611,23 @@ lower arm is about 106 um high over the whole width, and the upper arm about
 The floorplan script recomputes the outline from the trial synthesis, and the
 outline is fixed at RTL freeze.
 
+The outline of the frozen netlist (three lanes, 26,092 um2 of standard cells
+and macros after synthesis) is:
+
+=============================  =====================
+item                           value
+=============================  =====================
+die (bounding box)             316.656 x 197.910 um
+bounding-box area              62,670 um2
+core margin                    1.08 um on each side
+notch (northeast corner)       from x 189.972, y 108.810 um
+core area of the L             50,275 um2
+utilization at synthesis       51.9%
+=============================  =====================
+
+The width of 316.656 um is 1.600 times the height. A later netlist must keep
+this outline, and the floorplan check fails on any other die.
+
 =========================  ===============  =====  ==========
 macro                      size (um)        count  area (um2)
 =========================  ===============  =====  ==========

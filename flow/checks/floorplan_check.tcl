@@ -59,6 +59,16 @@ puts "floorplan_check: die $die, notch $notch"
 # Check the aspect ratio and the column floor
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 report_item aspect [expr {abs($aspect - $::footprint_aspect) < 0.01}] "bounding box [format %.3f $aspect]:1"
+
+# Check the outline fixed at RTL freeze
+# The floorplan script derives the outline from the synthesized area, which gave this
+# die for the frozen netlist. A later netlist must keep it.
+set frozen_width 316.656
+set frozen_height 197.910
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+report_item frozen_outline [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] \
+    "die [format %.3f $die_width] x [format %.3f $die_height] um, frozen $frozen_width x $frozen_height um"
 set core_height [expr {$core_y1 - $core_y0}]
 report_item column_floor [expr {$core_height >= $::footprint_column_floor}] \
     "core height [format %.2f $core_height] um, floor $::footprint_column_floor um"

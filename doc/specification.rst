@@ -228,6 +228,14 @@ while a layer is open is a layer order error: the open layer is dropped without
 a field, ``STATUS.ORDER_ERROR`` is set, ``LAYER_ORDER_ERRORS`` counts it, and
 the chunk opens a new layer.
 
+The size store holds 256 tile sizes a layer, which covers every geometry up to
+7680x4320 (255 tiles). The geometry registers allow up to 16 x 32 = 512 tiles,
+but only a layer of at most 256 tiles gets a complete field. The 257th chunk of
+an open layer is a layer order error in the same way: the 256 sizes are dropped
+without a field, and that chunk opens a new layer, whose field covers the tiles
+from the 257th on and carries the tag of the layer's last chunk. Every chunk
+still gets its size report.
+
 A size-field chunk has the header fields above with kind 2. Its tag holds the
 stream, plane and layer of the layer, zero tile fields, the last-tile flag set
 and the sequence number of the layer's last chunk. Its 12 table beats hold the

@@ -413,6 +413,7 @@ def decode_chunk(beats, coefficient_count=None):
     tail_keep, tail_last = beats[-1][1], beats[-1][2]
     check(tail_last and tail_keep and tail_keep & (tail_keep + 1) == 0,
           "bad last beat")
+    check(beats[-1][0] >> (8 * bin(tail_keep).count("1")) == 0, "bytes beyond tkeep are not zero")
 
     # parse header
     header = beats[0][0]
@@ -432,7 +433,6 @@ def decode_chunk(beats, coefficient_count=None):
     stream = sum(word << (128 * i) for i, word in enumerate(body))
 
     # read raw symbols
-    # Bytes beyond tkeep are ignored here because the lane may send a partly written buffer word.
     if kind == RLE_ONLY:
         check(symbol_count == 0 and bits == 0, "RLE-only header with a count")
         symbols = []

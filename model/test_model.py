@@ -201,6 +201,16 @@ def main():
     decoded = model.decode_chunk(model.with_sequence_error(chunk).beats, 4)
     report("sequence error flag", decoded.sequence_error and decoded.coefficients == [1, 0, 0, 2])
 
+    # set the first byte beyond tkeep of an RLE-only chunk's last beat
+    chunk = model.encode_chunk([1] * 2047 + [-1000, 777], model.make_tag(8, 0, 0, 0, 0, 0, 0), 12)
+    data, keep, last = chunk.beats[-1]
+    beats = chunk.beats[:-1] + [(data | 0x41 << (8 * bin(keep).count("1")), keep, last)]
+    try:
+        model.decode_chunk(beats, 2049)
+        report("byte beyond tkeep rejected", False, "decoded")
+    except ValueError as error:
+        report("byte beyond tkeep rejected", "beyond tkeep" in str(error), str(error))
+
     if failures:
         print("FAIL: %d check(s) failed" % len(failures))
         return 1

@@ -828,7 +828,7 @@ module entropy_encoder_tb;
         end
         $display("FIGURE table_build_cycles %0d", worst);
 
-        $display("table_build: limit 8 on every lane, edge tiles whose codes pass the limit through a partial level");
+        $display("table_build: limit 8 on every lane, edge tiles whose codes pass the limit through a partial level or a split chain");
         play_case("table_build_lanes");
     endtask
 
@@ -1169,10 +1169,11 @@ module entropy_encoder_tb;
         end
     endtask
 
-    // Size fields of short layers, a 255-tile layer and layer order errors (DR-5, DR-6, R2-2, R2-3)
+    // Size fields of short layers, a 255-tile layer, layer order errors and a layer beyond the size store (DR-5, DR-6, R2-2, R2-3)
     task automatic run_size_field();
         $display("size_field: LoQ-0 and LoQ-1 layers in turn, geometry written in mid-stream, layer order broken");
         $display("size_field: gaps on the inputs and payload stalls, a 255-tile layer sized for long and large-count codes");
+        $display("size_field: layers whose next chunk is ready before their field, a 288-tile layer beyond the size store");
         u_master.response_delay = 2;
         u_scoreboard.ready_percent = 85;
         gap_percent = 7'd10;

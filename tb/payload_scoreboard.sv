@@ -186,6 +186,11 @@ module payload_scoreboard (
             chunk_index = field_received;
             if (lane_received <= int'(field_chunks[chunk_index][111:96]))
                 fail($sformatf("size field %0d sent before the last chunk of its layer", chunk_index));
+
+            // A field is built only after its layer has ended, so a lane chunk ready by then goes first
+            if (lane_received < int'(field_chunks[chunk_index][127:112]))
+                fail($sformatf("size field %0d sent ahead of lane chunk %0d, which was ready when the layer ended",
+                               chunk_index, int'(field_chunks[chunk_index][127:112]) - 1));
         end else begin
             if (lane_received >= lane_expected) begin
                 fail($sformatf("unexpected lane chunk, header %h", tdata));

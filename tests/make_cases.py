@@ -17,6 +17,8 @@ DEFAULT_LOQ1 = 0x001B7E87
 LANES = 3
 ALL_LANES = (1 << LANES) - 1
 
+SIZE_STORE_TILES = 256
+
 LANE_ENABLE = 0x04
 CODE_LIMIT = 0x08
 LOQ0_GEOMETRY = 0x14
@@ -124,6 +126,16 @@ def long_chunk(rng, count, long_count):
     return values
 
 
+def ending_long(values, extra):
+    # The coder sends the last two long coefficients as one group of four symbols. The extra long
+    # coefficients move the byte at which that group lands in the last buffer word.
+    values = list(values)
+    for index in range(extra):
+        values[100 * (index + 1)] = 40 + index
+    values[-2:] = [-1000, 777]
+    return values
+
+
 def saturating(rng, count, share=0.1):
     values = sparse(rng, count, 0.3)
     extremes = (8192, -8192, 8193, -8193, 32767, -32768, 20000, -12345)
@@ -136,13 +148,14 @@ def saturating(rng, count, share=0.1):
 # Case description
 
 class Chunk:
-    def __init__(self, tag, lane, gate, values, config):
+    def __init__(self, tag, lane, gate, values, config, ahead=False):
         self.tag = tag
         self.lane = lane
         self.gate = gate
         self.values = values
         self.config = dict(config)
         self.sequence = tag & 0xFFF
+        self.ahead = ahead
 
 
 class Run:
@@ -211,13 +224,14 @@ class Case:
     def jump_sequence(self, value):
         self.sequence = value % 4096
 
-    def send(self, values, stream, plane, layer, column, row, last=False, lane=None, beats=None):
+    def send(self, values, stream, plane, layer, column, row, last=False, lane=None, beats=None, ahead=False):
+        # ahead: the chunk is ready before the layer in front of it ends, so it must leave ahead of that layer's field
         tag = model.make_tag(self.sequence, stream, plane, layer, column, row, last)
         self.sequence = (self.sequence + 1) % 4096
         rotation = self.source_lane
         lanes = self.enabled()
         self.source_lane = lanes[(lanes.index(rotation) + 1) % len(lanes)]
-        chunk = Chunk(tag, rotation if lane is None else lane, self.gate, values, self.config)
+        chunk = Chunk(tag, rotation if lane is None else lane, self.gate, values, self.config, ahead)
         if beats is not None:
             chunk.values = values[:beats]
         self.chunks.append(chunk)
@@ -324,6 +338,7 @@ def finish(case):
     run.lane = previous_lane
 
     # follow the size unit through the layers
+    # A chunk beyond the 256 tiles of the size store breaks the layer as another layer's chunk does.
     fields = []
     order_errors = 0
     open_layer = None
@@ -331,7 +346,7 @@ def finish(case):
     for position, (chunk, _) in enumerate(order):
         tag = model.parse_tag(chunk.tag)
         key = (tag.stream, tag.plane, tag.layer)
-        if open_layer is not None and key != open_layer:
+        if open_layer is not None and (key != open_layer or len(sizes) == SIZE_STORE_TILES):
             order_errors += 1
             open_layer = None
         if open_layer is None:
@@ -359,8 +374,10 @@ def finish(case):
     field_chunks = []
     field_beats = []
     for field, position in fields:
+        following = position + 1 < len(order) and order[position + 1][0].ahead
         field_chunks.append(field.tag | field.size_bytes << 32 | len(field.beats) << 48
-                            | len(field_beats) << 64 | field.kind << 88 | position << 96)
+                            | len(field_beats) << 64 | field.kind << 88 | position << 96
+                            | (position + 2 if following else 0) << 112)
         field_beats += [data | keep << 128 | int(last) << 144 for data, keep, last in field.beats]
 
     # coefficient lines per lane, runs of one value folded into one line
@@ -444,6 +461,32 @@ def partial_limit_chunk(rng):
     return values
 
 
+def split_chain_chunk(rng):
+    # One common value over 130 rare ones. At limit 8 the three pairs at length 9 split the single
+    # length-1 leaf and then the new leaves below it, one level further down each time.
+    rare = rng.sample(list(range(1, 64)) + list(range(128, 256)), 131)
+    codes = [0] * 130 + rare[:72] + [code for code in rare[72:] for _ in range(2)]
+    rng.shuffle(codes)
+    return [model.coefficient_value(code) for code in codes]
+
+
+def split_levels(length_counts, limit):
+    # levels j that step 4 of the code construction splits, in order
+    length_counts = list(length_counts)
+    levels = []
+    for i in range(model.MAX_DEPTH, limit, -1):
+        while length_counts[i]:
+            j = i - 2
+            while length_counts[j] == 0:
+                j -= 1
+            levels.append(j)
+            length_counts[i] -= 2
+            length_counts[i - 1] += 1
+            length_counts[j + 1] += 2
+            length_counts[j] -= 1
+    return levels
+
+
 def table_build(rng):
     # worst-case bin occupancy at the tightest and the loosest limit
     run = Run()
@@ -452,10 +495,20 @@ def table_build(rng):
         case.send(model.worst_case_table_coefficients(), 0, 0, limit - 8, 0, 0, True)
         finish(case)
 
-    # limit 8 on every lane with 320-coefficient edge tiles
-    case = Case(run, "table_build_lanes", loq0=geometry(1, LANES, 5, 64), limit=8)
-    case.layer(lambda count: partial_limit_chunk(rng), 0, 0, 5)
+    # limit 8 on every lane with 320-coefficient edge tiles, then a split chain on every lane
+    case = Case(run, "table_build_lanes", loq0=geometry(1, 2 * LANES, 5, 64), limit=8)
+    case.layer(lambda count: partial_limit_chunk(rng) if len(case.chunks) < LANES else split_chain_chunk(rng), 0, 0, 5)
     finish(case)
+    for chunk in case.chunks[LANES:]:
+        counts = [0] * 256
+        for symbol, context in model.coefficient_symbols(chunk.values)[0]:
+            if context == model.LSB:
+                counts[symbol] += 1
+        bl = model.code_length_counts(counts)[1]
+        levels = split_levels(bl, 8)
+        print("    lane %d: LSB lengths %s, split levels %s" % (chunk.lane, bl[1:11], levels))
+        if len(set(levels)) < 3:
+            raise ValueError("the split chain of lane %d is too short" % chunk.lane)
 
 
 def dense_in_step(rng):
@@ -478,10 +531,14 @@ def density(rng):
         finish(case)
 
     # RLE-only chunks between Huffman chunks near the symbol limit
+    # Each RLE-only chunk ends in two long coefficients, and its last buffer word starts at another byte.
     case = Case(run, "density_mix", loq1=geometry(8, 1, 128, 64))
-    case.layer(lambda count: (one_symbol_each(rng, count) if len(case.chunks) % 2 == 0
-                              else with_symbols(rng, count, 2000, limit=2048)), 0, 1, 1)
+    case.layer(lambda count: (ending_long(one_symbol_each(rng, count), (0, 1, 2, 5)[len(case.chunks) // 2])
+                              if len(case.chunks) % 2 == 0 else with_symbols(rng, count, 2000, limit=2048)), 0, 1, 1)
     finish(case)
+    for chunk in case.chunks[::2]:
+        print("    lane %d: RLE-only, %d symbols, the last four from byte %d of a buffer word" % (
+            chunk.lane, chunk.encoded.symbol_count, (chunk.encoded.symbol_count - 4) % 16))
 
 
 def resets(rng):
@@ -642,6 +699,34 @@ def layer_of_sizes(rng, case, columns, rows):
         raise ValueError("the size field does not get the planned code lengths")
 
 
+def layer_beyond_store(rng, case):
+    # A 16 x 18 layer has 288 tiles, 32 more than the size store holds. The 257th chunk therefore
+    # breaks the layer, and the last 32 tiles get a field of their own. Their sizes fill 14 LSB
+    # bins with counts of 1 to 4, so that the field's build holds several unequal sums at once.
+    columns, rows, width, height = 16, 18, 4, 4
+    case.write(LOQ1_GEOMETRY, geometry(columns, rows, width, height))
+    counts = [1] * 4 + [2] * 4 + [3] * 4 + [4] * 2
+    sizes = sorted(401 + index for index, count in enumerate(counts) for _ in range(count))
+    if len(sizes) != columns * rows - SIZE_STORE_TILES:
+        raise ValueError("%d sizes for the tiles beyond the store" % len(sizes))
+
+    # give the smallest sizes to the edge tiles, which take fewer coefficients
+    places = [(column, row) for row in range(rows) for column in range(columns)]
+    capacity = [(width if column == columns - 1 else 128) * (height if row == rows - 1 else 64) for column, row in places]
+    later = range(SIZE_STORE_TILES, len(places))
+    edges = sorted((index for index in later if capacity[index] < 8192), key=lambda index: capacity[index])
+    plan = dict(zip(edges, sizes))
+    rest = sizes[len(edges):]
+    rng.shuffle(rest)
+    plan.update(zip((index for index in later if index not in plan), rest))
+
+    for index, (column, row) in enumerate(places):
+        values = [1] if index < SIZE_STORE_TILES else ones_of_size(rng, plan[index])
+        if len(values) > capacity[index]:
+            raise ValueError("%d coefficients on a tile of %d" % (len(values), capacity[index]))
+        case.send(values, 0, 1, 9, column, row, index == len(places) - 1)
+
+
 def size_field(rng):
     run = Run()
     case = Case(run, "size_field", loq0=geometry(1, 3, 2, 40), loq1=geometry(1, 4, 4, 64))
@@ -678,6 +763,14 @@ def size_field(rng):
         case.send(tiny(4 * 64), index % 4, 0, 8, 0, index // 4, index == 7)
     case.send(tiny(4 * 64), 3, 0, 8, 0, 2)
     case.send(tiny(4 * 64), 3, 0, 8, 0, 3, True)
+
+    # two-tile layers, each ending in a dense tile while the next layer's sparse first tile is already coded
+    case.write(LOQ0_GEOMETRY, geometry(2, 1, 128, 16))
+    for layer in (9, 10, 11):
+        case.send(sparse(rng, 2048, 0.03), 0, 0, layer, 0, 0, ahead=layer > 9)
+        case.send(with_symbols(rng, 2048, 1500, limit=2048), 0, 0, layer, 1, 0, True)
+
+    layer_beyond_store(rng, case)
     finish(case)
 
 

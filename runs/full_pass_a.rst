@@ -162,32 +162,59 @@ the tree's mean arrival.
 Detailed routing
 ----------------
 
-Detailed routing (``make route``) was started twice from ``5_1_grt.odb`` and
-stopped both times in its first pass, before the machine's 47 GB ran out. Pin
-access took about 20 minutes. The router's memory then grew with its progress,
-about 1.2 GB for each percent of the first pass, whatever the thread count:
+Detailed routing (``make route``) was first started twice from ``5_1_grt.odb``
+and stopped both times early in its first pass, because its memory had reached
+17.7 GB at 10% and 30.3 GB at 20%. A straight line through those points pointed
+at well over 100 GB. That was wrong, and the cause was looked for first:
 
-=======  ===========  ==================  ===========
-threads  progress     elapsed in pass 0   memory
-=======  ===========  ==================  ===========
-12       10%          2 min 54 s          19.0 GB
-12       20%          5 min 16 s          30.3 GB
-6        10%          6 min 26 s          17.7 GB
-4        10%          8 min 31 s          16.7 GB
-=======  ===========  ==================  ===========
+- With jemalloc in place of the C library's allocator (``LD_PRELOAD``), memory
+  grew the same way, so fragmentation is not the cause. jemalloc counted the
+  memory as allocated, and a purge returned nothing.
+- The block cropped to 60 x 60 um (7,710 instances, routed again from scratch
+  with its own global route) grew from 0.6 to 2.1 GB. Cropped to 160 x 120 um
+  (69,762 instances, 642,006 guides) it grew from 2.2 GB to 5.4 GB at 10%,
+  8.2 GB at 20% and 9.6 GB at 30%, and then stayed at 9.6 GB. The growth comes
+  early in the pass, where the dense lane logic is routed, and then stops.
 
-The run with four threads was a plain ``detailed_route`` of ``5_1_grt.odb``
-in a session of its own, without the flow's maze log, so the log is not what
-holds the memory.
+The third start ran to the end of the second pass with eight threads, with a
+90 GB swap file added to the machine as a margin. It was stopped in the third
+pass to free the machine for the clock tree of the frozen netlist:
 
-At that rate the first pass would need well over 100 GB. The cause is not
-found yet. The global route has no overflow, so congestion is not the first
-suspect. The design has 167,989 cells and 1.04 million route guides.
+=========================  ==========  =============  ============  ==========
+step                       elapsed     memory at end  peak memory   violations
+=========================  ==========  =============  ============  ==========
+pin access                 18 min 30 s 2.3 GB         2.4 GB
+pass 0                     65 min 40 s 43.1 GB        44.2 GB       53,145
+pass 1                     77 min 9 s  42.8 GB        45.9 GB       7,128
+pass 2 (stopped at 30%)    13 min 41 s 41.9 GB                      6,399
+=========================  ==========  =============  ============  ==========
+
+Memory in pass 0 by progress (the router's own report): 18.0 GB at 10%, 29.5 at
+20%, 33.8 at 30%, 34.0 at 40%, 37.2 at 50%, 38.0 at 60%, 38.1 at 70%, 40.4 at
+80% and 43.1 at 100%. Swap held up to 22 GB while other jobs ran beside the
+router, and pass 1 ran slower than pass 0 for it. After pass 1 the wires were
+870,095 um long (M2 213,015, M3 342,537, M4 198,287, M5 57,618, M6 53,046 and
+M7 5,589 um) with 1,714,301 vias. Its violations by kind:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0      0     82      0     17      0      1      0      1
+  EOL                  0    595      0     52      0     23      0      3      0      1      0
+  Metal Spacing      159    115      0    987      0     11      0     10      0     12      0
+  Recheck             14    379      0    349      0     52      0      0      0      0      0
+  Short                0    250      4    852      1      6      0      1      0      0      0
+  eolKeepOut           0   2826      0    212      0    101      0      9      0      3      0
+
+Detailed routing of this block therefore needs about 46 GB, which is the
+whole machine. From the first two passes, converging would take about three
+hours on eight threads (an estimate, not measured). Where the markers lie has
+not been examined.
 
 Not done in this pass
 ---------------------
 
-Detailed routing, fill, the final report, the GDS and the sign-off run have
-not completed. Repair after global routing, the
+Detailed routing did not converge (stopped in pass 2), and fill, the final
+report, the GDS and the sign-off run have not run on this layout. Repair after global routing, the
 clock-tree fixes named above, the Vt and utilization checks on the final
 layout, and the trunk-layer check (it needs the routed wires) are open.

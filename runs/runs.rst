@@ -45,10 +45,28 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - die 315.0 x 196.8
    * - full-pass-a
      - Run full-pass-a
-     - global route (detailed routing stopped for memory)
+     - detailed routing, stopped in pass 2
      - -43.9 (flow, scan paths timed, SS and FF: -119.0)
      - -3.57
      - -9.8 (flow, FF included: -141.2)
      - none
+     - 7,128 router violations after pass 1
+     - die 315.414 x 197.100
+   * - place-cb95555
+     - Run place-cb95555
+     - detailed placement
+     - flow: +0.02
+     - 0.00
+     - 
      - not routed
-     - die 315.0 x 196.8
+     - not routed
+     - die 316.656 x 197.910
+   * - full-pass-b
+     - Run full-pass-b
+     - clock tree, global route started
+     - flow, SS and FF, scan paths timed: -0.14
+     - 
+     - flow: +5.19
+     - 
+     - not routed
+     - die 316.656 x 197.910

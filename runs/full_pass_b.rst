@@ -1,0 +1,100 @@
+Run full-pass-b: clock tree of the frozen netlist
+================================================
+
+This run takes the placement of run place-cb95555 (the frozen RTL, commit
+cb95555) through the reworked clock tree of commit 3c6cd42 with ``make cts
+NUM_CORES=8``, in 31 min 21 s with a peak of 3.5 GB. Global routing was started
+after it.
+
+Clock tree
+----------
+
+In run full-pass-a the tree builder made one H-tree for ``core_clk`` whose
+sinks included the three lane clock gates, then a tree behind each gate, so a
+lane flop saw the whole core tree, its gate and its lane tree stacked (mean
+545.7 ps at SS). The divider sat at the far end of the core tree, so
+``cfg_clk`` started about 150 ps late and reached its flops at about 600 ps.
+
+The tree is now built in three steps:
+
+- Before the tree (``cts_prepare.tcl``): the scan chains are stitched, the
+  lane and bank gates become ICGx8DC (SLVT), whose drive keeps the gated nets
+  under 45 ps, and the divider, the clock mux and the forwarded-clock buffer
+  are placed beside the ``core_clk`` pin. The gates, the memories that share a
+  net with flops and the divider are taken off their clock nets.
+- The tree builder makes each register tree alone, with BUFx16f (SLVT) buffers
+  and sink clustering.
+- After the tree (``cts_finish.tcl``): each branch (the core tree, the three
+  lane gates and the divider) is driven from the port over a buffered trunk,
+  the branches are balanced by their arrival, the memories and bank gates are
+  hung on the tree net whose arrival matches theirs, and nets over the slew
+  limit are split or their drivers upsized. The constraints are then read
+  again and setup and hold are repaired at SS and FF as before.
+
+The branches reached their register trees at nearly the same time::
+
+    cts_finish: branch core, trunk of 2 buffers to (212.1 53.9), 7211 sinks
+    cts_finish: branch g_lane\[0\].g_used.u_lane/u_lane_clock_gate.u_icg, trunk of 2 buffers to (70.1 96.8), 5259 sinks
+    cts_finish: branch divider, trunk of 0 buffers to (97.8 4.5), 138 sinks
+    cts_finish: branch core at 285.5 ps
+    cts_finish: branch g_lane\[0\].g_used.u_lane/u_lane_clock_gate.u_icg at 285.8 ps
+    cts_finish: branch g_lane\[1\].g_used.u_lane/u_lane_clock_gate.u_icg at 284.8 ps
+
+The project's clock check on ``4_cts.odb`` in the ``func`` mode, with
+placement parasitics:
+
+==========================  ===============  ===============  ===============
+item (limit)                full-pass-a, SS  full-pass-b, SS  full-pass-b, FF
+==========================  ===============  ===============  ===============
+core_clk insertion, mean    545.7 ps         285.6 ps         196.7 ps
+core_clk insertion, latest  680.6 ps         312.8 ps         220.0 ps
+(350 ps)
+core_clk skew (80 ps)       190.9 ps         38.4 ps          32.0 ps
+cfg_clk insertion, latest   598.1 ps (mean)  298.8 ps         200.4 ps
+(420 ps)
+cfg_clk skew (80 ps)        7.2 ps           11.7 ps          8.6 ps
+tree pins over 45 ps        674, worst       2 of 26,622,     0, worst
+                            159.9 ps         worst 46.1 ps    42.0 ps
+==========================  ===============  ===============  ===============
+
+The two pins over the limit at SS are the inputs of leaf buffers of lane 1.
+The trunk-layer item of the check fails here because no net is routed yet.
+
+Repair
+------
+
+The flow's own reading (its constraints keep scan paths timed, SS and FF
+together) before and after the repair in the POST_CTS hook:
+
+======================  ===========  ===========
+figure                  before       after
+======================  ===========  ===========
+setup worst slack       -38.23 ps    -0.14 ps
+hold worst slack        -95.05 ps    +5.19 ps
+======================  ===========  ===========
+
+Setup repair inserted 25 buffers and resized 236 cells (230 of them a Vt
+swap). Hold repair found 3,926 endpoints and inserted 6,766 hold buffers,
+against about 9,000 in run full-pass-a.
+
+The design check on ``4_cts.odb`` counts 163,019 standard cells (7,416
+physical-only cells left out), LVT 29.6%, RVT 52.0% and SLVT 18.4%, and the
+placed cells and macros fill 59.6% of the L.
+
+Netlist simulations
+-------------------
+
+``make reset-x NETLIST_DB=.../4_cts.odb`` passes: every control output is known
+from the first cycle after the resets are released, and the runs from all-zero
+and all-one flop states agree at every cycle::
+
+    PASS reset_x: no unknown control output in 392 cycles
+    reset_x: outputs of the 0 and 1 starts agree at every cycle
+    PASS reset_x
+
+Not done in this run
+--------------------
+
+Global routing was started and had not finished when this record was written.
+Detailed routing, the final report, the GDS and the sign-off run have not run
+on this layout, and the clock check has not run at the other modes.

@@ -43,7 +43,7 @@ and run full-pass-a (global and detailed routing of the netlist before the freez
 | clock slew | 45 ps | 2 of 26,622 tree pins over at SS, worst 46.1 ps; none at FF | full-pass-b, `func` |
 | global route overflow | none | none, 22% of M2 to M7 used | full-pass-a |
 | detailed routing | no violation | 53,145 after pass 0, 7,128 after pass 1; stopped in pass 2; 45.9 GB peak | full-pass-a |
-| scan chains | 16, balanced | 15 of 1,363 flops and one of 1,348; shift simulation passes | full-pass-a |
+| scan chains | 16, balanced | 15 of 1,394 flops and one of 1,381; shift simulation passes | full-pass-b |
 | reset to known outputs | no unknown control output | passes (four-state netlist simulation) | full-pass-b |
 | trunk layers, static IR drop, DRC, LVS | M6 and M7, 2.5% per rail, clean | not measured: not routed | |
 

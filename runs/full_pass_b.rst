@@ -94,8 +94,8 @@ and all-one flop states agree at every cycle::
 
 ``make scan-shift NETLIST_DB=.../4_cts.odb`` passes. The 16 chains hold 22,158
 ``core_clk`` flops and 133 ``cfg_clk`` flops: 15 chains of 1,394 flops and one
-of 1,381 flops behind the lock-up latch, traced through 3,908 buffers and
-inverters (buffers column of the trace), with 2,820 shifts and the resets asserted from shift 2,099::
+of 1,381 flops behind the lock-up latch, traced through 3,908 buffers,
+with 2,820 shifts and the resets asserted from shift 2,099::
 
     PASS scan_shift
 

@@ -99,6 +99,25 @@ with 2,820 shifts and the resets asserted from shift 2,099::
 
     PASS scan_shift
 
+Logic checks
+------------
+
+``signoff run --only size,structure,crossings`` on ``4_cts.odb`` (the final
+netlist's place in the configuration pointed at it in a scratch copy) first
+failed structure and crossings. The findings are by design, so each is now
+listed with its reason in the sign-off configuration:
+
+- constant outputs ``coef3_tready`` (lane 3 is not built) and ``cfg_bresp[0]``
+  and ``cfg_rresp[0]`` (only OKAY and SLVERR are answered);
+- 65 unread inputs: lane 3's coefficient port, the byte offset of the register
+  addresses, and ``cfg_wdata[31:22]`` with ``cfg_wstrb[3]`` (no writable bit
+  above bit 21);
+- the two reset inputs, each into its two-flop synchronizer on ``core_clk``.
+
+With those entries the same run passed: size (146,140 synthesized cells, within
+1.5 times the planned 100,000), structure 7 of 7 and crossings 6 of 6. The
+shift modes are not searched by the crossing check.
+
 Not done in this run
 --------------------
 

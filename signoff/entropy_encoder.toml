@@ -58,6 +58,46 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch where the last scan chain passes from core_clk flops to the cfg_clk branch behind the clock mux"
 
+# Lane 3's ports stay in the interface when LANES is 3
+[[allow]]
+what = "unread_input"
+names = ["coef3_tdata", "coef3_tvalid", "coef3_tlast", "coef3_tuser"]
+reason = "lane 3 is not built with LANES = 3, so nothing reads its coefficient port"
+
+[[allow]]
+what = "constant_output"
+names = ["coef3_tready"]
+reason = "lane 3 is not built with LANES = 3, so its tready is held low"
+
+# Register slave
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "no register has a writable bit above bit 21, so the top data bits and the strobe of their byte are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register slave answers OKAY or SLVERR only, so the low bit of each response is always 0"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1"]
+reason = "asynchronous core reset, synchronized on core_clk by two flops before any other register sees it"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clock_reset.u_cfg_reset_sync.stage1"]
+reason = "asynchronous register reset, synchronized on core_clk by two flops, because cfg_clk stops while both resets are asserted"
+
 # Supply feed points: one bump a rail every 50 um, VDD and VSS staggered by 25 um,
 # each on the nearest M9 strap of its net (the specification's power grid section)
 [power]

@@ -114,7 +114,7 @@ listed with its reason in the sign-off configuration:
   above bit 21);
 - the two reset inputs, each into its two-flop synchronizer on ``core_clk``.
 
-With those entries the same run passed: size (146,140 synthesized cells, within
+With those entries the same run passed: size (synth_cells 1.4614e+05, within
 1.5 times the planned 100,000), structure 7 of 7 and crossings 6 of 6. The
 shift modes are not searched by the crossing check.
 

@@ -3,8 +3,8 @@ Run full-pass-b: clock tree of the frozen netlist
 
 This run takes the placement of run place-cb95555 (the frozen RTL, commit
 cb95555) through the reworked clock tree of commit 3c6cd42 with ``make cts
-NUM_CORES=8``, in 31 min 21 s with a peak of 3.5 GB. Global routing was started
-after it.
+NUM_CORES=8``, in 31 min 21 s with a peak of 3.5 GB, and then through global
+routing (``make grt``, 29.5 min, 4.8 GB).
 
 Clock tree
 ----------
@@ -118,9 +118,41 @@ With those entries the same run passed: size (synth_cells 1.4614e+05, within
 1.5 times the planned 100,000), structure 7 of 7 and crossings 6 of 6. The
 shift modes are not searched by the crossing check.
 
+Global routing
+--------------
+
+Global routing found no overflow after nine extra iterations, with 21.3% of M2
+to M7 used and 1,125,631 um of wire:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             1062651        475355           44.73%             0 /  0 /  0
+  M3             1517047        552595           36.43%             0 /  0 /  0
+  M4             1166867        223501           19.15%             0 /  0 /  0
+  M5             1221078         81182            6.65%             0 /  0 /  0
+  M6              943201         98032           10.39%             0 /  0 /  0
+  M7              909925         19021            2.09%             0 /  0 /  0
+  Total          6820769       1449686           21.25%             0 /  0 /  0
+
+The Vt recovery hook found no SLVT cell to swap (18.4% of cells). The flow's
+own reading there was -61.75 ps setup and -12.66 ps hold, with scan paths
+timed at SS and FF. Read alone with the ``func`` constraints at SS and
+placement parasitics, ``5_1_grt.odb`` gives:
+
+=======  =============================================================  ==========
+check    worst path                                                     slack (ps)
+=======  =============================================================  ==========
+setup    into lane 1's table builder, ``u_builder/run_mask[25]``        -10.41
+hold     into the arbiter's lane 2 register, ``spare_data[31]``         +8.67
+=======  =============================================================  ==========
+
+Setup TNS is -0.26 ns, against -3.57 ns in run full-pass-a, and the coefficient
+ports no longer appear among the worst paths.
+
 Not done in this run
 --------------------
 
-Global routing was started and had not finished when this record was written.
-Detailed routing, the final report, the GDS and the sign-off run have not run
+Repair after global routing is switched off, so the -10.41 ps stays. Detailed
+routing, the final report, the GDS and the sign-off run have not run
 on this layout, and the clock check has not run at the other modes.

@@ -63,10 +63,10 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - die 316.656 x 197.910
    * - full-pass-b
      - Run full-pass-b
-     - clock tree, global route started
-     - flow, SS and FF, scan paths timed: -0.14
-     - 
-     - flow: +5.19
-     - 
+     - global route
+     - -10.41 (after the tree, flow, SS and FF, scan paths timed: -0.14)
+     - -0.26
+     - +8.67 (after the tree, flow: +5.19)
+     - none
      - not routed
      - die 316.656 x 197.910

@@ -9,8 +9,8 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The trial synthesis set `LANES` to 3 (17 macros). The RTL is frozen at commit cb95555, and the outline that 52%
 utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1).
 The block is **not signed off**. Run full-pass-a (the netlist before the freeze) reached the second pass of
-detailed routing, which needs about 46 GB. Run full-pass-b (the frozen netlist) has the reworked clock tree within
-its insertion and skew limits. No layout has been routed to the end, so the GDS and the full sign-off run have not
+detailed routing, which needs about 46 GB. Run full-pass-b (the frozen netlist) has the reworked clock tree, within
+its insertion and skew limits, and a global route without overflow. No layout has been routed to the end, so the GDS and the full sign-off run have not
 run, and the open items below stand.
 
 ![frozen netlist after the clock tree](runs/full_pass_b.png)
@@ -34,14 +34,14 @@ and run full-pass-a (global and detailed routing of the netlist before the freez
 | coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
 | mutants | 85% caught (all), 70% (control) | 93% (28 of 30), 95% (19 of 20) | signoff mutants |
 | size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 153,626 placed, 163,019 after the tree; 17 macros | place-cb95555, full-pass-b |
-| setup at SS, OCV and aging | met | +0.02 ps placed (flow, ideal clocks); -0.14 ps after the tree (flow, SS and FF, scan paths timed); -43.9 ps after global routing in full-pass-a (`func`) | place-cb95555, full-pass-b, full-pass-a |
-| hold at SS and FF | met | +5.19 ps after the tree (flow, SS and FF, scan paths timed) | full-pass-b |
+| setup at SS, OCV and aging | met | +0.02 ps placed (flow, ideal clocks); -0.14 ps after the tree (flow, SS and FF, scan paths timed); -10.41 ps after global routing (`func` at SS, placement parasitics) | place-cb95555, full-pass-b |
+| hold at SS and FF | met | +5.19 ps after the tree (flow, SS and FF, scan paths timed); +8.67 ps after global routing (`func` at SS) | full-pass-b |
 | SLVT share | at most 25% | 18.4% of 163,019 cells after the tree | full-pass-b |
 | core_clk insertion | about 300 ps, at most 350 ps | mean 285.6 ps, latest 312.8 ps at SS; latest 220.0 ps at FF | full-pass-b, `func` |
 | cfg_clk insertion | at most 420 ps | latest 298.8 ps at SS | full-pass-b, `func` |
 | skew per domain | 80 ps | core_clk 38.4 ps (memories included), cfg_clk 11.7 ps at SS | full-pass-b, `func` |
 | clock slew | 45 ps | 2 of 26,622 tree pins over at SS, worst 46.1 ps; none at FF | full-pass-b, `func` |
-| global route overflow | none | none, 22% of M2 to M7 used | full-pass-a |
+| global route overflow | none | none, 21.3% of M2 to M7 used | full-pass-b |
 | detailed routing | no violation | 53,145 after pass 0, 7,128 after pass 1; stopped in pass 2; 45.9 GB peak | full-pass-a |
 | scan chains | 16, balanced | 15 of 1,394 flops and one of 1,381; shift simulation passes | full-pass-b |
 | reset to known outputs | no unknown control output | passes (four-state netlist simulation) | full-pass-b |

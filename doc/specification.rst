@@ -576,21 +576,25 @@ domains exchange single-cycle paths, the ``cfg_clk`` sinks must still arrive
 close to the ``core_clk`` sinks. The core tree is built to about 300 ps, so
 that the ``cfg_clk`` tree can be balanced to it within 420 ps.
 
-The tree is built in three steps. Before the tree builder runs, the scan chains
-are stitched and the clock pins of the memories and of the divider are
-detached, because the builder would give the memories a tree of their own that
-is clocked well ahead of the flops. The builder then makes one tree below
-``core_clk``, one below each lane gate and one below the clock mux, with the
-lane and bank gates as sinks of the tree above them. After it, each memory
-clock pin is joined to the nearest leaf net of its own tree (a bank gate's
-output when the gate clocks memories only), and the divider and each bank gate
-are joined to the net of their tree whose clock arrival comes nearest to the
-arrival that balances them: for the divider, the mean ``core_clk`` sink
-arrival less the mean ``cfg_clk`` sink arrival measured from the port net, and
-for a bank gate, the mean ``core_clk`` sink arrival less the gate's own delay.
-A net more than 40 um away from the pin counts a picosecond more for each
-further micron. The constraints are then read again with the built tree, since
-a generated clock keeps the source latency that it had when it was defined.
+The tree is built in three steps. Before the tree builder runs, the scan
+chains are stitched, the lane and bank gates are sized to ICGx8DC (SLVT),
+which keeps their outputs under 45 ps, and the divider, its output cells and
+the clock mux are placed beside the ``core_clk`` pin. The clock pins of the
+gates, the memories and the divider are then detached, because the builder
+would otherwise treat the gates as sinks and pad the register tree to meet
+them. The builder makes each register tree alone: the shared core tree, one
+below each lane gate and one below the clock mux, with SLVT BUFx16f buffers.
+
+After it, a root buffer at the pin drives buffered trunks (BUFx24, SLVT, at most
+100 um a segment) to the core tree, to each lane gate and to the ``cfg_clk``
+tree, and the divider hangs on the port net. The branches are balanced by
+their arrival with delay buffers where needed. Each bank gate is placed beside
+its memories, and every memory clock pin gets a buffer of its own, hung on the
+net of its tree whose arrival matches the flops'. Nets still over 45 ps are
+then split, or their drivers are upsized or moved toward the far loads. The
+constraints are read again with the built tree, since a generated clock keeps
+the source latency that it had when it was defined, and setup and hold are
+repaired at SS and FF.
 
 Scan chains are stitched by placement. The scan flops are ordered along bands
 3 um high that are run west to east and east to west in turn, and the order is

@@ -74,8 +74,12 @@ hold worst slack        -95.05 ps    +5.19 ps
 ======================  ===========  ===========
 
 Setup repair inserted 25 buffers and resized 236 cells (230 of them a Vt
-swap). Hold repair found 3,926 endpoints and inserted 6,766 hold buffers,
-against about 9,000 in run full-pass-a.
+swap). Hold repair found 3,926 endpoints and inserted 6,766 hold buffers. The
+database of run full-pass-a holds 5,893 cells named ``hold*``, and its repair
+had left hold misses of over 100 ps, so the count did not come down, but hold
+is now met. Most hold endpoints are scan inputs at FF, where a direct link
+from one flop's QN to the next one's SI falls short of the 10 ps margin and the
+uncertainty even without skew, and memory data inputs.
 
 The design check on ``4_cts.odb`` counts 163,019 standard cells (7,416
 physical-only cells left out), LVT 29.6%, RVT 52.0% and SLVT 18.4%, and the

@@ -154,6 +154,80 @@ hold     into the arbiter's lane 2 register, ``spare_data[31]``         +8.67
 Setup TNS is -0.26 ns, against -3.57 ns in run full-pass-a, and the coefficient
 ports no longer appear among the worst paths.
 
+Detailed routing
+----------------
+
+``make route NUM_CORES=14`` (commit b3791b0) routed ``5_1_grt.odb`` in
+1 h 50 min with a peak of 46.4 GB, which the 48 GB machine held with a 90 GB
+swap file beside it (up to 6.7 GB of it in use). The router's own lines::
+
+    [INFO DRT-0267] cpu time = 02:43:49, elapsed time = 00:15:11, memory = 2301.85 (MB), peak = 2436.53 (MB)
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 53464.
+    [INFO DRT-0199]   Number of violations = 7087.
+    [INFO DRT-0199]   Number of violations = 5102.
+    [INFO DRT-0199]   Number of violations = 174.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 846487 um.
+    [INFO DRT-0267] cpu time = 22:02:45, elapsed time = 01:50:03, memory = 40499.68 (MB), peak = 46426.81 (MB)
+
+=========  ===========  ==========
+pass       time         violations
+=========  ===========  ==========
+pin access 15 min 11 s
+0          33 min 23 s  53,464
+1          38 min 32 s  7,087
+2          23 min 42 s  5,102
+3          13 min 1 s   174
+4          1 min 11 s   3
+5          5 s          0
+=========  ===========  ==========
+
+Wire by layer: M2 210,582 um, M3 334,979 um, M4 187,300 um, M5 48,364 um,
+M6 55,121 um, M7 10,137 um, nothing on M1, M8 or M9. The fill step placed
+185,483 filler and decap cells.
+
+Timing ECO attempt
+------------------
+
+A timing ECO script (``flow/scripts/eco.tcl``, not yet part of ``make``) was
+run on the routed database with 14 threads. It extracts the wires with
+OpenRCX, reads the SPEF into each corner and times the flow's constraints
+(scan paths timed, SS and FF together). The routed layout read::
+
+    Endpoint: g_lane[1].g_used.u_lane/u_builder/u_lengths.count[3][0]$_DFFE_PP_
+             -65.89   slack (VIOLATED)
+    Startpoint: scan_in[15] (input port clocked by core_clk)
+    Endpoint: g_lane[1].g_used.u_lane/u_builder/u_buckets.g_bucket[50].count[1]$_SDFFE_PP0P_
+             -31.48   slack (VIOLATED)
+
+So setup was 4.1 ps worse than the flow's global-route reading (-61.75 ps),
+and the -10.41 ps read in ``func`` with placement parasitics was far too
+hopeful. The worst setup paths run from the table builder's ``in_table`` flag
+into the length counts of lane 1; the worst hold path is the first link of
+scan chain 15 at FF.
+
+Repair on the extracted parasitics (setup margin 5 ps, hold margin 5 ps)
+found 314 setup endpoints and 183 hold endpoints, and ended at +5.13 ps setup
+and +3.77 ps hold::
+
+    [INFO RSZ-0045] Inserted 1 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 123 instances: 12 up, 0 up match, 0 down, 111 VT
+    [INFO RSZ-0043] Swapped pins on 10 instances.
+    [INFO RSZ-0032] Inserted 110 hold buffers.
+    eco: 687 nets to reroute on 300 new, resized or moved cells
+
+The wires of those 687 nets were destroyed and detailed routing was started on
+the database. The router did not keep the other nets' wires: it read all
+1,531,490 guides, assigned tracks to every net again and reported 1,828,939
+violations at 30% of its first pass, with 46 GB in memory and 33 GB in swap.
+It was stopped, so the layout below has no ECO. The flow's detailed route
+cannot serve as an ECO route on this block as it stands: repair has to happen
+before detailed routing (on global-route parasitics, with margin), and an ECO
+after it needs another full detailed route.
+
 Not done in this run
 --------------------
 

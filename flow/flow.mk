@@ -24,8 +24,10 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc f
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/stages/cts.mk \
     flow/constraints/flow.sdc $(addprefix flow/scripts/,scan_chains.tcl cts_prepare.tcl cts_finish.tcl)
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/stages/route.mk \
-    flow/scripts/vt_recover.tcl
+    flow/scripts/vt_recover.tcl flow/scripts/grt_margins.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
+ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
+    flow/scripts/eco.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/stages/final.mk \
     flow/scripts/final_prepare.tcl
 
@@ -141,10 +143,22 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_INPUTS),)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
 	@echo "flow: detailed route ($$(date +%H:%M:%S))"
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
 	@echo "flow: detailed route done ($$(date +%H:%M:%S))"
+
+# Timing ECO on the routed database, which writes 5_route.odb
+include flow/stages/eco.mk
+
+$(FLOW_STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
+	$(call update_hash,$(ECO_INPUTS),)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+	@echo "flow: timing ECO ($$(date +%H:%M:%S))"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) do-5_route.sdc
+	@echo "flow: timing ECO done ($$(date +%H:%M:%S))"
 
 # Density fill, final report and layout
 final: $(FLOW_RESULTS)/6_final.gds

@@ -143,8 +143,9 @@ module table_builder_lengths (
         end
     end
 
+    // An index outside 1 to 16 (the table steps run past both ends) reads zero
     for (genvar p = 0; p < 3; p++) begin : g_read
-        assign read_value[p] = count[read_index[p]];
+        assign read_value[p] = (read_index[p] >= 5'd1 && read_index[p] <= 5'd16) ? count[read_index[p]] : 9'd0;
     end
 
     // Apply: a whole subtree at once, or start a partial one

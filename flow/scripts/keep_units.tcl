@@ -8,3 +8,10 @@ foreach unit $::env(KEEP_UNITS) {
     }
     puts "keep_units: $unit, [llength $modules] modules kept"
 }
+
+# Keep every state register's own encoding
+# Yosys's FSM pass would re-encode a state register to one-hot and merge the
+# registered decodes that the RTL keeps beside it (the table builders' in_*
+# flags), so the netlist's registers would no longer match the RTL's by name.
+setattr -set fsm_encoding "\"none\"" w:*
+puts "keep_units: FSM extraction off"

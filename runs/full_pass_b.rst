@@ -1,10 +1,17 @@
-Run full-pass-b: clock tree of the frozen netlist
-================================================
+Run full-pass-b: the frozen netlist to GDS and sign-off
+=======================================================
 
 This run takes the placement of run place-cb95555 (the frozen RTL, commit
 cb95555) through the reworked clock tree of commit 3c6cd42 with ``make cts
 NUM_CORES=8``, in 31 min 21 s with a peak of 3.5 GB, and then through global
-routing (``make grt``, 29.5 min, 4.8 GB).
+routing (``make grt``, 29.5 min, 4.8 GB), detailed routing, the final report,
+the GDS and the whole sign-off run.
+
+.. image:: full_pass_b_routed.png
+
+The routed block, drawn by ``runs/tools/placement_picture.py`` from a dump of
+``6_final.odb`` made by ``runs/tools/dump_placement.tcl``, filler cells left
+out.
 
 Clock tree
 ----------
@@ -139,6 +146,14 @@ to M7 used and 1,125,631 um of wire:
   M7              909925         19021            2.09%             0 /  0 /  0
   Total          6820769       1449686           21.25%             0 /  0 /  0
 
+The picture shows the global-route guides of M2 to M7 that cover each 2 um
+bin (peak 48.9 guides a bin, mean 12.8), drawn by
+``runs/tools/congestion_picture.py`` from ``route.guide``; the densest areas
+are the lane logic between the macro columns and the size unit under the
+notch.
+
+.. image:: congestion_full_pass_b.png
+
 The Vt recovery hook found no SLVT cell to swap (18.4% of cells). The flow's
 own reading there was -61.75 ps setup and -12.66 ps hold, with scan paths
 timed at SS and FF. Read alone with the ``func`` constraints at SS and
@@ -228,9 +243,146 @@ cannot serve as an ECO route on this block as it stands: repair has to happen
 before detailed routing (on global-route parasitics, with margin), and an ECO
 after it needs another full detailed route.
 
+Final report, GDS and sign-off run
+----------------------------------
+
+``make signoff NUM_CORES=12`` (commit b78e956) took the routed database
+without the ECO through the final report (13 min 51 s, 5.3 GB, with OpenRCX
+extraction and the flow's own drop analysis) and the GDS merge (263 MB), then
+ran ``signoff run signoff/entropy_encoder.toml``. Each check as the command
+printed it:
+
+===========  ==============================  ===========
+check        result                          time (s)
+===========  ==============================  ===========
+lock         PASS, 2 of 2                    0
+design       PASS, 14 of 14                  115
+size         PASS, 2 of 2                    150
+placement    PASS, 4 of 4                    159
+structure    PASS, 7 of 7                    175
+grid         PASS, 7 of 7                    221
+bench        PASS, 13 of 13                  429
+coverage     PASS, 3 of 3                    495
+equiv        PASS, 6 of 6                    952
+gatesim      PASS, 20 of 20                  1,432
+lvs          PASS, 7 of 7                    1,542
+mutants      PASS, 2 of 2                    1,668
+drc          PASS, 3 of 3                    2,019
+power        PASS, 3 of 3                    2,179
+crossings    PASS, 6 of 6                    2,287
+rtl          FAIL, 5 of 6                    2,313
+macros       PASS, 19 of 19                  2,423
+parasitics   PASS, 3 of 3                    2,608
+electrical   FAIL, 12 of 25                  2,609
+ir           FAIL, 0 of 2                    2,631
+slack        FAIL, 63 of 72                  2,632
+corners      PASS, 17 of 17                  2,636
+===========  ==============================  ===========
+
+DRC ran the flow's KLayout deck on 128 of the die's 640 windows; 55,133
+markers lie in 19 rules that stock blocks break too and are not judged. LVS
+traced the GDS's metal and vias to every pin; the four memories are black
+boxes taken as their LEF pins.
+
+The misses::
+
+    FAIL  rtl          5 of 6 items passed, 2313 s
+            fail registers: 776 of 22473 registers' next states differ from the RTL: g_lane[0].g_used.u_lane.u_builder.u_lengths.count[10][0], ...
+            note: 17 registers of the final netlist have no partner: g_lane[0].g_used.u_lane.u_builder._28362_, ...
+    FAIL  electrical   12 of 25 items passed, 2609 s
+            fail slew/func/SS: 981 pins over; worst scan_out[15] 0.635 ns (at most 0.08), u_config_registers/aw_address[3]$_DFFE_PP_/SI 0.5975 ns (at most 0.08)
+            fail slew/func/TT: 256 pins over; worst scan_out[15] 0.5543 ns (at most 0.08), scan_out[8] 0.4954 ns (at most 0.08)
+            fail slew/func/FF: 177 pins over; worst scan_out[15] 0.5127 ns (at most 0.08), scan_out[8] 0.466 ns (at most 0.08)
+            (the same figures in func_unaged, shift and shift_unaged)
+    FAIL  ir           0 of 2 items passed, 2631 s
+            fail drop/VDD: 44.468 % (at most 2.5), 311 mV at g_lane[0].g_used.u_lane/u_histogram/g_bank[0].u_small_ram.g_words64.u_macro (59.486, 182.736)
+            fail drop/VSS: 48.402 % (at most 2.5), 339 mV at g_lane[2].g_used.u_lane/u_histogram/u_large_updater.write_count[8]$_DFF_P_ (187.785, 131.22)
+    FAIL  slack        63 of 72 items passed, 2632 s
+            fail setup/func/SS: -0.065893 ns (at least 0), g_lane[1].g_used.u_lane/u_builder/in_table$_SDFF_PP0_/QN to g_lane[1].g_used.u_lane/u_builder/u_lengths.count[3][0]$_DFFE_PP_/D; 219 of 24618 endpoints miss, by 4.584 ns in all
+            fail hold/func/FF: -0.004605 ns (at least 0), g_lane[2].g_used.u_lane/u_output/beat_data[2]$_DFFE_PP_/QN to u_payload_arbiter/g_lane[2].u_lane_register.spare_data[2]$_DFFE_PP_/D; 14 of 24616 endpoints miss, by 0.02516 ns in all
+            fail setup/func_unaged/SS: -0.00513 ns (at least 0), ... 2 of 24618 endpoints miss, by 0.008434 ns in all
+            fail hold/shift/SS: -0.024668 ns (at least 0), scan_in[15] to g_lane[1].g_used.u_lane/u_builder/u_buckets.g_bucket[50].count[1]$_SDFFE_PP0P_/SI; 2 of 46761 endpoints miss
+            fail hold/shift/TT: -0.015212 ns, the same path; 2 endpoints miss
+            fail hold/shift/FF: -0.013063 ns (at least 0), g_lane[0].g_used.u_lane/u_histogram/u_small_updater.data_stage_word[24]$_DFF_P_/QN to g_lane[1].g_used.u_lane/u_histogram/u_small_updater.write_count[8]$_DFF_P_/SI; 37 of 46761 endpoints miss
+            fail hold/shift_unaged/SS: -0.01154 ns; hold/shift_unaged/TT: -0.005668 ns; hold/shift_unaged/FF: -0.005502 ns
+
+Causes, as far as they were traced:
+
+- rtl: two causes, both in the table builders. Yosys's FSM pass re-encodes
+  each builder's four-bit ``state`` to one-hot and merges the nine registered
+  state decodes ``in_*`` into it, so the registers no longer match the RTL's
+  by name; and ``table_builder_lengths`` reads its length counts
+  ``count[1:16]`` with indices that the table steps run up to 23 and down to
+  0, which are unknown values in the RTL. With FSM extraction switched off in
+  synthesis and every read outside 1 to 16 returning zero, a scratch sign-off
+  run (``--only rtl,equiv``, the new synthesized netlist in place of the
+  final one) passed rtl 7 of 7 (14 of 69,586 compare points rest on random
+  cycles) and equiv 6 of 6, and the bench passed 13 of 13 on the changed RTL.
+  Before the RTL change, FSM extraction off alone still left 756 registers
+  that differ.
+- electrical: the scan chains are stitched in the clock tree's first hook,
+  after placement's design repair, and the flow ran no design repair after
+  that (repair after global routing was off), so scan links and the
+  ``scan_out`` ports keep slews of up to 635 ps.
+- slack: the setup misses run from ``in_table`` through the length counts'
+  read multiplexers into ``count``, the same paths as in the ECO's reading;
+  the hold misses are scan links and the arbiter's lane registers at FF, by
+  up to 24.7 ps.
+- ir: with the sign-off resistances (M8 and M9 0.401 ohm a square, a V8 or V9
+  cut 6.3 ohm, V1 to V3 17.2 ohm) and 137 mW at TT, the drop over most cells
+  is 2.5% to 7.5% and reaches 13% to 25% in a band across the lane area from
+  y = 80 to 120 um and 30% to 44% at the register files of the top row. Each
+  bump is one 0.8 um square on a single M9 strap, current spreads to the next
+  straps only through the 0.12 um M8 straps (3.3 ohm/um), and a register file
+  is joined to the grid only where one strap of each net crosses it. The grid
+  passes the sign-off's connectivity check; it needs the bump's footprint as
+  its feed, wider straps and more via stacks into the memories.
+
+The worst setup path at SS in ``func`` (sign-off's report, data path)::
+
+    0.2926 ^ g_lane[1].g_used.u_lane/u_builder/in_table$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+    0.3654 v g_lane[1].g_used.u_lane/u_builder/in_table$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+    0.4416 v g_lane[1].g_used.u_lane/u_builder/place77352/Y (BUFx10_ASAP7_75t_SL)
+    0.6760 v g_lane[1].g_used.u_lane/u_builder/_20369_/Y (AOI221x1_ASAP7_75t_L)
+    0.9569 v g_lane[1].g_used.u_lane/u_builder/_25627_/Y (AO221x2_ASAP7_75t_L)
+    1.2570 v g_lane[1].g_used.u_lane/u_builder/place60066/Y (BUFx6f_ASAP7_75t_L)
+    1.3828 v g_lane[1].g_used.u_lane/u_builder/u_lengths.count[3][0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+    1.3169   data required time (capture clock 1.3407, uncertainty 33 ps, CRPR +30.1 ps, setup 20.9 ps)
+
+Power in ``func`` on the workload run (68.5 us at 900 MHz, TT): 137.2 mW, of
+which 84.6 mW in the memories (Liberty and the specification's macro powers),
+25.9 mW in the clock network, 24.9 mW in registers and 2.8 mW leakage.
+
+The checks that ran after those above::
+
+    PASS  exceptions   3 of 3 items passed, 4939 s
+    PASS  constrained  33 of 33 items passed, 4942 s
+    FAIL  clocks       22 of 26 items passed, 4942 s
+            fail slew/func/TT: 45.941 ps (at most 45), u_size_unit/u_msb_bins.pending_mask[54]$_DFF_P_/CLK; 6 of 22295 pins over
+            (the same in func_unaged, shift and shift_unaged)
+    FAIL  sdc          40 of 42 items passed, 4944 s
+            fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns (the SDC has [0, 0.4444] ns against the mean clock arrival at SS)
+            fail output_delay/func_unaged: (the same)
+    PASS  routing      6 of 6 items passed, 5482 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL entropy_encoder (not signed off): 21 passed; failed: rtl, ir, slack, clocks, electrical, sdc, record; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routing check reran the router's checker over the block: no violation,
+846,487 um of signal wire. ``record`` has no ``runs/signoff.csv`` to compare
+with yet. The scan ports had no port budget in the functional modes in the
+sign-off configuration; the entry is added (40% of the period each way, as the
+constraints give them).
+
+The design check on ``6_final.odb``: 163,019 standard cells (192,899
+physical-only cells left out), LVT 29.6%, RVT 52.0%, SLVT 18.4%, and 59.6% of
+the L filled with cells and macros.
+
 Not done in this run
 --------------------
 
-Repair after global routing is switched off, so the -10.41 ps stays. Detailed
-routing, the final report, the GDS and the sign-off run have not run
-on this layout, and the clock check has not run at the other modes.
+Repair after global routing was off and the ECO was stopped, so the setup and
+hold misses above stand. The layout was not rebuilt after commit 786339f (the
+RTL and synthesis fix for ``rtl``, repair after global routing, the ECO
+stage), and the power grid is unchanged. The ECO's second detailed route has
+not run.

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Slack is at the SS corner in
-the ``func`` mode with the long-life grade, ideal clocks and placement parasitics.
+the ``func`` mode with the long-life grade, ideal clocks and placement parasitics,
+unless the row says otherwise (run full-pass-b gives sign-off's figures on the
+routed layout).
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +65,10 @@ the ``func`` mode with the long-life grade, ideal clocks and placement parasitic
      - die 316.656 x 197.910
    * - full-pass-b
      - Run full-pass-b
-     - global route
-     - -10.41 (after the tree, flow, SS and FF, scan paths timed: -0.14)
-     - -0.26
-     - +8.67 (after the tree, flow: +5.19)
+     - GDS and the whole sign-off run (FAIL: rtl, ir, slack, clocks, electrical, sdc, record)
+     - -65.9 (sign-off, extracted; at global route with placement parasitics: -10.41)
+     - -4.58 (sign-off, 219 endpoints)
+     - -4.6 in ``func`` at FF, -24.7 in ``shift`` at SS (sign-off)
      - none
-     - not routed
+     - router 0; DRC and LVS pass
      - die 316.656 x 197.910

@@ -52,6 +52,15 @@ modes = ["shift", "shift_unaged"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan ports in the functional modes: scan_en is held at 0, but scan_out still shows
+# the last flop of each chain, and the constraints give the scan ports 40% of the
+# 1.111 ns period each way, as the shift modes give them 40% of theirs
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "func_unaged"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
 # Scan lock-up latch
 [[allow]]
 what = "latch"

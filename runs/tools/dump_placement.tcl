@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[$master isBlock]} { set kind macro }
   if {[string match "TAP*" [$master getName]]} { continue }
+  # Filler and decap cells fill the free rows after routing and would hide the units
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
 }
 close $out

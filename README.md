@@ -7,24 +7,30 @@ with a size-per-tile field for every layer. It is built for ASAP7 at the long-li
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The trial synthesis set `LANES` to 3 (17 macros). The RTL is frozen at commit cb95555, and the outline that 52%
-utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1).
-The block is **not signed off**. Run full-pass-a (the netlist before the freeze) reached the second pass of
-detailed routing, which needs about 46 GB. Run full-pass-b (the frozen netlist) has the reworked clock tree, within
-its insertion and skew limits, and a global route without overflow. No layout has been routed to the end, so the GDS and the full sign-off run have not
-run, and the open items below stand.
+utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). One
+RTL change came after the freeze, at commit 786339f: the table builder's length counts read zero outside their
+index range, because sign-off's `rtl` check failed on the layout of run full-pass-b (see Open).
 
-![frozen netlist after the clock tree](runs/full_pass_b.png)
+The block is **not signed off**. Run full-pass-b (the frozen netlist) is routed to zero router violations, streamed
+to GDS and put through the whole sign-off run: DRC, LVS, equivalence, gate-level simulation, crossings, power and 15
+more checks pass, and `rtl`, `electrical` (slew), `ir` and `slack` fail. Each miss stands in `signoff/pending` with
+its figure. The fixes for `rtl`, the slew and the timing are committed (commit 786339f) but not yet built into a
+layout; the power grid needs rework.
 
-The picture shows run full-pass-b after the clock tree: the three lane columns (blue, green, orange) with their
+![frozen netlist after detailed routing](runs/full_pass_b_routed.png)
+
+The picture shows run full-pass-b after detailed routing: the three lane columns (blue, green, orange) with their
 register files at the head and symbol buffers at the foot, the arbiter (cyan) by the inner corner, the size unit (red)
-and the register slave (yellow) under the notch (dark), which the rate-control block takes. It is drawn by
-`runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
+and the register slave (yellow) under the notch (dark), which the rate-control block takes. Filler cells are left
+out. It is drawn by `runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
 
 ## Targets and results
 
 Figures come from the sign-off run of the testbench, coverage and mutants on commit 695d38d (the CI target
-`verify`, RTL of cb95555), from run place-cb95555 (placement of the frozen netlist), run full-pass-b (its clock tree)
-and run full-pass-a (global and detailed routing of the netlist before the freeze), whose records are in `runs/`.
+`verify`, RTL of cb95555), from run place-cb95555 (placement of the frozen netlist) and from run full-pass-b (the
+frozen netlist through clock tree, routing, GDS and the whole sign-off run, without repair after global routing and
+without the ECO), whose records are in `runs/`. Clock figures are the project's clock check on the final layout
+with its extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -33,19 +39,23 @@ and run full-pass-a (global and detailed routing of the netlist before the freez
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
 | mutants | 85% caught (all), 70% (control) | 93% (28 of 30), 95% (19 of 20) | signoff mutants |
-| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 153,626 placed, 163,019 after the tree; 17 macros | place-cb95555, full-pass-b |
-| setup at SS, OCV and aging | met | +0.02 ps placed (flow, ideal clocks); -0.14 ps after the tree (flow, SS and FF, scan paths timed); -10.41 ps after global routing (`func` at SS, placement parasitics) | place-cb95555, full-pass-b |
-| hold at SS and FF | met | +5.19 ps after the tree (flow, SS and FF, scan paths timed); +8.67 ps after global routing (`func` at SS) | full-pass-b |
-| SLVT share | at most 25% | 18.4% of 163,019 cells after the tree | full-pass-b |
-| core_clk insertion | about 300 ps, at most 350 ps | mean 285.6 ps, latest 312.8 ps at SS; latest 220.0 ps at FF | full-pass-b, `func` |
-| cfg_clk insertion | at most 420 ps | latest 298.8 ps at SS | full-pass-b, `func` |
-| skew per domain | 80 ps | core_clk 38.4 ps (memories included), cfg_clk 11.7 ps at SS | full-pass-b, `func` |
-| clock slew | 45 ps | 2 of 26,622 tree pins over at SS, worst 46.1 ps; none at FF | full-pass-b, `func` |
+| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 153,626 placed, 163,019 routed; 17 macros | place-cb95555, full-pass-b |
+| setup at SS, OCV and aging | met | **-65.9 ps** in `func` (219 endpoints), -5.1 ps in `func_unaged` | full-pass-b, signoff slack |
+| hold at SS and FF | met | **-4.6 ps** in `func` at FF (14 endpoints); **-24.7 ps** in `shift` at SS (scan input of chain 15) | full-pass-b, signoff slack |
+| data transition | 80 ps | **981 pins over** at SS, worst 635 ps (scan links and `scan_out`) | full-pass-b, signoff electrical |
+| static IR drop | 2.5% per rail | **44.5%** on VDD, **48.4%** on VSS | full-pass-b, signoff ir |
+| RTL to netlist | proved equal | **rtl fails** (776 registers); equiv to the synthesized netlist passes | full-pass-b, signoff |
+| DRC, LVS | clean | both pass | full-pass-b, signoff |
+| SLVT share | at most 25% | 18.4% of 163,019 cells | full-pass-b, design check |
+| core_clk insertion | about 300 ps, at most 350 ps | mean 280.7 ps, latest 316.4 ps at SS; latest 224.4 ps at FF | full-pass-b, clock check |
+| cfg_clk insertion | at most 420 ps | latest 287.4 ps at SS | full-pass-b, clock check |
+| skew per domain | 80 ps | core_clk 54.2 ps (memories included), cfg_clk 9.0 ps at SS | full-pass-b, clock check |
+| clock slew | 45 ps | **27 of 26,622 tree pins over** at SS (15 at FF), worst 77.0 ps; sign-off: 6 clock pins at 45.9 ps at TT | full-pass-b, clock check |
+| trunk layers | M6 and M7 | **54 of 435 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 2.58 um | full-pass-b, clock check |
 | global route overflow | none | none, 21.3% of M2 to M7 used | full-pass-b |
-| detailed routing | no violation | 53,145 after pass 0, 7,128 after pass 1; stopped in pass 2; 45.9 GB peak | full-pass-a |
-| scan chains | 16, balanced | 15 of 1,394 flops and one of 1,381; shift simulation passes | full-pass-b |
-| reset to known outputs | no unknown control output | passes (four-state netlist simulation) | full-pass-b |
-| trunk layers, static IR drop, DRC, LVS | M6 and M7, 2.5% per rail, clean | not measured: not routed | |
+| detailed routing | no violation | 0 after six passes, 1 h 50 min on 14 threads, 46.4 GB | full-pass-b |
+| scan chains | 16, balanced | 15 of 1,394 flops and one of 1,381; shift simulation passes on the final netlist | full-pass-b |
+| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-b |
 
 ## Closed and open
 
@@ -55,15 +65,22 @@ Closed:
 - The RTL of every unit, with unit benches for the lane, the table builder and the shared units. RTL freeze at
   commit cb95555: each coefficient input takes its port straight into flops, the core enables every lane while both
   resets are asserted, and the symbol writer's BUSY term has a reset flag of its own. The outline of the frozen
-  netlist is stated in the specification (Floorplan) and held by the floorplan check.
+  netlist is stated in the specification (Floorplan) and held by the floorplan check. One change after the freeze,
+  at commit 786339f, for a failing sign-off check: `table_builder_lengths` reads its length counts as zero outside
+  indices 1 to 16, where the table steps run past both ends and the RTL read unknown values. With it, and with
+  Yosys's FSM extraction switched off so that each table builder keeps its own state encoding, `rtl` passed 7 of 7
+  and `equiv` 6 of 6 on the new synthesized netlist, and the bench 13 of 13 (scratch sign-off runs).
 - The top-level testbench: ten runs, all passing on the RTL; coverage and mutants pass under
   `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
 - Constraints for the four modes, the long-life grade script, and the flow through placement with the L outline,
   macro columns, pins by interface, power grid, taps and scan flops.
 - Scan chains stitched by placement, with a lock-up latch at the clock mux branch.
 - The clock tree: register trees built alone, joined by trunks from the port and balanced by branch, with the
-  divider and clock mux beside the root (run full-pass-b). Insertion and skew meet their limits at SS and FF in
-  `func`; two tree pins are 1.1 ps over the slew limit at SS.
+  divider and clock mux beside the root (run full-pass-b). On the routed layout insertion and skew meet their limits
+  at SS and FF in every mode.
+- The first full pass (run full-pass-b): detailed routing to zero violations, GDS, and the whole sign-off run, with
+  DRC, LVS, routing, equivalence, gate-level simulation, crossings, exceptions and constraint coverage passing, and
+  scan shift and the reset simulation passing on the final netlist.
 - The project's own checks: clock tree by corner and mode (`flow/checks/clock_check.tcl`), Vt mix and utilization
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
@@ -73,12 +90,20 @@ Open:
   synthesis therefore set `LANES` to 3, so the throughput goal, which assumes four lanes, is listed in
   `signoff/pending`. The synthesized count (146,155) is within the sign-off ceiling of 150,000.
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
-- Detailed routing needs about 46 GB, all of the 48 GB machine, and on eight threads about an hour a pass at the
-  start (run full-pass-a: 53,145 violations after pass 0, 7,128 after pass 1). It was stopped in pass 2, so no
-  layout has a GDS yet, the full sign-off run and `make signoff` end to end have not run, and trunk layers, IR drop,
-  power, DRC and LVS are not measured. Give the machine swap before `make route` (the run used a 90 GB swap file).
-- Repair after global routing is switched off, and an ECO stage on the routed database is not written yet.
-- Two clock tree pins are over 45 ps at SS (`signoff/pending`).
+- Sign-off misses of run full-pass-b, each in `signoff/pending`: `rtl` (fixed at commit 786339f, layout not rebuilt);
+  data transition, 981 pins over 80 ps, mostly scan links stitched after placement's repair (repair after global
+  routing is on from commit 786339f); setup -65.9 ps and hold -24.7 ps (the same); clock pins 0.9 ps over 45 ps at
+  TT; and static IR drop of 44.5% and 48.4%.
+- The power grid fails IR drop by far. Each bump feeds one 0.8 um point of one M9 strap, the M8 straps are 0.12 um
+  wide, and each register file is joined where one strap of each net crosses it. The grid and the feed points are
+  to be reworked, which reruns the flow from the floorplan.
+- The project's clock check fails slew (27 tree pins over 45 ps, worst 77.0 ps at the input of one core tree buffer)
+  and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to 2.58 um).
+- The ECO stage's repair path ends in a second full detailed route, which has not run yet; its first attempt, which
+  rerouted only the changed nets, made the router redo every net and was stopped.
+- Detailed routing needs about 46 GB, all of the 48 GB machine: give it swap before `make route`.
+- `make signoff` ran on the build cache of this checkout, not from an empty build folder, and `runs/signoff.csv`
+  is not written yet, so sign-off's `record` check fails.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
   held open); for each the reason is:
@@ -117,9 +142,13 @@ signoff/entropy_encoder.toml --only lock,design,bench,coverage,mutants` (`make v
 
 `make signoff` builds the layout (`make cts grt route final`) and runs the whole sign-off, `signoff run
 signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift
-reset-x`. Each stage reruns only when the content of its inputs changed. Detailed routing (`make route`) reached
-45.9 GB in run full-pass-a, so on a machine of 48 GB it needs swap (that run had a 90 GB swap file) and nothing else
-large running beside it.
+reset-x`. Each stage reruns only when the content of its inputs changed. Global routing repairs setup (10 ps margin)
+and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
+(`flow/scripts/eco.tcl`), which extracts the routed wires, times them at SS and FF and writes `5_route.odb`
+unchanged when setup and hold keep 5 ps; otherwise it repairs and routes the block again in detail, since the router
+does not keep untouched wires (run full-pass-b). Only the ECO's timing reading and repair have run so far, not its
+second route. Detailed routing took 1 h 50 min on 14 threads and 46.4 GB in run full-pass-b, so on a machine of
+48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make
 cases` (regenerates the testbench cases from the model), `make model-test`, `make unit-test`.

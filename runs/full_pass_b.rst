@@ -372,7 +372,9 @@ The routing check reran the router's checker over the block: no violation,
 846,487 um of signal wire. ``record`` has no ``runs/signoff.csv`` to compare
 with yet. The scan ports had no port budget in the functional modes in the
 sign-off configuration; the entry is added (40% of the period each way, as the
-constraints give them).
+constraints give them). A re-check with ``--only sdc`` on this layout was
+started and stopped unfinished at the end of the session, so the entry is not
+yet seen to pass.
 
 The design check on ``6_final.odb``: 163,019 standard cells (192,899
 physical-only cells left out), LVT 29.6%, RVT 52.0%, SLVT 18.4%, and 59.6% of

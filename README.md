@@ -93,7 +93,8 @@ Open:
 - Sign-off misses of run full-pass-b, each in `signoff/pending`: `rtl` (fixed at commit 786339f, layout not rebuilt);
   data transition, 981 pins over 80 ps, mostly scan links stitched after placement's repair (repair after global
   routing is on from commit 786339f); setup -65.9 ps and hold -24.7 ps (the same); clock pins 0.9 ps over 45 ps at
-  TT; and static IR drop of 44.5% and 48.4%.
+  TT; the scan outputs' port budget in the functional modes (entry added, not yet re-checked); and static IR drop
+  of 44.5% and 48.4%.
 - The power grid fails IR drop by far. Each bump feeds one 0.8 um point of one M9 strap, the M8 straps are 0.12 um
   wide, and each register file is joined where one strap of each net crosses it. The grid and the feed points are
   to be reworked, which reruns the flow from the floorplan.

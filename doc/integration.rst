@@ -129,8 +129,9 @@ a short distance, and the register port with ``cfg_clk_out`` and ``cfg_rst_n``
 on the east edge of the lower arm. ``core_rst_n`` and the test ports are on the
 south edge.
 
-The block routes signals on M1 to M7 and its power on M8 and M9. Route chip
+The block routes signals on M1 to M7, and its power on M8 and M9 with thin M7
+straps that join the rails to them. Route chip
 wires round it and not over it. Its supply is fed from bumps over its M9
-straps at the pitch given in the specification's section Power grid. The
+straps at the pitch and origin given in the specification's section Power grid. The
 block's IR-drop limit counts from those bumps, so any drop in the package and
 bumps comes on top and must be budgeted at chip level.

@@ -695,22 +695,51 @@ to the centre of the flop distribution.
 Power grid
 ----------
 
-The standard-cell rails are on M1 and M2. The straps are on M8 and M9 only,
-joined to the rails and to the macros' M4 power pins by via stacks, and the
-notch gets no strap. The M9 straps are 0.8 um wide at a pitch of 8.64 um for
-each net, VSS at 3.08 um and VDD at 7.40 um from the die's west edge, so every
-register file is crossed by one strap of each net.
+The standard-cell rails are on M1 and M2. The supply is carried by a mesh on
+M8 (east-west) and M9 (north-south): each strap is 1.6 um wide, at a pitch of
+5.4 um for each net, so that each net's mesh reads about 1.35 ohm a square in
+both directions at the sign-off resistance of 0.401 ohm a square. The notch
+gets no strap.
 
-The supply is fed from a bump array over the block. Each rail has a bump every
-50 um in both directions, and the VSS array is offset from the VDD array by
-25 um, so that no point of the core is more than about 35 um from a bump of
-either rail. The sign-off IR-drop analysis feeds each rail at its bumps only,
-on the nearest M9 strap of the net: 20 points for VDD, at x = 24.68, 76.52,
-128.36 and 171.56 um and y = 25, 75, 125 and 175 um, and at x = 223.40 and
-275.24 um in the lower arm at y = 25 and 75 um, and 15 points for VSS, at
-x = 46.28, 98.12 and 149.96 um and y = 50, 100 and 150 um, and at x = 201.80,
-253.64 and 296.84 um at y = 50 and 100 um. Feeding the whole length of every
-M9 strap instead would hide the drop along the straps between bumps.
+The rails and the memories' M4 pins are not stacked up to the mesh through M8.
+M8 runs along the rails and the memory pins, so a wide M8 strap of one net lies
+over rails and pins of the other and would cut their stacks. Instead, thin M7
+straps (0.288 um, one of each net every 4.32 um) cross every rail, take a two-cut
+stack from each rail of their net, and meet the M8 straps every 2.7 um. Each
+memory gets its own M7 straps (0.544 um, one of each net every 4.32 um from its
+west edge), so that every memory is crossed by at least two straps of each net
+wherever its column lies; they take its M4 pins up to M8, and the core's M7
+straps give way over the memories. The M7 straps take about 16% of the M7
+tracks in the core and 28% over the memories.
+
+This departs from the architecture's rule of straps on M8 and M9 only. On run
+full-pass-b, whose grid followed that rule (0.8 um M9 straps fed at single
+points, 0.12 um M8 straps along the rails of their own net, rails and memory
+pins stacked to M9), sign-off read 44.5% of drop on VDD and 48.4% on VSS. The
+rails under each M8 strap reached the mesh only where that strap did, and many
+memory pins had no stack. Trial grids on the placed database of that run,
+without M7 straps, read 10 to 37%; the grid above read 1.64% on VDD and 1.51%
+on VSS there (same solver and resistances as sign-off, that run's workload
+power with the memory powers below). Those trials are no sign-off figure: the
+figure stands in the runs table once a layout with this grid has been through
+sign-off.
+
+The supply comes from the chip's bump array over the block: one bump of each
+rail every 50 um in both directions, VDD at (12.5 + 50 i, 12.5 + 50 j) um and
+VSS at (37.5 + 50 i, 37.5 + 50 j) um from the die's southwest corner, so that
+the two rails form a checkerboard 25 um apart in both directions. Inside the
+arrays no point is more than 35.4 um from a bump of each rail; at the edges the
+farthest points are 44.2 um from a VDD bump (the upper arm's northeast corner)
+and 53.0 um from a VSS bump (the die's southwest corner). The block meets 25
+VDD and 20 VSS bumps. Each bump's pad is
+16 um square and lands on every M9 strap of its net that lies wholly under it;
+a bump whose pad lies partly beyond the block's edge feeds only the straps
+inside it. The sign-off analysis feeds each such strap over the pad's length,
+as a row of points one strap width apart (signoff/power_sources.toml, written
+by flow/scripts/power_sources.py from these figures: 594 points for VDD and
+480 for VSS). Feeding the whole length of every M9 strap instead would hide the
+drop between bumps; a single point a bump would charge the pad's own spread to
+the block.
 
 The static IR drop must stay within 2.5% of the supply on each rail, at the
 power of the workload run of the testbench plus the macro powers below.

@@ -1,4 +1,4 @@
-include = "signoff/entropy_encoder.limits.toml"
+include = ["signoff/entropy_encoder.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -107,20 +107,8 @@ from = ["cfg_rst_n"]
 to = ["u_clock_reset.u_cfg_reset_sync.stage1"]
 reason = "asynchronous register reset, synchronized on core_clk by two flops, because cfg_clk stops while both resets are asserted"
 
-# Supply feed points: one bump a rail every 50 um, VDD and VSS staggered by 25 um,
-# each on the nearest M9 strap of its net (the specification's power grid section)
+# Supply feed points: signoff/power_sources.toml, written by flow/scripts/power_sources.py
+# (one bump a rail every 50 um, VDD and VSS staggered by 25 um in both directions, each
+# bump's 16 um pad on the M9 straps of its net under it; the specification's power grid section)
 [power]
 mode = "func"
-sources.VDD = [
-    ["M9", 24.68, 25.0], ["M9", 24.68, 75.0], ["M9", 24.68, 125.0], ["M9", 24.68, 175.0],
-    ["M9", 76.52, 25.0], ["M9", 76.52, 75.0], ["M9", 76.52, 125.0], ["M9", 76.52, 175.0],
-    ["M9", 128.36, 25.0], ["M9", 128.36, 75.0], ["M9", 128.36, 125.0], ["M9", 128.36, 175.0],
-    ["M9", 171.56, 25.0], ["M9", 171.56, 75.0], ["M9", 171.56, 125.0], ["M9", 171.56, 175.0],
-    ["M9", 223.40, 25.0], ["M9", 223.40, 75.0], ["M9", 275.24, 25.0], ["M9", 275.24, 75.0],
-]
-sources.VSS = [
-    ["M9", 46.28, 50.0], ["M9", 46.28, 100.0], ["M9", 46.28, 150.0], ["M9", 98.12, 50.0],
-    ["M9", 98.12, 100.0], ["M9", 98.12, 150.0], ["M9", 149.96, 50.0], ["M9", 149.96, 100.0],
-    ["M9", 149.96, 150.0], ["M9", 201.80, 50.0], ["M9", 201.80, 100.0], ["M9", 253.64, 50.0],
-    ["M9", 253.64, 100.0], ["M9", 296.84, 50.0], ["M9", 296.84, 100.0],
-]

@@ -317,7 +317,9 @@ foreach net [$block getNets] {
     }
 }
 set strap_layers [lsort [dict keys $strap_layers]]
-report_item supply_layers [expr {$strap_layers eq {M1 M2 M8 M9}}] "rails and straps on $strap_layers"
+# Rails on M1 and M2, thin M7 straps that join them, and the mesh on M8 and M9
+# (the specification's section Power grid).
+report_item supply_layers [expr {$strap_layers eq {M1 M2 M7 M8 M9}}] "rails and straps on $strap_layers"
 source build/flow/grade/long_life.tcl
 report_item trunk_layers [expr {$grade_trunk_layers eq {M6 M7}}] "clock trunk layers $grade_trunk_layers"
 

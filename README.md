@@ -95,9 +95,11 @@ Open:
   routing is on from commit 786339f); setup -65.9 ps and hold -24.7 ps (the same); clock pins 0.9 ps over 45 ps at
   TT; the scan outputs' port budget in the functional modes (entry added, not yet re-checked); and static IR drop
   of 44.5% and 48.4%.
-- The power grid fails IR drop by far. Each bump feeds one 0.8 um point of one M9 strap, the M8 straps are 0.12 um
-  wide, and each register file is joined where one strap of each net crosses it. The grid and the feed points are
-  to be reworked, which reruns the flow from the floorplan.
+- The power grid failed IR drop by far on run full-pass-b. It is reworked (the specification's
+  section Power grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and
+  feed points over each bump's 16 um pad. This departs from the architecture's rule of straps on M8 and M9 only,
+  for the reasons given there. Trial analyses on run full-pass-b's placed database read 1.64% (VDD) and 1.51% (VSS);
+  no layout with this grid has been through sign-off yet.
 - The project's clock check fails slew (27 tree pins over 45 ps, worst 77.0 ps at the input of one core tree buffer)
   and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to 2.58 um).
 - The ECO stage's repair path ends in a second full detailed route, which has not run yet; its first attempt, which

@@ -48,10 +48,13 @@ ci: model-test unit-test verify place-check
 
 # Build the layout and run every sign-off check, then the project's own
 # Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, to be committed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
 	echo "signoff: sign-off run ($$(date +%H:%M:%S))"; \
-	signoff run $(CONFIG) --out build/signoff || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	for check in clock-check design-check scan-shift reset-x; do \
 	    echo "signoff: $$check ($$(date +%H:%M:%S))"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \

@@ -1,13 +1,16 @@
 # Timing ECO on the routed database
 #
 # Reads the routed and filled database, extracts parasitics from its wires and
-# times it at both corners with the flow's constraints. Where setup or hold
-# misses by more than the ECO margin allows, it takes the fill out, repairs
-# timing on the extracted parasitics, places the new and resized cells with
-# every other cell locked, updates the global route of the nets whose pins
-# changed, routes the block again in detail and fills again. With nothing to
-# repair it writes the database unchanged; with a repair it takes as long as
-# the detailed route itself.
+# times it at both corners with the flow's constraints. Where setup misses, it
+# first swaps cells on the failing paths to a faster threshold voltage of the
+# same cell: the flavours share one layout apart from the implant, so the wires
+# stay as they are and nothing is routed again. Where setup or hold still misses
+# by more than the ECO margin allows, it takes the fill out, repairs timing on
+# the extracted parasitics, places the new and resized cells with every other
+# cell locked, updates the global route of the nets whose pins changed, routes
+# the block again in detail and fills again. With nothing to repair it writes
+# the database unchanged; with a repair beyond the swaps it takes as long as the
+# detailed route itself.
 #
 # Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_MAX_PASSES.
 
@@ -62,6 +65,43 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "eco: no repair needed (margins: setup $setup_margin ps, hold $hold_margin ps)"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
+}
+
+# Swap threshold voltages on the setup paths, on the routed wires
+# Only swaps between flavours of one cell are allowed, and each swapped cell is
+# checked to keep its size, so that the routed wires still meet its pins.
+if {$setup < $setup_margin} {
+    set before [cell_state $block]
+    # The global router follows every swap through its database callback, which
+    # needs its incremental mode (without it the swap crashed the tool).
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
+        -max_passes $::env(ECO_MAX_PASSES) -verbose
+    global_route -end_incremental
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            error "eco: the threshold swaps added $name"
+        }
+        lassign [dict get $before $name] master x y
+        if {$master eq [[$inst getMaster] getName]} {
+            continue
+        }
+        set old [[ord::get_db] findMaster $master]
+        if {[$old getWidth] != [[$inst getMaster] getWidth] || [list $x $y] ne [$inst getLocation]} {
+            error "eco: $name changed size or place in a threshold swap ($master to [[$inst getMaster] getName])"
+        }
+        incr swapped
+    }
+    puts "eco: $swapped cells swapped to another threshold voltage"
+    lassign [report_state "after threshold swaps"] setup hold
+    if {$setup >= $setup_margin && $hold >= $hold_margin} {
+        report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
+        report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
+        orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+        exit
+    }
 }
 
 # Repair on the extracted parasitics

@@ -5,7 +5,7 @@
 # first swaps cells on the failing paths to a faster threshold voltage of the
 # same cell: the flavours share one layout apart from the implant, so the wires
 # stay as they are and nothing is routed again. Where setup or hold still misses
-# by more than the ECO margin allows, it takes the fill out, repairs timing on
+# zero, it takes the fill out, repairs timing to the ECO margins on
 # the extracted parasitics, places the new and resized cells with every other
 # cell locked, updates the global route of the nets whose pins changed, routes
 # the block again in detail and fills again. With nothing to repair it writes
@@ -96,12 +96,16 @@ if {$setup < $setup_margin} {
     }
     puts "eco: $swapped cells swapped to another threshold voltage"
     lassign [report_state "after threshold swaps"] setup hold
-    if {$setup >= $setup_margin && $hold >= $hold_margin} {
-        report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
-        report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
-        orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-        exit
-    }
+}
+
+# The repair below routes the whole block again (about two hours at this size),
+# so it runs only for a real miss; a slack between zero and the margin stands.
+if {$setup >= 0 && $hold >= 0} {
+    puts "eco: no rerouting repair, since setup and hold are met (margins: setup $setup_margin ps, hold $hold_margin ps)"
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
 }
 
 # Repair on the extracted parasitics

@@ -1,0 +1,170 @@
+Run full-pass-c: the reworked power grid, from a clean checkout
+================================================================
+
+This run builds the block from a clean clone of main with an empty build
+folder: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``. Synthesis ran at
+commit e761009; the floorplan and every later stage ran at commit 443a55a,
+where the synthesis inputs (the RTL, the configuration and the synthesis script)
+are the same, and the flow reruns a stage only when the content of its inputs
+changes. Commits 4dd2a5a and fff2eff, which change only the timing ECO script,
+were pulled into the checkout while global and detailed routing ran; the ECO
+stage runs at fff2eff, where every earlier stage's inputs are unchanged. It is
+the first layout of the RTL of commit 786339f (the length counts read zero
+outside 1 to 16) and of the reworked power grid.
+
+Stage times on 14 threads: floorplan 3 min 15 s, placement 41 min, clock tree
+27 min 33 s (3.5 GB), global route with repair 1 h 18 min 39 s (5.2 GB).
+
+Power grid
+----------
+
+Sign-off read 44.47% of drop on VDD and 48.40% on VSS on run full-pass-b. Its
+voltage files (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv`` of that sign-off
+run) showed a band from y = 75 to 125 um at 100 to 240 mV, and the register
+files at the top of the upper arm at 200 to 340 mV. That grid had 0.8 um M9
+straps, each bump fed one 0.8 um square of one strap, the M8 straps were
+0.12 um wide along the rails of their own net, and the rails and memory pins
+were stacked to M9 through M8.
+
+The grid was worked out on run full-pass-b's database (``4_cts.odb``, whose
+cells are placed and named as in the final netlist but for the fill, and
+``6_final.odb``), by a scratch script: remove the grid, build a trial grid with
+pdngen, then solve each net with OpenROAD's ``analyze_power_grid``, the
+sign-off resistances (as in that run's ``ir/VDD.tcl``: M8 and M9 0.401 ohm a
+square, V1 to V3 17.2 ohm a cut), the power of each instance from that run's
+``power/instances.tsv`` plus the specification's memory powers (137 mW in all),
+and the feed points as pins. These are trial figures, not sign-off's:
+
+========================================================  ===========  ===========
+grid (feed points)                                        VDD          VSS
+========================================================  ===========  ===========
+full-pass-b as built (one point a bump), sign-off         44.47%       48.40%
+0.8 um M9 replaced by 1.6 um at 5.4 um, M8 as before      19.32%       37.32%
+M8 0.12 or 0.36 um on every third rail of its net         34.82%       37.27%
+M9 straps alone, no M8                                    27.86%       30.24%
+M8 0.12 um between the rails, M9 1.6 um                   10.33%       9.49%
+M7 straps 0.288 um every 4.32 um, M8 and M9 1.6 um        1.64%        1.51%
+the same with M7 every 8.64 um                            1.67%        2.07%
+========================================================  ===========  ===========
+
+The second to fifth rows keep every strap on M8 and M9, as the architecture
+asks. Where an M8 strap lies along a rail of its own net, pdngen joined that
+rail to the mesh through the M8 strap only, and the rails under it drew their
+current along M1 (10 to 37%). With M8 between the rails, the logic read 2.4% and
+3.4%, but the M8 straps over the memories cut the stacks from their M4 pins
+(127 VDD and 76 VSS stacks removed, PDN-0195), and the register files read 72
+mV. The chosen grid (the sixth row, ``flow/scripts/pdn.tcl``) takes the rails
+and the memory pins to thin M7 straps, which cross them, and the M7 straps up
+to a 1.6 um mesh on M8 and M9; the memories get M7 straps of their own. The
+specification's section Power grid gives the figures and states the departure
+from the architecture.
+
+The feed points changed too. On run full-pass-b's ``6_final.odb`` with a 1.6 um
+mesh, the specification's first bump arrays (VDD at four rows from y = 25 um,
+VSS at three rows from y = 50 um) with one point a bump read 1.76% and 2.61%;
+points along every strap under each bump's 16 um pad, 1.34% and 1.65% (on a 2.0
+um mesh). The VSS array then left the top of the upper arm 48 um from a bump. A
+checkerboard that reaches every edge, VDD at (12.5 + 50 i, 12.5 + 50 j) um and
+VSS 25 um off in both directions, read 1.55% and 1.32%, and is now the
+specification's (``flow/scripts/power_sources.py`` writes the points into
+``signoff/power_sources.toml``).
+
+pdngen built the grid of this run in 26 s. It removed 12 stacks between M4 and
+M7, one at the bottom VSS pin of each register file that stands on another
+(PDN-0195). The project's floorplan check now holds the supply to M1, M2, M7, M8
+and M9; on run full-pass-b's placement it fails (``supply_layers: rails and
+straps on M1 M2 M8 M9``), and on this run's it passes with its other 20 items.
+
+Placement and clock tree
+------------------------
+
+Global placement ended at +11.56% of area from timing-driven inflation; repair
+inserted 99 buffers for 127 slew misses. The project's clock check on
+``4_cts.odb`` in ``func``, with placement parasitics:
+
+==========================  ===============  ===============
+item (limit)                SS               FF
+==========================  ===============  ===============
+core_clk insertion, mean    288.8 ps         198.6 ps
+core_clk insertion, latest  317.8 ps         224.5 ps
+(350 ps)
+core_clk skew (80 ps)       40.9 ps          35.4 ps
+cfg_clk insertion, latest   296.7 ps         197.6 ps
+(420 ps)
+cfg_clk skew (80 ps)        11.8 ps          9.0 ps
+tree pins over 45 ps        3 of 26,591,     0, worst 40.1 ps
+                            worst 47.2 ps
+==========================  ===============  ===============
+
+The trunk-layer item fails at this stage because no net is routed yet. After
+the tree the flow read setup -42.03 ps and hold -94.96 ps (its own constraints,
+SS and FF together); repair took them to +0.02 and +6.34 ps, with 6,384 hold
+buffers, mostly on scan links.
+
+Clock slew on run full-pass-b's routed layout
+---------------------------------------------
+
+On run full-pass-b, 2 tree pins were over 45 ps at the tree stage and 27 on the
+routed layout. A listing of the 27 from its ``6_final.odb`` with its SPEF (a
+scratch copy of the clock check) gives three kinds:
+
+- the two inputs of ``clkbuf_4_0_0_core_clk`` and ``clkbuf_4_1_0_core_clk``,
+  76.5 and 77.0 ps, on an 82 um net of the core tree's H-tree from one BUFx16f;
+- five leaf buffers of lane 0 at 56 to 59 ps, all on one BUFx16f;
+- flops of the size unit's bins at 45.0 to 47.6 ps, on leaf nets of 23 and 24
+  flops over 32 to 34 um.
+
+A trial tree on run full-pass-b's placement with ``-distance_between_buffers
+50 -sink_clustering_size 16 -sink_clustering_max_diameter 25`` made 1,012
+buffers in the core tree instead of 421, and read 21 pins over 45 ps (worst
+56.2 ps, on the trunk from the port to the divider), core_clk insertion of
+328.3 ps latest and a skew of 57.3 ps at the tree stage. It was not taken: the
+fix belongs to the routed parasitics of the trunk and H-tree nets, which this
+run measures again.
+
+Global route
+------------
+
+No overflow, 22.54% of M2 to M7 in use (M2 44.68%, M3 37.83%, M7 2.74%),
+1,141,916 um. With global-route parasitics the flow read setup -108.43 ps at
+first; repair with a 10 ps margin took 34 min (618 cells resized, 139 buffers,
+7 clones, then 643 hold buffers) and left setup +7.73 ps and hold +9.42 ps after
+the power recovery. No antenna violation. 164,258 cells, 18.49% SLVT.
+
+Timing ECO, tried on run full-pass-b
+------------------------------------
+
+The ECO stage now swaps threshold voltages on the setup paths before any
+repair that needs routing. On run full-pass-b's ``5_3_fillcell.odb``
+(extracted by OpenRCX, both corners):
+
+::
+
+    eco: routed: setup WNS -65.89 ps, TNS -4.58 ns; hold WNS -31.48 ps, TNS -0.16 ns
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+    [INFO RSZ-0051] Resized 87 instances: 0 up, 0 up match, 0 down, 87 VT
+    eco: 87 cells swapped to another threshold voltage
+    eco: after threshold swaps: setup WNS 5.13 ps, TNS 0.00 ns; hold WNS -31.48 ps, TNS -0.16 ns
+
+The first try crashed in the swap (signal 11 in
+``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster``):
+the global router's database callback needs its incremental mode, so the swaps
+now run between ``global_route -start_incremental`` and ``-end_incremental``.
+The repair that routes the whole block again (about two hours here) now runs
+only for a slack below zero after the swaps.
+
+Scan port budgets, re-checked on run full-pass-b
+------------------------------------------------
+
+Sign-off's ``sdc`` check, run alone on run full-pass-b's layout with the
+configuration of this run's commit (``signoff run ... --only sdc -j 1``, a
+scratch copy of the configuration pointed at that layout, 3 h 8 min on one
+core), passed 42 of 43 items. The 43rd asked to remove the pending row for the
+scan outputs' port budget in the functional modes, since nothing fails under
+it any more: the ``[[timing.port]]`` entry for the scan ports holds. The row is
+removed.
+
+Detailed route, ECO, final and sign-off
+---------------------------------------
+
+The detailed route started at 23:36 on 14 threads with a 90 GB swap file.

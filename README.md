@@ -13,9 +13,10 @@ index range, because sign-off's `rtl` check failed on the layout of run full-pas
 
 The block is **not signed off**. Run full-pass-b (the frozen netlist) is routed to zero router violations, streamed
 to GDS and put through the whole sign-off run: DRC, LVS, equivalence, gate-level simulation, crossings, power and 15
-more checks pass, and `rtl`, `electrical` (slew), `ir` and `slack` fail. Each miss stands in `signoff/pending` with
-its figure. The fixes for `rtl`, the slew and the timing are committed (commit 786339f) but not yet built into a
-layout; the power grid needs rework.
+more checks pass, and `rtl`, `electrical` (slew), `ir`, `slack` and `clocks` fail. Each miss stands in
+`signoff/pending` with its figure. Run full-pass-c, from a clean checkout and an empty build folder, builds the
+fixes (commit 786339f) and the reworked power grid; it has reached detailed routing and has not been through
+sign-off yet (`runs/full_pass_c.rst`).
 
 ![frozen netlist after detailed routing](runs/full_pass_b_routed.png)
 
@@ -43,7 +44,7 @@ with its extracted parasitics, in `func`.
 | setup at SS, OCV and aging | met | **-65.9 ps** in `func` (219 endpoints), -5.1 ps in `func_unaged` | full-pass-b, signoff slack |
 | hold at SS and FF | met | **-4.6 ps** in `func` at FF (14 endpoints); **-24.7 ps** in `shift` at SS (scan input of chain 15) | full-pass-b, signoff slack |
 | data transition | 80 ps | **981 pins over** at SS, worst 635 ps (scan links and `scan_out`) | full-pass-b, signoff electrical |
-| static IR drop | 2.5% per rail | **44.5%** on VDD, **48.4%** on VSS | full-pass-b, signoff ir |
+| static IR drop | 2.5% per rail | **44.5%** on VDD, **48.4%** on VSS; the reworked grid read 1.64% and 1.51% in a trial analysis, not sign-off | full-pass-b, signoff ir; trial in full-pass-c record |
 | RTL to netlist | proved equal | **rtl fails** (776 registers); equiv to the synthesized netlist passes | full-pass-b, signoff |
 | DRC, LVS | clean | both pass | full-pass-b, signoff |
 | SLVT share | at most 25% | 18.4% of 163,019 cells | full-pass-b, design check |
@@ -90,23 +91,24 @@ Open:
   synthesis therefore set `LANES` to 3, so the throughput goal, which assumes four lanes, is listed in
   `signoff/pending`. The synthesized count (146,155) is within the sign-off ceiling of 150,000.
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
-- Sign-off misses of run full-pass-b, each in `signoff/pending`: `rtl` (fixed at commit 786339f, layout not rebuilt);
-  data transition, 981 pins over 80 ps, mostly scan links stitched after placement's repair (repair after global
-  routing is on from commit 786339f); setup -65.9 ps and hold -24.7 ps (the same); clock pins 0.9 ps over 45 ps at
-  TT; the scan outputs' port budget in the functional modes (entry added, not yet re-checked); and static IR drop
-  of 44.5% and 48.4%.
-- The power grid failed IR drop by far on run full-pass-b. It is reworked (the specification's
-  section Power grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and
-  feed points over each bump's 16 um pad. This departs from the architecture's rule of straps on M8 and M9 only,
-  for the reasons given there. Trial analyses on run full-pass-b's placed database read 1.64% (VDD) and 1.51% (VSS);
-  no layout with this grid has been through sign-off yet.
-- The project's clock check fails slew (27 tree pins over 45 ps, worst 77.0 ps at the input of one core tree buffer)
-  and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to 2.58 um).
-- The ECO stage's repair path ends in a second full detailed route, which has not run yet; its first attempt, which
-  rerouted only the changed nets, made the router redo every net and was stopped.
-- Detailed routing needs about 46 GB, all of the 48 GB machine: give it swap before `make route`.
-- `make signoff` ran on the build cache of this checkout, not from an empty build folder, and `runs/signoff.csv`
-  is not written yet, so sign-off's `record` check fails.
+- Sign-off misses of run full-pass-b, each in `signoff/pending`: `rtl` (fixed at commit 786339f); data transition,
+  981 pins over 80 ps, mostly scan links stitched after placement's repair (repair after global routing is on from
+  commit 786339f); setup -65.9 ps and hold -24.7 ps; clock pins 0.9 ps over 45 ps at TT; and static IR drop of 44.5%
+  and 48.4%. Run full-pass-c carries the fixes and has not been through sign-off yet.
+- The power grid failed IR drop by far on run full-pass-b. It is reworked (the specification's section Power grid):
+  a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over each
+  bump's 16 um pad on a 50 um checkerboard of bumps. This departs from the architecture's rule of straps on M8 and
+  M9 only, for the reasons given there: every trial grid on M8 and M9 alone read 9.5% or more. Trial analyses on run
+  full-pass-b's placed cells read 1.64% (VDD) and 1.51% (VSS); the sign-off figure comes with run full-pass-c.
+- The project's clock check fails slew on run full-pass-b (27 tree pins over 45 ps, worst 77.0 ps at the input of
+  one core tree buffer, on an 82 um H-tree net) and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to
+  2.58 um). A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
+- The timing ECO swaps threshold voltages on the routed wires first (on run full-pass-b: -65.89 to +5.13 ps of
+  setup, 87 cells, no wire changed). Its repair for hold, or for setup beyond the swaps, routes the whole block again
+  and has not run yet.
+- Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`.
+- `make signoff` from an empty build folder (run full-pass-c) has not reached the sign-off run yet, and
+  `runs/signoff.csv` is not written, so sign-off's `record` check fails.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
   held open); for each the reason is:

@@ -12,6 +12,14 @@ stage runs at fff2eff, where every earlier stage's inputs are unchanged. It is
 the first layout of the RTL of commit 786339f (the length counts read zero
 outside 1 to 16) and of the reworked power grid.
 
+.. image:: full_pass_c.png
+
+The block after global routing (``5_1_grt.odb``), drawn by
+``runs/tools/placement_picture.py`` from a dump made by
+``runs/tools/dump_placement.tcl``: lanes 0, 1 and 2 in blue, green and orange,
+the arbiter in cyan, the size unit in red, the register slave in yellow, the
+notch dark.
+
 Stage times on 14 threads: floorplan 3 min 15 s, placement 41 min, clock tree
 27 min 33 s (3.5 GB), global route with repair 1 h 18 min 39 s (5.2 GB).
 

@@ -72,3 +72,12 @@ routed layout).
      - none
      - router 0; DRC and LVS pass
      - die 316.656 x 197.910
+   * - full-pass-c
+     - Run full-pass-c
+     - detailed route (running at the end of the session; the build folder keeps the earlier stages)
+     - +7.73 (flow's constraints, SS and FF together, global-route parasitics, after repair)
+     - 0.00
+     - +9.42 (the same)
+     - none
+     - not yet routed
+     - die 316.656 x 197.910

@@ -8,7 +8,7 @@ where the synthesis inputs (the RTL, the configuration and the synthesis script)
 are the same, and the flow reruns a stage only when the content of its inputs
 changes. Commits 4dd2a5a and fff2eff, which change only the timing ECO script,
 were pulled into the checkout while global and detailed routing ran; the ECO
-stage runs at fff2eff, where every earlier stage's inputs are unchanged. It is
+stage is to run at fff2eff, where every earlier stage's inputs are unchanged. It is
 the first layout of the RTL of commit 786339f (the length counts read zero
 outside 1 to 16) and of the reworked power grid.
 
@@ -175,4 +175,19 @@ removed.
 Detailed route, ECO, final and sign-off
 ---------------------------------------
 
-The detailed route started at 23:36 on 14 threads with a 90 GB swap file.
+The detailed route started at 23:36 on 14 threads with a 90 GB swap file. Pin
+access took 16 min 47 s. The router's passes, against run full-pass-b's:
+
+=====  ==========================  ==========================
+pass   full-pass-c                 full-pass-b
+=====  ==========================  ==========================
+0      56,983 (42 min 21 s)        53,464 (33 min 23 s)
+1      9,164 (44 min 25 s)         7,087 (38 min 32 s)
+2      7,477 (32 min 53 s)         5,102 (23 min 42 s)
+=====  ==========================  ==========================
+
+The peak was 47.8 GB (14 GB of it in swap). The run was stopped in pass 3, so
+no routed database was written: the next run of ``make signoff`` in this build
+folder starts again at the detailed route, since every earlier stage's inputs
+are unchanged. The ECO, the final report and the sign-off run have not run on
+this layout.

@@ -74,10 +74,10 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-c
      - Run full-pass-c
-     - detailed route (running at the end of the session; the build folder keeps the earlier stages)
+     - global route; detailed route stopped in pass 3 (7,477 violations after pass 2)
      - +7.73 (flow's constraints, SS and FF together, global-route parasitics, after repair)
      - 0.00
      - +9.42 (the same)
      - none
-     - not yet routed
+     - 7,477 router violations after pass 2
      - die 316.656 x 197.910

@@ -15,8 +15,9 @@ The block is **not signed off**. Run full-pass-b (the frozen netlist) is routed 
 to GDS and put through the whole sign-off run: DRC, LVS, equivalence, gate-level simulation, crossings, power and 15
 more checks pass, and `rtl`, `electrical` (slew), `ir`, `slack` and `clocks` fail. Each miss stands in
 `signoff/pending` with its figure. Run full-pass-c, from a clean checkout and an empty build folder, builds the
-fixes (commit 786339f) and the reworked power grid; it has reached detailed routing and has not been through
-sign-off yet (`runs/full_pass_c.rst`).
+fixes (commit 786339f) and the reworked power grid; it passed global routing (setup +7.73 ps and hold +9.42 ps on
+the flow's reading, no overflow), and its detailed route was stopped in pass 3 (7,477 violations after pass 2), so it has
+not been through sign-off yet (`runs/full_pass_c.rst`).
 
 ![frozen netlist after detailed routing](runs/full_pass_b_routed.png)
 
@@ -82,6 +83,7 @@ Closed:
 - The first full pass (run full-pass-b): detailed routing to zero violations, GDS, and the whole sign-off run, with
   DRC, LVS, routing, equivalence, gate-level simulation, crossings, exceptions and constraint coverage passing, and
   scan shift and the reset simulation passing on the final netlist.
+- The scan ports' budgets in the functional modes: sign-off's `sdc` check passes them on run full-pass-b's layout.
 - The project's own checks: clock tree by corner and mode (`flow/checks/clock_check.tcl`), Vt mix and utilization
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.

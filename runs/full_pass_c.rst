@@ -81,7 +81,7 @@ pdngen built the grid of this run in 26 s. It removed 12 stacks between M4 and
 M7, one at the bottom VSS pin of each register file that stands on another
 (PDN-0195). The project's floorplan check now holds the supply to M1, M2, M7, M8
 and M9; on run full-pass-b's placement it fails (``supply_layers: rails and
-straps on M1 M2 M8 M9``), and on this run's it passes with its other 20 items.
+straps on M1 M2 M8 M9``), and on this run's it passes, as do its other 19 items.
 
 Placement and clock tree
 ------------------------

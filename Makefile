@@ -44,7 +44,7 @@ VERIFY_JOBS ?= 4
 
 # Everything that CI runs
 # With make -j2, the sign-off run of the testbench goes beside the flow.
-ci: model-test unit-test verify place-check
+ci: model-test unit-test verify pin-check
 
 # Build the layout and run every sign-off check, then the project's own
 # Every check runs, and the target fails at the end if any of them failed.

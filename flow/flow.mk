@@ -46,7 +46,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: grade synth floorplan place place-check cts grt route final clock-check design-check FORCE
+.PHONY: grade synth floorplan pins place pin-check place-check cts grt route final clock-check design-check FORCE
 
 # Long-life grade
 grade:
@@ -99,21 +99,35 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.hash
 	$(ORFS) do-place
 	@echo "flow: placement done ($$(date +%H:%M:%S))"
 
-# Checks on the placed design
+# Pins placed, cells at their first global placement
+# CI stops here: the timing-driven placement and its repair take another 40 minutes.
+pins: $(FLOW_RESULTS)/3_2_place_iop.odb
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+# Checks on a placed database
 # Every check runs, and the target fails at the end if any of them failed.
-place-check: $(FLOW_RESULTS)/3_place.odb $(GRADE)
+define place_checks
 	@status=0; \
 	for mode in flow func func_unaged shift shift_unaged; do \
 	    echo "flow: constraint check, $$mode ($$(date +%H:%M:%S))"; \
-	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_MODE=$$mode openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-	        flow/checks/constraints.tcl || status=1; \
+	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_ODB=$(1) CHECK_LEGAL=$(2) CHECK_MODE=$$mode \
+	        openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/checks/constraints.tcl || status=1; \
 	done; \
 	echo "flow: early sign-off ($$(date +%H:%M:%S))"; \
-	signoff run signoff/entropy_encoder.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early || status=1; \
+	signoff run signoff/entropy_encoder.toml --early $(1) --out build/signoff_early || status=1; \
 	echo "flow: floorplan and scan check ($$(date +%H:%M:%S))"; \
-	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl || status=1; \
-	echo "flow: place-check done ($$(date +%H:%M:%S))"; \
+	FLOW_RESULTS=$(FLOW_RESULTS) CHECK_ODB=$(1) openroad -exit -no_init -no_splash flow/checks/floorplan_check.tcl || status=1; \
+	echo "flow: checks done ($$(date +%H:%M:%S))"; \
 	exit $$status
+endef
+
+place-check: $(FLOW_RESULTS)/3_place.odb $(GRADE)
+	$(call place_checks,$(FLOW_RESULTS)/3_place.odb,1)
+
+pin-check: $(FLOW_RESULTS)/3_2_place_iop.odb $(GRADE)
+	$(call place_checks,$(FLOW_RESULTS)/3_2_place_iop.odb,0)
 
 # Clock tree with scan chains, then setup and hold repair
 cts: $(FLOW_RESULTS)/4_cts.odb

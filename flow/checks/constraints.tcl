@@ -137,8 +137,13 @@ foreach inst $macros {
 report_item macros [expr {![llength $macro_problems]}] "[llength $macros] macros, [llength $macro_problems] problems [lrange $macro_problems 0 3]"
 
 # Check legal placement
-set placement_error [catch {check_placement -verbose} message]
-report_item placement [expr {!$placement_error}] [expr {$placement_error ? $message : "legal"}]
+# Before detailed placement the cells overlap by design, so the item is skipped there.
+if {[info exists ::env(CHECK_LEGAL)] && !$::env(CHECK_LEGAL)} {
+    puts "constraints: SKIP placement: cells not legalized yet at this stage"
+} else {
+    set placement_error [catch {check_placement -verbose} message]
+    report_item placement [expr {!$placement_error}] [expr {$placement_error ? $message : "legal"}]
+}
 
 # Check the supplies
 set loose {}

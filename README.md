@@ -143,9 +143,13 @@ make -j2 ci NUM_CORES=8
 ```
 
 It runs the model's self-check and the unit benches, then, side by side, `signoff run
-signoff/entropy_encoder.toml --only lock,design,bench,coverage,mutants` (`make verify`) and the flow through placement
-(`make synth floorplan place`) followed by `make place-check`: the constraint check, the early sign-off (`signoff run
---early` on the placed database) and the floorplan and scan check. It takes about an hour on eight threads.
+signoff/entropy_encoder.toml --only lock,design,bench,coverage,mutants` (`make verify`) and the flow up to the placed
+pins (`make synth floorplan pins`) followed by `make pin-check`: the constraint check, the early sign-off (`signoff
+run --early`) and the floorplan and scan check, on the database whose pins are placed and whose cells have had their
+first, untimed global placement. The check of legal placement is skipped there, since the cells are not legalized
+yet. The timing-driven placement and its repair (40 minutes) are left to `make place`, whose database `make
+place-check` checks the same way, legal placement included. The flow part took 36 minutes with `NUM_CORES=2` beside a
+detailed route; the sign-off run of the testbench took 16 minutes at the last CI run.
 
 `make signoff` builds the layout (`make cts grt route final`) and runs the whole sign-off, `signoff run
 signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift

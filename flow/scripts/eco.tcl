@@ -1,18 +1,17 @@
 # Timing ECO on the routed database
 #
 # Reads the routed and filled database, extracts parasitics from its wires and
-# times it at both corners with the flow's constraints. Where setup misses, it
-# first swaps cells on the failing paths to a faster threshold voltage of the
-# same cell: the flavours share one layout apart from the implant, so the wires
-# stay as they are and nothing is routed again. Where setup or hold still misses
-# zero, it takes the fill out, repairs timing to the ECO margins on
-# the extracted parasitics, places the new and resized cells with every other
-# cell locked, updates the global route of the nets whose pins changed, routes
-# the block again in detail and fills again. With nothing to repair it writes
-# the database unchanged; with a repair beyond the swaps it takes as long as the
-# detailed route itself.
+# times it at both corners with the flow's constraints. Where setup misses the
+# margin, it swaps cells on the failing paths to a faster threshold voltage of
+# the same cell; where hold misses zero, it swaps cells on the failing hold
+# paths to a slower one. The flavours share one layout apart from the implant,
+# so the wires stay as they are and nothing is routed again. A miss that the
+# swaps leave is repaired with buffers and sizing only with ECO_REROUTE set:
+# that repair takes the fill out, places the new and resized cells with every
+# other cell locked, and routes the whole block again in detail, which takes as
+# long as the detailed route itself.
 #
-# Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_MAX_PASSES.
+# Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_MAX_PASSES, ECO_REROUTE.
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -56,6 +55,27 @@ proc cell_state {block} {
     return $state
 }
 
+# Count the swapped cells and stop on any that was added, resized or moved
+proc check_swaps {block before} {
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            error "eco: the threshold swaps added $name"
+        }
+        lassign [dict get $before $name] master x y
+        if {$master eq [[$inst getMaster] getName]} {
+            continue
+        }
+        set old [[ord::get_db] findMaster $master]
+        if {[$old getWidth] != [[$inst getMaster] getWidth] || [list $x $y] ne [$inst getLocation]} {
+            error "eco: $name changed size or place in a threshold swap ($master to [[$inst getMaster] getName])"
+        }
+        incr swapped
+    }
+    return $swapped
+}
+
 extract_wires $spef
 lassign [report_state "routed"] setup hold
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
@@ -78,30 +98,129 @@ if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
         -max_passes $::env(ECO_MAX_PASSES) -verbose
     global_route -end_incremental
-    set swapped 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            error "eco: the threshold swaps added $name"
-        }
-        lassign [dict get $before $name] master x y
-        if {$master eq [[$inst getMaster] getName]} {
-            continue
-        }
-        set old [[ord::get_db] findMaster $master]
-        if {[$old getWidth] != [[$inst getMaster] getWidth] || [list $x $y] ne [$inst getLocation]} {
-            error "eco: $name changed size or place in a threshold swap ($master to [[$inst getMaster] getName])"
-        }
-        incr swapped
-    }
+    set swapped [check_swaps $block $before]
     puts "eco: $swapped cells swapped to another threshold voltage"
     lassign [report_state "after threshold swaps"] setup hold
 }
 
-# The repair below routes the whole block again (about two hours at this size),
-# so it runs only for a real miss; a slack between zero and the margin stands.
-if {$setup >= 0 && $hold >= 0} {
-    puts "eco: no rerouting repair, since setup and hold are met (margins: setup $setup_margin ps, hold $hold_margin ps)"
+# Swap threshold voltages on the hold paths, on the routed wires
+# Each cell of a failing hold path, from its start up to the cell ahead of the
+# capturing register, is tried one flavour slower (SLVT to LVT to RVT). A swap
+# stays only if it raises that path's slack and leaves the cell's setup slack at
+# the margin or above; otherwise the cell goes back.
+proc slower_master {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master]} {
+            set slower [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+            if {$slower ne "NULL" && [$slower getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
+                return $slower
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+# Worst slack in ps over a cell's pins (slack_max for setup, slack_min for hold)
+proc cell_slack {cell property} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# A cell of the clock network that a path passes as data is left alone.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Objects are used rather than names, since the names hold brackets.
+proc swap_for_hold {setup_margin hold_margin passes} {
+    set swapped 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        # Path ends go stale at the next timing update, so their pins are taken first.
+        set failing {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set end_pin [$path_end pin]
+            set pins {}
+            foreach point [get_property $path_end points] {
+                lappend pins [get_property $point pin]
+            }
+            lappend failing $end_pin $pins
+        }
+
+        set pass_swaps 0
+        foreach {end_pin pins} $failing {
+            set end_cell [get_cells -quiet -of_objects $end_pin]
+            set tried {}
+            foreach pin $pins {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq "" || $cell eq $end_cell || [dict exists $tried $cell]} {
+                    continue
+                }
+                dict set tried $cell 1
+                set inst [sta::sta_to_db_inst $cell]
+                set master [[$inst getMaster] getName]
+                set slower [slower_master $master]
+                if {$slower eq "" || [$inst isFixed] || [drives_clock $inst]} {
+                    continue
+                }
+                set hold_before [get_property $end_pin slack_min]
+                set own_hold [expr {min([cell_slack $cell slack_min], $hold_margin)}]
+                replace_cell $cell [$slower getName]
+                set hold_after [get_property $end_pin slack_min]
+                # A slower register also has other setup and hold times of its own.
+                if {$hold_after <= $hold_before || [cell_slack $cell slack_max] < $setup_margin ||
+                    [cell_slack $cell slack_min] < $own_hold} {
+                    replace_cell $cell $master
+                    continue
+                }
+                incr pass_swaps
+                if {$hold_after >= $hold_margin} {
+                    break
+                }
+            }
+        }
+        incr swapped $pass_swaps
+        puts "eco: hold swaps, pass $pass: [expr {[llength $failing] / 2}] endpoints under the margin, $pass_swaps cells swapped"
+        if {$pass_swaps == 0} {
+            break
+        }
+    }
+    return $swapped
+}
+
+if {$hold < 0} {
+    set before [cell_state $block]
+    global_route -start_incremental
+    swap_for_hold $setup_margin $hold_margin $::env(ECO_MAX_PASSES)
+    global_route -end_incremental
+    set swapped [check_swaps $block $before]
+    puts "eco: $swapped cells swapped to a slower threshold voltage"
+    lassign [report_state "after hold swaps"] setup hold
+}
+
+# The repair below routes the whole block again (about two hours and 48 GB at
+# this size), so it runs only for a real miss, and only with ECO_REROUTE set; a
+# slack between zero and the margin stands.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+if {($setup >= 0 && $hold >= 0) || !$reroute} {
+    if {$setup < 0 || $hold < 0} {
+        puts [format "eco: MISS left for sign-off: setup %.2f ps, hold %.2f ps, and the rerouting repair is off (ECO_REROUTE)" $setup $hold]
+    } else {
+        puts "eco: no rerouting repair, since setup and hold are met (margins: setup $setup_margin ps, hold $hold_margin ps)"
+    }
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb

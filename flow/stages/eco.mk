@@ -1,9 +1,12 @@
 # Timing ECO on the routed database
 # Repair aims this far above zero on the flow's own extraction. Sign-off extracts
 # its slow and fast corners with their own RC, so a little margin is kept.
-# Threshold swaps run below the setup margin; the repair that routes the block
-# again runs only where setup or hold misses zero after them.
+# Setup swaps run below the setup margin and hold swaps below zero.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# Repair passes at most; each pass reroutes nothing until the end
+# Repair passes at most
 export ECO_MAX_PASSES = 10
+# The repair that routes the block again is off: in run full-pass-b the router
+# did not keep the untouched wires, so it is a second full detailed route (two
+# hours, 48 GB). A miss that the swaps leave goes to sign-off as it is.
+export ECO_REROUTE = 0

@@ -105,9 +105,10 @@ Open:
 - The project's clock check fails slew on run full-pass-b (27 tree pins over 45 ps, worst 77.0 ps at the input of
   one core tree buffer, on an 82 um H-tree net) and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to
   2.58 um). A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
-- The timing ECO swaps threshold voltages on the routed wires first (on run full-pass-b: -65.89 to +5.13 ps of
-  setup, 87 cells, no wire changed). Its repair for hold, or for setup beyond the swaps, routes the whole block again
-  and has not run yet.
+- The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-b's database they
+  met setup (-65.89 to +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair
+  that adds buffers needs a detailed route that keeps the untouched wires; the flow's router did not (run
+  full-pass-b), so that repair is off (`ECO_REROUTE`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`.
 - `make signoff` from an empty build folder (run full-pass-c) has not reached the sign-off run yet, and
   `runs/signoff.csv` is not written, so sign-off's `record` check fails.
@@ -155,10 +156,12 @@ detailed route; the sign-off run of the testbench took 16 minutes at the last CI
 signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift
 reset-x`. Each stage reruns only when the content of its inputs changed. Global routing repairs setup (10 ps margin)
 and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
-(`flow/scripts/eco.tcl`), which extracts the routed wires, times them at SS and FF and writes `5_route.odb`
-unchanged when setup and hold keep 5 ps; otherwise it repairs and routes the block again in detail, since the router
-does not keep untouched wires (run full-pass-b). Only the ECO's timing reading and repair have run so far, not its
-second route. Detailed routing took 1 h 50 min on 14 threads and 46.4 GB in run full-pass-b, so on a machine of
+(`flow/scripts/eco.tcl`), which extracts the routed wires and times them at SS and FF. Below 5 ps of setup it swaps
+cells on the failing paths to a faster threshold voltage, and below zero hold to a slower one, keeping every wire.
+A miss that the swaps leave goes to sign-off as it is: the repair with buffers and sizing that routes the block again
+(`ECO_REROUTE=1`) is off, since the router does not keep untouched wires and the second route takes as long as the
+first (run full-pass-b). On run full-pass-b's routed database the swaps took setup from -65.89 to +5.13 ps (87
+cells) and left hold at -31.48 ps (187 cells, 183 endpoints under 5 ps down to 32), a scratch run of the stage. Detailed routing took 1 h 50 min on 14 threads and 46.4 GB in run full-pass-b, so on a machine of
 48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make

@@ -76,6 +76,38 @@ proc check_swaps {block before} {
     return $swapped
 }
 
+# Write the routed database with the swaps alone
+# In incremental mode the global router drops the detailed wires of every net on
+# a swapped cell (226 nets in run full-pass-c), so the session's database is not
+# written. The swaps are made again on a fresh copy of the routed database, with
+# no router attached, and every net of two pins or more must keep its wires.
+proc write_with_swaps {routed initial path} {
+    set fresh [odb::dbDatabase_create]
+    odb::read_db $fresh $::env(RESULTS_DIR)/5_3_fillcell.odb
+    set block [[$fresh getChip] getBlock]
+    set swapped 0
+    foreach inst [$routed getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lindex [dict get $initial [$inst getName]] 0] ne $master} {
+            [$block findInst [$inst getName]] swapMaster [$fresh findMaster $master]
+            incr swapped
+        }
+    }
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        error "eco: [llength $unrouted] nets have no wires in the database to write: [lrange $unrouted 0 4]"
+    }
+    odb::write_db $fresh $path
+    puts "eco: wrote $path with $swapped swapped cells, every net routed"
+}
+
+set initial [cell_state $block]
 extract_wires $spef
 lassign [report_state "routed"] setup hold
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
@@ -83,7 +115,7 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts "eco: no repair needed (margins: setup $setup_margin ps, hold $hold_margin ps)"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    write_with_swaps $block $initial $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
@@ -223,7 +255,7 @@ if {($setup >= 0 && $hold >= 0) || !$reroute} {
     }
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    write_with_swaps $block $initial $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 

@@ -161,6 +161,31 @@ now run between ``global_route -start_incremental`` and ``-end_incremental``.
 The repair that routes the whole block again (about two hours here) now runs
 only for a slack below zero after the swaps.
 
+Hold swaps, tried on run full-pass-b
+------------------------------------
+
+Hold misses are now mended the same way, by swapping cells to a slower
+threshold voltage (SLVT to LVT, LVT to RVT) on each failing hold path, from its
+start up to the cell ahead of the capturing register. A swap is kept only if it
+raises the path's slack and leaves the cell's own setup slack at 5 ps or more
+and its own hold slack no worse. On run full-pass-b's ``5_route.odb`` with its
+extracted SPEF (a scratch copy of the stage, commit ed8afb3)::
+
+    eco: after threshold swaps: setup WNS 5.13 ps, TNS 0.00 ns; hold WNS -31.48 ps, TNS -0.16 ns
+    eco: hold swaps, pass 1: 183 endpoints under the margin, 185 cells swapped
+    eco: hold swaps, pass 2: 34 endpoints under the margin, 2 cells swapped
+    eco: hold swaps, pass 3: 32 endpoints under the margin, 0 cells swapped
+    eco: after hold swaps: setup WNS 5.13 ps, TNS 0.00 ns; hold WNS -31.48 ps, TNS -0.05 ns
+
+The worst endpoint, the first link of chain 15 from its port, did not move. The
+next two in the stage's report are scan links from lane 0 into lane 1, each
+through RVT hold buffers from an LVT flop that the swap did not take (its own
+setup or hold slack would have fallen below the limits above). Such links need
+more buffers, and so a route. The
+repair that adds them routes the whole block again, since the flow's router did
+not keep untouched wires in run full-pass-b; it is now off unless
+``ECO_REROUTE`` is set, and a miss that the swaps leave goes to sign-off.
+
 Scan port budgets, re-checked on run full-pass-b
 ------------------------------------------------
 

@@ -596,11 +596,16 @@ constraints are read again with the built tree, since a generated clock keeps
 the source latency that it had when it was defined, and setup and hold are
 repaired at SS and FF.
 
-Scan chains are stitched by placement. The scan flops are ordered along bands
-3 um high that are run west to east and east to west in turn, and the order is
-cut into 16 chains of equal length. The 133 flops behind the clock mux close
-the last chain, behind a lock-up latch clocked by the last ``core_clk`` flop's
-clock, so that no other link crosses between the two branches. Each chain
+Scan chains are stitched by placement, one clock branch at a time: the flops
+of each lane gate and the ungated ``core_clk`` flops are taken as groups from
+west to east, and within a group they are ordered along bands 3 um high that
+are run west to east and east to west in turn. The order is cut into 16 chains
+of equal length. Where a chain passes from one branch to the next, a lock-up
+latch (DLLx1) clocked by the launching flop's clock holds the data for half a
+cycle, because the trees of two lanes may differ by most of the skew limit
+(three such latches for three lanes). The 133 flops behind the clock mux close
+the last chain, behind a lock-up latch of their own, so that no other link
+crosses between the two clocks. Each chain
 starts at its ``scan_in`` pin and ends through a buffer on its ``scan_out``
 pin. Because the scan flops have only an inverted output, every link inverts.
 

@@ -67,6 +67,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch where the last scan chain passes from core_clk flops to the cfg_clk branch behind the clock mux"
 
+[[allow]]
+what = "latch"
+names = ["scan_branch_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one lane gate's clock branch to another's or to the ungated core_clk flops"
+
 # Lane 3's ports stay in the interface when LANES is 3
 [[allow]]
 what = "unread_input"

@@ -1,8 +1,11 @@
 # Scan chains
 
-# The flops are stitched by placement into chains of equal length. Flops on the
-# clock mux branch (cfg_clk) close the last chain behind a lock-up latch, so
-# that every other link stays between flops of one clock branch.
+# The flops are stitched by placement into chains of equal length, one clock
+# gate's branch after another. Where a chain passes from one gated branch to
+# the next, a lock-up latch on the launching branch holds the data for half a
+# cycle, since the trees of two lanes may differ by most of the skew limit.
+# Flops on the clock mux branch (cfg_clk) close the last chain behind a lock-up
+# latch of their own.
 set block [ord::get_db_block]
 set database [ord::get_db]
 set chain_count 16
@@ -40,6 +43,22 @@ proc trace_clock_root {net} {
     error "scan_chains: net [$net getName] has no driver"
 }
 
+# Find the clock gate (or the root) that a flop's clock passes last
+proc clock_branch {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            return [clock_branch [[$inst findITerm A] getNet]]
+        }
+        return [$inst getName]
+    }
+    return [clock_root $net]
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -60,6 +79,7 @@ proc serpentine {insts band_height} {
 
 # Collect the scan flops by clock branch
 set core_flops {}
+set branch_flops [dict create]
 set mux_flops {}
 set mux_root u_clock_reset/u_clock_mux/u_mux
 foreach inst [$block getInsts] {
@@ -73,6 +93,7 @@ foreach inst [$block getInsts] {
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {$root eq "core_clk"} {
         lappend core_flops $inst
+        dict lappend branch_flops [clock_branch [[$inst findITerm CLK] getNet]] $inst
     } elseif {$root eq $mux_root} {
         lappend mux_flops $inst
     } else {
@@ -86,13 +107,42 @@ if {[llength $mux_flops] > $length} {
     error "scan_chains: the cfg_clk flops do not fit in one chain"
 }
 
-# Split the ordered flops into chains
-set core_order [serpentine $core_flops $band_height]
+# Order the branches from left to right, and each branch's flops by place
+set keyed {}
+dict for {branch flops} $branch_flops {
+    set sum 0
+    foreach inst $flops {
+        incr sum [lindex [center $inst] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $flops]}] $branch]
+}
+set core_order {}
+foreach item [lsort -integer -index 0 $keyed] {
+    set branch [lindex $item 1]
+    puts "scan_chains: branch $branch, [llength [dict get $branch_flops $branch]] flops"
+    lappend core_order {*}[serpentine [dict get $branch_flops $branch] $band_height]
+}
+
+# Split the ordered flops into chains, a lock-up latch at each change of branch
+proc with_lockups {flops} {
+    set elements {}
+    set previous_branch ""
+    foreach inst $flops {
+        set branch [clock_branch [[$inst findITerm CLK] getNet]]
+        if {$previous_branch ne "" && $branch ne $previous_branch} {
+            lappend elements branch_lockup
+        }
+        lappend elements $inst
+        set previous_branch $branch
+    }
+    return $elements
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
-    lappend chains [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    lappend chains [with_lockups [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
 }
-lappend chains [concat [lrange $core_order [expr {($chain_count - 1) * $length}] end] \
+lappend chains [concat [with_lockups [lrange $core_order [expr {($chain_count - 1) * $length}] end]] \
     [list lockup] [serpentine $mux_flops $band_height]]
 
 # Drive a pin from a net, or from a new net named after the driver
@@ -111,15 +161,23 @@ set buffer_master [$database findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous ""
+    set branch_lockups 0
     foreach element [lindex $chains $chain] {
-        if {$element eq "lockup"} {
-            set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+        # The clock mux's latch keeps its own name, which the constraints use.
+        if {$element in {lockup branch_lockup}} {
+            if {$element eq "lockup"} {
+                set name scan_lockup_$chain
+            } else {
+                set name scan_branch_lockup_${chain}_$branch_lockups
+                incr branch_lockups
+            }
+            set latch [odb::dbInst_create $block $latch_master $name]
             lassign [center $previous] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [output_net $block [$latch findITerm Q] scan_lockup_${chain}_q]
+            set net [output_net $block [$latch findITerm Q] ${name}_q]
             continue
         }
         set scan_input [$element findITerm SI]
@@ -144,5 +202,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    puts "scan_chains: chain $chain, [llength [lindex $chains $chain]] elements, ends at [$previous getName]"
+    puts "scan_chains: chain $chain, [llength [lindex $chains $chain]] elements, $branch_lockups branch lock-up latches, ends at [$previous getName]"
 }

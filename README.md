@@ -76,7 +76,9 @@ Closed:
   `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
 - Constraints for the four modes, the long-life grade script, and the flow through placement with the L outline,
   macro columns, pins by interface, power grid, taps and scan flops.
-- Scan chains stitched by placement, with a lock-up latch at the clock mux branch.
+- Scan chains stitched by placement, one clock gate's branch at a time, with a lock-up latch at each change of branch
+  and at the clock mux branch. No layout has this stitching yet: run full-pass-c links flops across lane branches,
+  which cost hold buffers on scan links between lanes.
 - The clock tree: register trees built alone, joined by trunks from the port and balanced by branch, with the
   divider and clock mux beside the root (run full-pass-b). On the routed layout insertion and skew meet their limits
   at SS and FF in every mode.

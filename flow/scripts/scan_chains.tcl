@@ -11,16 +11,26 @@ set database [ord::get_db]
 set chain_count 16
 set band_height [ord::microns_to_dbu 3.0]
 
-# Find the clock root of a net through clock gates and buffers
-proc clock_root {net} {
-    set name [$net getName]
-    if {![info exists ::clock_roots($name)]} {
-        set ::clock_roots($name) [trace_clock_root $net]
+# Find where a net's clock comes from through buffers
+# The root is the port or the clock mux, found through the clock gates as well;
+# the branch is the last clock gate, or the root where there is none.
+proc clock_source {net kind} {
+    set key $kind/[$net getName]
+    if {![info exists ::clock_sources($key)]} {
+        set ::clock_sources($key) [trace_clock_source $net $kind]
     }
-    return $::clock_roots($name)
+    return $::clock_sources($key)
 }
 
-proc trace_clock_root {net} {
+proc clock_root {net} {
+    return [clock_source $net root]
+}
+
+proc clock_branch {net} {
+    return [clock_source $net branch]
+}
+
+proc trace_clock_source {net kind} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
             return [$bterm getName]
@@ -32,31 +42,15 @@ proc trace_clock_root {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^ICG} $master]} {
-            return [clock_root [[$inst findITerm CLK] getNet]]
+        if {[regexp {^ICG} $master] && $kind eq "root"} {
+            return [clock_source [[$inst findITerm CLK] getNet] $kind]
         }
         if {[regexp {^(BUF|HB)} $master]} {
-            return [clock_root [[$inst findITerm A] getNet]]
+            return [clock_source [[$inst findITerm A] getNet] $kind]
         }
         return [$inst getName]
     }
     error "scan_chains: net [$net getName] has no driver"
-}
-
-# Find the clock gate (or the root) that a flop's clock passes last
-proc clock_branch {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
-            return [clock_branch [[$inst findITerm A] getNet]]
-        }
-        return [$inst getName]
-    }
-    return [clock_root $net]
 }
 
 proc center {inst} {

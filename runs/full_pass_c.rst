@@ -197,22 +197,72 @@ scan outputs' port budget in the functional modes, since nothing fails under
 it any more: the ``[[timing.port]]`` entry for the scan ports holds. The row is
 removed.
 
-Detailed route, ECO, final and sign-off
----------------------------------------
+Detailed route
+--------------
 
-The detailed route started at 23:36 on 14 threads with a 90 GB swap file. Pin
-access took 16 min 47 s. The router's passes, against run full-pass-b's:
+The detailed route was started a second time, with a 90 GB swap file, in the
+same build folder, and ran to the end in 2 h 33 min (pin access 17 min), with a
+peak of 47.7 GB. The router's passes repeat the first try's exactly, and
+against run full-pass-b's:
 
 =====  ==========================  ==========================
 pass   full-pass-c                 full-pass-b
 =====  ==========================  ==========================
-0      56,983 (42 min 21 s)        53,464 (33 min 23 s)
-1      9,164 (44 min 25 s)         7,087 (38 min 32 s)
-2      7,477 (32 min 53 s)         5,102 (23 min 42 s)
+0      56,983 (41 min 3 s)         53,464 (33 min 23 s)
+1      9,164 (41 min 8 s)          7,087 (38 min 32 s)
+2      7,477 (33 min 19 s)         5,102 (23 min 42 s)
+3      280 (16 min 23 s)
+4      13 (1 min 51 s)
+5 to   3, 3, 0
+7
 =====  ==========================  ==========================
 
-The peak was 47.8 GB (14 GB of it in swap). The run was stopped in pass 3, so
-no routed database was written: the next run of ``make signoff`` in this build
-folder starts again at the detailed route, since every earlier stage's inputs
-are unchanged. The ECO, the final report and the sign-off run have not run on
-this layout.
+Timing ECO
+----------
+
+The ECO stage ran at commit ed8afb3. On the extracted wires (flow constraints,
+SS and FF together)::
+
+    eco: routed: setup WNS 5.42 ps, TNS 0.00 ns; hold WNS -3.04 ps, TNS -0.01 ns
+    eco: hold swaps, pass 1: 50 endpoints under the margin, 52 cells swapped
+    eco: hold swaps, pass 2: 5 endpoints under the margin, 1 cells swapped
+    eco: hold swaps, pass 3: 4 endpoints under the margin, 0 cells swapped
+    eco: 53 cells swapped to a slower threshold voltage
+    eco: after hold swaps: setup WNS 5.42 ps, TNS 0.00 ns; hold WNS 0.98 ps, TNS 0.00 ns
+
+Setup was met above its margin, so no cell was swapped for it. The worst setup
+path runs from lane 2's table builder ``in_table`` flag into its length counts
+(+5.42 ps at SS); the worst hold path is ``scan_in[1]`` into a size unit flop
+(+0.98 ps at FF).
+
+The database that this stage wrote failed sign-off's LVS: 226 nets open, every
+one on a swapped cell. ``global_route -end_incremental``, which the swaps need
+against a crash, had dropped the detailed wires of every net that it marked
+dirty, while the session kept timing them from the SPEF. The stage now makes
+the swaps again on a fresh copy of the routed database, which no router
+watches, and writes that copy; it stops if any net of two pins or more has no
+wires. On the first ``5_route.odb`` this check fails with the 226 nets. The ECO
+stage, the final stage and the sign-off run were started again at commit
+e4e9410, where only the ECO script changed.
+
+Scan stitching by clock branch, tried at the tree stage
+-------------------------------------------------------
+
+In run full-pass-b the hold misses that the ECO could not mend were scan links
+from lane 0's tree into lane 1's. The chains are now stitched one clock gate's
+branch at a time, with a lock-up latch at each change of branch (commit
+2db2580). The clock tree stage was run on this run's ``3_place.odb`` in a
+scratch build folder (6 threads, 32 min): the stitching added three branch
+lock-up latches, and hold repair after the tree found fewer misses.
+
+=======================================  ===============  ===============
+after the tree (flow constraints)        full-pass-c      branch stitching
+=======================================  ===============  ===============
+endpoints with hold misses               3,738            3,132
+hold buffers inserted                    6,384            5,068
+setup before repair                      -42.03 ps        -136.81 ps
+setup and hold after repair              +0.02, +6.34 ps  +0.02, +9.07 ps
+=======================================  ===============  ===============
+
+The worse setup before repair comes from the new links between branches, which
+are long and not yet buffered; repair met it. No layout has this stitching yet.

@@ -35,5 +35,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 set memories {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -halo {0 0 0 0}
 add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.6 -starts_with GROUND
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.114
+# Four cuts a row at most: five V4 cuts at this pitch make an M5 pad of 480 nm,
+# an even multiple of the 24 nm minimum width, which the kit's deck forbids
+# (M5.W.3, 1,033 markers in run full-pass-c).
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid memories -layers {M7 M8} -cut_pitch 0.114

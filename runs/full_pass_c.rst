@@ -2,7 +2,8 @@ Run full-pass-c: the reworked power grid, from a clean checkout
 ================================================================
 
 This run builds the block from a clean clone of main with an empty build
-folder: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``. Synthesis ran at
+folder: ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` (``NUM_CORES=8``
+from the ECO on). Synthesis ran at
 commit e761009; the floorplan and every later stage ran at commit 443a55a,
 where the synthesis inputs (the RTL, the configuration and the synthesis script)
 are the same, and the flow reruns a stage only when the content of its inputs
@@ -266,3 +267,83 @@ setup and hold after repair              +0.02, +6.34 ps  +0.02, +9.07 ps
 
 The worse setup before repair comes from the new links between branches, which
 are long and not yet buffered; repair met it. No layout has this stitching yet.
+
+Clock tree on the routed layout
+-------------------------------
+
+The project's clock check on ``6_final.odb`` with the final SPEF (``make
+clock-check``, every corner and mode):
+
+==========================  ===============  ===============
+item (limit)                SS               FF
+==========================  ===============  ===============
+core_clk insertion, mean    285.7 ps         200.0 ps
+core_clk insertion, latest  323.7 ps         233.3 ps
+(350 ps)
+core_clk skew (80 ps)       56.0 ps          48.2 ps
+cfg_clk insertion, latest   298.6 ps         203.4 ps
+(420 ps)
+cfg_clk skew (80 ps)        9.5 ps           7.7 ps
+tree pins over 45 ps        **52** of        **34**, worst
+                            26,591, worst    63.9 ps
+                            65.0 ps
+trunk nets with a piece     **51** of 401    51
+off M6 and M7
+==========================  ===============  ===============
+
+(figures in ``func``; the unaged and shift modes read the same slew and trunk
+figures.) A listing of the 52 pins over 45 ps at SS (a scratch copy of the
+check that prints each pin's net, driver, loads and the loads' spread) gives
+four kinds:
+
+- ``clknet_4_4_0_core_clk``, an H-tree net of 66 um from one BUFx16f to four
+  tree buffers and a trunk buffer (BUFx24) hung on it: 61.8 to 65.0 ps;
+- ``clknet_6_6__leaf_core_clk``, six leaf buffers over 46 um on one BUFx16f:
+  60.2 and 60.7 ps;
+- ``clock_trunk_net_124``, a trunk buffer driving seven leaf buffers over
+  120 um: 47.0 to 50.1 ps;
+- leaf nets of the size unit's bins, 21 to 23 flops over 33 to 37 um: 45.1 to
+  49.7 ps.
+
+At the tree stage, with M6 wire parasitics, the same check read 3 pins over
+45 ps (worst 47.2 ps), and the tree's slew repair had aimed every net at 42 ps.
+The routed extraction reads the worst net 55% above that target, so the repair
+needs either a lower target or an estimate nearer the extraction; that is not
+done yet.
+
+Final stage and sign-off run
+----------------------------
+
+The final stage (density fill, report, GDS) took 16 min 29 s. The sign-off run
+(``signoff run signoff/entropy_encoder.toml -j 8 --record``) read the layout
+at commit e4e9410. Its slack, from sign-off's own extraction at each corner:
+
+============  =============  =============  =============  =============
+mode          setup SS       setup FF       hold SS        hold FF
+============  =============  =============  =============  =============
+func          +5.4 ps        +328.3 ps      +35.1 ps       +5.1 ps
+func_unaged   +62.3 ps       +345.8 ps      +41.7 ps       +9.2 ps
+shift         +1,076.4 ps    +1,094.2 ps    +23.6 ps       +1.6 ps
+shift_unaged  +1,077.5 ps    +1,094.8 ps    +26.3 ps       +8.3 ps
+============  =============  =============  =============  =============
+
+The flow's ECO reading (+5.42 ps setup, +0.98 ps hold, SS and FF together)
+was within 0.1 ps of sign-off's setup and 0.6 ps under its worst hold. Static
+IR drop, with the feed points of the specification::
+
+    Worstcase IR drop: 1.15e-02 V
+    Percentage drop  : 1.64 %        (VDD)
+    Worstcase IR drop: 1.06e-02 V
+    Percentage drop  : 1.51 %        (VSS)
+
+which are the trial analysis's figures to the hundredth. The checks that had
+a pending row from run full-pass-b and now pass (``rtl``, ``slack``, ``ir``)
+asked for their rows to be removed, and they are. DRC failed one rule::
+
+    fail rule/M5.W.3: 1033 of 'M5 horizontal width may not be an even integer
+      multiple of its minimum width' at (89.11, 137.93) ...; stock blocks have none
+
+Each marker is an edge 480 nm long (88.866 to 89.346 um): the M5 pad of the
+memory grid's ``VIA45_1_5_114_114``, five V4 cuts at a 114 nm pitch over a
+memory's M4 pin. The memory grid now takes four cuts a row (366 nm pads,
+commit 509a812), checked on a scratch floorplan; it needs a new layout.

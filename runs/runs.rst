@@ -74,10 +74,10 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-c
      - Run full-pass-c
-     - global route; detailed route stopped in pass 3 (7,477 violations after pass 2)
-     - +7.73 (flow's constraints, SS and FF together, global-route parasitics, after repair)
+     - GDS and the whole sign-off run
+     - +5.4 (sign-off, extracted; ``func_unaged`` +62.3)
      - 0.00
-     - +9.42 (the same)
+     - +1.6 in ``shift`` at FF, +5.1 in ``func`` at FF (sign-off)
      - none
-     - 7,477 router violations after pass 2
+     - router 0; LVS passes; DRC fails M5.W.3 (1,033 markers)
      - die 316.656 x 197.910

@@ -11,28 +11,28 @@ utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,
 RTL change came after the freeze, at commit 786339f: the table builder's length counts read zero outside their
 index range, because sign-off's `rtl` check failed on the layout of run full-pass-b (see Open).
 
-The block is **not signed off**. Run full-pass-b (the frozen netlist) is routed to zero router violations, streamed
-to GDS and put through the whole sign-off run: DRC, LVS, equivalence, gate-level simulation, crossings, power and 15
-more checks pass, and `rtl`, `electrical` (slew), `ir`, `slack` and `clocks` fail. Each miss stands in
-`signoff/pending` with its figure. Run full-pass-c, from a clean checkout and an empty build folder, builds the
-fixes (commit 786339f) and the reworked power grid; it passed global routing (setup +7.73 ps and hold +9.42 ps on
-the flow's reading, no overflow), and its detailed route was stopped in pass 3 (7,477 violations after pass 2), so it has
-not been through sign-off yet (`runs/full_pass_c.rst`).
+The block is **not signed off**. Run full-pass-c, built by `make signoff` from a clean checkout and an empty build
+folder, is routed to zero router violations, streamed to GDS and put through the whole sign-off run. Setup and hold
+are met in every mode and corner, static IR drop reads 1.64% on VDD and 1.51% on VSS with the reworked power grid,
+and `rtl`, LVS, equivalence, gate-level simulation, crossings and power pass. DRC fails on one rule (M5.W.3, the
+memories' power vias), which the grid script now avoids for the next layout. The project's clock check fails on
+clock slew (52 tree pins over 45 ps) and trunk layers. Each miss stands in `signoff/pending` with its figure, and
+`runs/full_pass_c.rst` is the run's record.
 
-![frozen netlist after detailed routing](runs/full_pass_b_routed.png)
+![run full-pass-c after global routing](runs/full_pass_c.png)
 
-The picture shows run full-pass-b after detailed routing: the three lane columns (blue, green, orange) with their
-register files at the head and symbol buffers at the foot, the arbiter (cyan) by the inner corner, the size unit (red)
-and the register slave (yellow) under the notch (dark), which the rate-control block takes. Filler cells are left
-out. It is drawn by `runs/tools/placement_picture.py` from a dump made by `runs/tools/dump_placement.tcl`.
+The picture shows run full-pass-c after global routing, whose placement the detailed route and the ECO's threshold
+swaps leave as it is: the three lane columns (blue, green, orange) with their register files at the head and symbol
+buffers at the foot, the arbiter (cyan) by the inner corner, the size unit (red) and the register slave (yellow)
+under the notch (dark), which the rate-control block takes. It is drawn by `runs/tools/placement_picture.py` from a
+dump made by `runs/tools/dump_placement.tcl`.
 
 ## Targets and results
 
 Figures come from the sign-off run of the testbench, coverage and mutants on commit 695d38d (the CI target
-`verify`, RTL of cb95555), from run place-cb95555 (placement of the frozen netlist) and from run full-pass-b (the
-frozen netlist through clock tree, routing, GDS and the whole sign-off run, without repair after global routing and
-without the ECO), whose records are in `runs/`. Clock figures are the project's clock check on the final layout
-with its extracted parasitics, in `func`.
+`verify`, RTL of cb95555) and from run full-pass-c (a clean checkout through clock tree, routing, the timing ECO,
+GDS and the whole sign-off run, commit e4e9410 from the ECO on), whose records are in `runs/`. Clock figures are
+the project's clock check on the final layout with its extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -41,23 +41,23 @@ with its extracted parasitics, in `func`.
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
 | mutants | 85% caught (all), 70% (control) | 93% (28 of 30), 95% (19 of 20) | signoff mutants |
-| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 153,626 placed, 163,019 routed; 17 macros | place-cb95555, full-pass-b |
-| setup at SS, OCV and aging | met | **-65.9 ps** in `func` (219 endpoints), -5.1 ps in `func_unaged` | full-pass-b, signoff slack |
-| hold at SS and FF | met | **-4.6 ps** in `func` at FF (14 endpoints); **-24.7 ps** in `shift` at SS (scan input of chain 15) | full-pass-b, signoff slack |
+| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 164,258 routed (standard cells, without fill and taps); 17 macros | full-pass-c |
+| setup at SS, OCV and aging | met | +5.4 ps in `func` at SS, +62.3 ps in `func_unaged` | full-pass-c, signoff slack |
+| hold at SS and FF | met | +1.6 ps in `shift` at FF, +5.1 ps in `func` at FF | full-pass-c, signoff slack |
 | data transition | 80 ps | **981 pins over** at SS, worst 635 ps (scan links and `scan_out`) | full-pass-b, signoff electrical |
-| static IR drop | 2.5% per rail | **44.5%** on VDD, **48.4%** on VSS; the reworked grid read 1.64% and 1.51% in a trial analysis, not sign-off | full-pass-b, signoff ir; trial in full-pass-c record |
-| RTL to netlist | proved equal | **rtl fails** (776 registers); equiv to the synthesized netlist passes | full-pass-b, signoff |
-| DRC, LVS | clean | both pass | full-pass-b, signoff |
-| SLVT share | at most 25% | 18.4% of 163,019 cells | full-pass-b, design check |
-| core_clk insertion | about 300 ps, at most 350 ps | mean 280.7 ps, latest 316.4 ps at SS; latest 224.4 ps at FF | full-pass-b, clock check |
-| cfg_clk insertion | at most 420 ps | latest 287.4 ps at SS | full-pass-b, clock check |
-| skew per domain | 80 ps | core_clk 54.2 ps (memories included), cfg_clk 9.0 ps at SS | full-pass-b, clock check |
-| clock slew | 45 ps | **27 of 26,622 tree pins over** at SS (15 at FF), worst 77.0 ps; sign-off: 6 clock pins at 45.9 ps at TT | full-pass-b, clock check |
-| trunk layers | M6 and M7 | **54 of 435 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 2.58 um | full-pass-b, clock check |
-| global route overflow | none | none, 21.3% of M2 to M7 used | full-pass-b |
-| detailed routing | no violation | 0 after six passes, 1 h 50 min on 14 threads, 46.4 GB | full-pass-b |
-| scan chains | 16, balanced | 15 of 1,394 flops and one of 1,381; shift simulation passes on the final netlist | full-pass-b |
-| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-b |
+| static IR drop | 2.5% per rail | 1.64% on VDD, 1.51% on VSS (bumps on a 50 um checkerboard) | full-pass-c, signoff ir |
+| RTL to netlist | proved equal | rtl and equiv pass | full-pass-c, signoff |
+| DRC, LVS | clean | LVS passes; **DRC fails M5.W.3** (1,033 markers, memory power vias), fixed for the next layout | full-pass-c, signoff |
+| SLVT share | at most 25% | 18.5% of 164,258 cells | full-pass-c, design check |
+| core_clk insertion | about 300 ps, at most 350 ps | mean 285.7 ps, latest 323.7 ps at SS; latest 233.3 ps at FF | full-pass-c, clock check |
+| cfg_clk insertion | at most 420 ps | latest 298.6 ps at SS | full-pass-c, clock check |
+| skew per domain | 80 ps | core_clk 56.0 ps (memories included), cfg_clk 9.5 ps at SS | full-pass-c, clock check |
+| clock slew | 45 ps | **52 of 26,591 tree pins over** at SS (34 at FF), worst 65.0 ps | full-pass-c, clock check |
+| trunk layers | M6 and M7 | **51 of 401 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 3.96 um | full-pass-c, clock check |
+| global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-c |
+| detailed routing | no violation | 0 after eight passes, 2 h 33 min on 14 threads, 47.7 GB | full-pass-c |
+| scan chains | 16, balanced | 15 of 1,391 flops and one of 1,379; shift simulation passes on the final netlist | full-pass-c |
+| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-c |
 
 ## Closed and open
 
@@ -86,6 +86,10 @@ Closed:
   DRC, LVS, routing, equivalence, gate-level simulation, crossings, exceptions and constraint coverage passing, and
   scan shift and the reset simulation passing on the final netlist.
 - The scan ports' budgets in the functional modes: sign-off's `sdc` check passes them on run full-pass-b's layout.
+- The second full pass (run full-pass-c) from a clean checkout: detailed routing to zero violations, the timing ECO
+  (53 cells swapped to a slower threshold voltage for hold, no wire changed), GDS and the whole sign-off run. Setup
+  and hold are met in every mode and corner, and `rtl`, `ir` (1.64% and 1.51%), LVS, equivalence, gate-level
+  simulation, crossings, power and macros pass, as do scan shift, the reset simulation and the design check.
 - The project's own checks: clock tree by corner and mode (`flow/checks/clock_check.tcl`), Vt mix and utilization
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
@@ -95,25 +99,26 @@ Open:
   synthesis therefore set `LANES` to 3, so the throughput goal, which assumes four lanes, is listed in
   `signoff/pending`. The synthesized count (146,155) is within the sign-off ceiling of 150,000.
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
-- Sign-off misses of run full-pass-b, each in `signoff/pending`: `rtl` (fixed at commit 786339f); data transition,
-  981 pins over 80 ps, mostly scan links stitched after placement's repair (repair after global routing is on from
-  commit 786339f); setup -65.9 ps and hold -24.7 ps; clock pins 0.9 ps over 45 ps at TT; and static IR drop of 44.5%
-  and 48.4%. Run full-pass-c carries the fixes and has not been through sign-off yet.
-- The power grid failed IR drop by far on run full-pass-b. It is reworked (the specification's section Power grid):
-  a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over each
-  bump's 16 um pad on a 50 um checkerboard of bumps. This departs from the architecture's rule of straps on M8 and
-  M9 only, for the reasons given there: every trial grid on M8 and M9 alone read 9.5% or more. Trial analyses on run
-  full-pass-b's placed cells read 1.64% (VDD) and 1.51% (VSS); the sign-off figure comes with run full-pass-c.
-- The project's clock check fails slew on run full-pass-b (27 tree pins over 45 ps, worst 77.0 ps at the input of
-  one core tree buffer, on an 82 um H-tree net) and trunk layers (54 of 435 trunk nets leave M6 and M7 for up to
-  2.58 um). A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
-- The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-b's database they
-  met setup (-65.89 to +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair
-  that adds buffers needs a detailed route that keeps the untouched wires; the flow's router did not (run
-  full-pass-b), so that repair is off (`ECO_REROUTE`).
+- DRC fails on run full-pass-c (M5.W.3, 1,033 markers): the memories' M4 to M7 power stacks had five V4 cuts, which
+  make 480 nm M5 pads, an even multiple of M5's minimum width. The grid takes four cuts a row from commit 509a812;
+  no layout has it yet.
+- The power grid departs from the architecture's rule of straps on M8 and M9 only (the specification's section Power
+  grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over
+  each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
+  reads 1.64% and 1.51% at sign-off (run full-pass-c).
+- The project's clock check fails slew on run full-pass-c (52 tree pins over 45 ps, worst 65.0 ps at the input of
+  one core tree buffer, on a 66 um H-tree net) and trunk layers (51 of 401 trunk nets leave M6 and M7 for up to
+  3.96 um). The tree's slew repair aims at 42 ps on M6 wire parasitics, which the routed extraction exceeds by up to
+  55%. A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
+- Hold in `shift` at FF is met by 1.6 ps only. The scan chains now change clock branch only through lock-up latches
+  (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 5,068 in a tree-stage trial; no layout has
+  that stitching yet.
+- The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-c they took hold
+  from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to +5.13 ps)
+  but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds buffers needs a detailed
+  route that keeps the untouched wires; the flow's router did not (run full-pass-b), so that repair is off
+  (`ECO_REROUTE`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`.
-- `make signoff` from an empty build folder (run full-pass-c) has not reached the sign-off run yet, and
-  `runs/signoff.csv` is not written, so sign-off's `record` check fails.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
   held open); for each the reason is:

@@ -347,3 +347,22 @@ Each marker is an edge 480 nm long (88.866 to 89.346 um): the M5 pad of the
 memory grid's ``VIA45_1_5_114_114``, five V4 cuts at a 114 nm pitch over a
 memory's M4 pin. The memory grid now takes four cuts a row (366 nm pads,
 commit 509a812), checked on a scratch floorplan; it needs a new layout.
+
+The run ended ``SIGNOFF FAIL entropy_encoder (not signed off): 21 passed;
+failed: rtl, ir, drc, slack, record; open: clocks, electrical, goals`` after
+1 h 44 min. ``rtl``, ``ir``, ``slack`` and ``record`` failed only on their
+pending rows, which are removed; ``drc`` is the rule above. Under their pending
+rows stay:
+
+- ``electrical``: 342 pins over the 80 ps data transition at SS (164 at TT,
+  126 at FF), worst ``scan_out[15]`` at 676 ps and ``u_clock_reset/_39_/A`` at
+  590 ps; run full-pass-b had 981. The repair after global routing took most
+  of them; what is left has not been traced pin by pin.
+- ``clocks``: 25 of 22,248 clock pins over 45 ps at TT, worst 48.061 ps, on the
+  size unit's leaf nets.
+- ``goals``: 2.975 coefficients a cycle with three lanes.
+
+``--record`` wrote ``runs/signoff.csv`` (21 figures). The project's checks ran
+beside it on the same build folder (``make clock-check design-check
+scan-shift reset-x NUM_CORES=2``): the clock check fails as above, and the
+design check, scan shift and reset simulation pass.

@@ -16,7 +16,8 @@ folder, is routed to zero router violations, streamed to GDS and put through the
 are met in every mode and corner, static IR drop reads 1.64% on VDD and 1.51% on VSS with the reworked power grid,
 and `rtl`, LVS, equivalence, gate-level simulation, crossings and power pass. DRC fails on one rule (M5.W.3, the
 memories' power vias), which the grid script now avoids for the next layout. The project's clock check fails on
-clock slew (52 tree pins over 45 ps) and trunk layers. Each miss stands in `signoff/pending` with its figure, and
+clock slew (52 tree pins over 45 ps) and trunk layers, and sign-off leaves data transition (342 pins over 80 ps)
+and clock pin slew at TT (25 pins, worst 48.1 ps) open under their pending rows. Each miss stands in `signoff/pending` with its figure, and
 `runs/full_pass_c.rst` is the run's record.
 
 ![run full-pass-c after global routing](runs/full_pass_c.png)
@@ -44,7 +45,7 @@ the project's clock check on the final layout with its extracted parasitics, in 
 | size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 164,258 routed (standard cells, without fill and taps); 17 macros | full-pass-c |
 | setup at SS, OCV and aging | met | +5.4 ps in `func` at SS, +62.3 ps in `func_unaged` | full-pass-c, signoff slack |
 | hold at SS and FF | met | +1.6 ps in `shift` at FF, +5.1 ps in `func` at FF | full-pass-c, signoff slack |
-| data transition | 80 ps | **981 pins over** at SS, worst 635 ps (scan links and `scan_out`) | full-pass-b, signoff electrical |
+| data transition | 80 ps | **342 pins over** at SS (981 in run full-pass-b), worst 676 ps at `scan_out[15]` | full-pass-c, signoff electrical |
 | static IR drop | 2.5% per rail | 1.64% on VDD, 1.51% on VSS (bumps on a 50 um checkerboard) | full-pass-c, signoff ir |
 | RTL to netlist | proved equal | rtl and equiv pass | full-pass-c, signoff |
 | DRC, LVS | clean | LVS passes; **DRC fails M5.W.3** (1,033 markers, memory power vias), fixed for the next layout | full-pass-c, signoff |
@@ -52,7 +53,7 @@ the project's clock check on the final layout with its extracted parasitics, in 
 | core_clk insertion | about 300 ps, at most 350 ps | mean 285.7 ps, latest 323.7 ps at SS; latest 233.3 ps at FF | full-pass-c, clock check |
 | cfg_clk insertion | at most 420 ps | latest 298.6 ps at SS | full-pass-c, clock check |
 | skew per domain | 80 ps | core_clk 56.0 ps (memories included), cfg_clk 9.5 ps at SS | full-pass-c, clock check |
-| clock slew | 45 ps | **52 of 26,591 tree pins over** at SS (34 at FF), worst 65.0 ps | full-pass-c, clock check |
+| clock slew | 45 ps | **52 of 26,591 tree pins over** at SS (34 at FF), worst 65.0 ps; sign-off: 25 clock pins over at TT, worst 48.1 ps | full-pass-c, clock check, signoff clocks |
 | trunk layers | M6 and M7 | **51 of 401 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 3.96 um | full-pass-c, clock check |
 | global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-c |
 | detailed routing | no violation | 0 after eight passes, 2 h 33 min on 14 threads, 47.7 GB | full-pass-c |

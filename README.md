@@ -111,6 +111,9 @@ Open:
   one core tree buffer, on a 66 um H-tree net) and trunk layers (51 of 401 trunk nets leave M6 and M7 for up to
   3.96 um). The tree's slew repair aims at 42 ps on M6 wire parasitics, which the routed extraction exceeds by up to
   55%. A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
+- Data transition: 342 pins over 80 ps at SS on run full-pass-c (981 on run full-pass-b), worst `scan_out[15]` at
+  676 ps and a reset path input at 590 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Neither
+  is traced pin by pin yet.
 - Hold in `shift` at FF is met by 1.6 ps only. The scan chains now change clock branch only through lock-up latches
   (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 5,068 in a tree-stage trial; no layout has
   that stitching yet.

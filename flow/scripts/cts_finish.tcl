@@ -230,7 +230,15 @@ proc beside_macro {inst point gap} {
     return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
 }
 
+# Clock nets whose slew is over the target
+# The slew is judged on the platform's clock wire estimate of 51 ohm/um, and the
+# tree is balanced and timed on M6's. The tree builder estimates on M6 too. On
+# run full-pass-c's routed extraction, pins that this step had left under 42 ps
+# on M6 read up to 2.1 times that (65 ps at SS); the platform's estimate read
+# every pin that the extraction put over 45 ps at 39.6 ps or more.
 proc slow_nets {nets target} {
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
     set slow {}
     foreach net $nets {
         if {[net_driver $net] eq "NULL"} {
@@ -246,6 +254,8 @@ proc slow_nets {nets target} {
             lappend slow [list $net $worst]
         }
     }
+    set_wire_rc -clock -layer M6
+    estimate_parasitics -placement
     return $slow
 }
 
@@ -480,7 +490,8 @@ dict for {name sites} $bank_sites {
 time_tree
 
 # Upsize the buffers of slow nets
-set slew_target [expr {$grade_clock_transition - 3.0}]
+# The target leaves 7 ps of the clock transition limit for the estimate's error.
+set slew_target [expr {$grade_clock_transition - 7.0}]
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
 
@@ -605,10 +616,18 @@ foreach item $memory_buffers {
 time_tree
 
 # Upsize, then split, what the last changes slowed down
-set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
-puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
-time_tree
-puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)] nets split for slew"
+# A copied driver loads the net above it, so this runs until no net is slow.
+for {set round 1} {$round <= 4} {incr round} {
+    set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
+    set upsized [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)]
+    time_tree
+    set split [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)]
+    puts "cts_finish: round $round, $upsized buffers upsized and $split nets split for slew"
+    time_tree
+    if {$upsized + $split == 0} {
+        break
+    }
+}
 detailed_placement
 time_tree
 

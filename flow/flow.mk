@@ -24,7 +24,7 @@ PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc f
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/stages/cts.mk \
     flow/constraints/flow.sdc $(addprefix flow/scripts/,scan_chains.tcl cts_prepare.tcl cts_finish.tcl)
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/stages/route.mk \
-    flow/scripts/vt_recover.tcl flow/scripts/grt_margins.tcl
+    flow/scripts/vt_recover.tcl flow/scripts/grt_prepare.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
     flow/scripts/eco.tcl

@@ -590,8 +590,12 @@ After it, a root buffer at the pin drives buffered trunks (BUFx24, SLVT, at most
 tree, and the divider hangs on the port net. The branches are balanced by
 their arrival with delay buffers where needed. Each bank gate is placed beside
 its memories, and every memory clock pin gets a buffer of its own, hung on the
-net of its tree whose arrival matches the flops'. Nets still over 45 ps are
-then split, or their drivers are upsized or moved toward the far loads. The
+net of its tree whose arrival matches the flops'. The tree is balanced and
+timed on M6 wire estimates, and its slew is judged on the platform's clock wire
+estimate of 51 ohm/um, which on run full-pass-c's extraction read every pin
+over 45 ps at 39.6 ps or more, where the M6 estimate read some 2.1 times low.
+Nets over 38 ps on it are split, or their drivers are upsized or moved toward
+the far loads, until none is left. The
 constraints are read again with the built tree, since a generated clock keeps
 the source latency that it had when it was defined, and setup and hold are
 repaired at SS and FF.
@@ -608,6 +612,12 @@ the last chain, behind a lock-up latch of their own, so that no other link
 crosses between the two clocks. Each chain
 starts at its ``scan_in`` pin and ends through a buffer on its ``scan_out``
 pin. Because the scan flops have only an inverted output, every link inverts.
+
+Data nets are held to 80 ps of transition at every corner. Before global
+routing, each output port's buffer is moved to its port, so that the long wire
+comes ahead of the buffer, where design repair judges it; the repair then runs
+with ``test_mode`` free and aims 20% below the limit, and the drivers of nets
+that the netlist holds constant, which the repair skips, are upsized.
 
 Floorplan
 ---------

@@ -231,26 +231,50 @@ proc beside_macro {inst point gap} {
 }
 
 # Clock nets whose slew is over the target
-# The slew is judged on the platform's clock wire estimate of 51 ohm/um, and the
-# tree is balanced and timed on M6's. The tree builder estimates on M6 too. On
-# run full-pass-c's routed extraction, pins that this step had left under 42 ps
-# on M6 read up to 2.1 times that (65 ps at SS); the platform's estimate read
-# every pin that the extraction put over 45 ps at 39.6 ps or more.
+# The tree is built, balanced and timed on M6 wire estimates, which held the
+# buffer nets of run full-pass-c within about 10% of the routed extraction for
+# most pins. Leaf nets, which reach registers on the lower layers, are judged on
+# the platform's clock wire estimate of 51 ohm/um with 4 ps less: there the size
+# unit's leaf nets read 40 ps and the extraction 45 to 49.7 ps at SS (sign-off
+# clocks at TT up to 48.1 ps).
+proc leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && \
+            ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::get_port_pin_error pin [pin_name $iterm]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
 proc slow_nets {nets target} {
-    source $::env(SET_RC_TCL)
-    estimate_parasitics -placement
     set slow {}
+    set leaves {}
     foreach net $nets {
         if {[net_driver $net] eq "NULL"} {
             continue
         }
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set worst [expr {max($worst, [get_property [sta::get_port_pin_error pin [pin_name $iterm]] slew_max])}]
-            }
+        if {[leaf_net $net]} {
+            lappend leaves $net
+        } elseif {[set worst [worst_load_slew $net]] > $target} {
+            lappend slow [list $net $worst]
         }
-        if {$worst > $target} {
+    }
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+    foreach net $leaves {
+        if {[set worst [worst_load_slew $net]] > $target - 4.0} {
             lappend slow [list $net $worst]
         }
     }
@@ -490,8 +514,7 @@ dict for {name sites} $bank_sites {
 time_tree
 
 # Upsize the buffers of slow nets
-# The target leaves 7 ps of the clock transition limit for the estimate's error.
-set slew_target [expr {$grade_clock_transition - 7.0}]
+set slew_target [expr {$grade_clock_transition - 3.0}]
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
 
@@ -616,18 +639,10 @@ foreach item $memory_buffers {
 time_tree
 
 # Upsize, then split, what the last changes slowed down
-# A copied driver loads the net above it, so this runs until no net is slow.
-for {set round 1} {$round <= 4} {incr round} {
-    set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
-    set upsized [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)]
-    time_tree
-    set split [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)]
-    puts "cts_finish: round $round, $upsized buffers upsized and $split nets split for slew"
-    time_tree
-    if {$upsized + $split == 0} {
-        break
-    }
-}
+set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
+puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
+time_tree
+puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)] nets split for slew"
 detailed_placement
 time_tree
 

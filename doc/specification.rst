@@ -591,11 +591,10 @@ tree, and the divider hangs on the port net. The branches are balanced by
 their arrival with delay buffers where needed. Each bank gate is placed beside
 its memories, and every memory clock pin gets a buffer of its own, hung on the
 net of its tree whose arrival matches the flops'. The tree is balanced and
-timed on M6 wire estimates, and its slew is judged on the platform's clock wire
-estimate of 51 ohm/um, which on run full-pass-c's extraction read every pin
-over 45 ps at 39.6 ps or more, where the M6 estimate read some 2.1 times low.
-Nets over 38 ps on it are split, or their drivers are upsized or moved toward
-the far loads, until none is left. The
+timed on M6 wire estimates. Buffer nets over 42 ps on them, and leaf nets over
+38 ps on the platform's clock wire estimate of 51 ohm/um (leaf nets reach their
+registers on the lower layers), are then split, or their drivers are upsized or
+moved toward the far loads. The
 constraints are read again with the built tree, since a generated clock keeps
 the source latency that it had when it was defined, and setup and hold are
 repaired at SS and FF.

@@ -81,3 +81,12 @@ routed layout).
      - none
      - router 0; LVS passes; DRC fails M5.W.3 (1,033 markers)
      - die 316.656 x 197.910
+   * - full-pass-d
+     - Run full-pass-d
+     - global route (detailed route started, not finished at the record)
+     - +6.84 (flow, global-route parasitics, SS and FF)
+     - 0.00
+     - +9.48 (flow, global-route parasitics)
+     - none
+     - not routed
+     - die 316.656 x 197.910

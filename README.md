@@ -20,6 +20,13 @@ clock slew (52 tree pins over 45 ps) and trunk layers, and sign-off leaves data 
 and clock pin slew at TT (25 pins, worst 48.1 ps) open under their pending rows. Each miss stands in `signoff/pending` with its figure, and
 `runs/full_pass_c.rst` is the run's record.
 
+Run full-pass-d, the next layout, carries the fixes for these misses: the memory grid's four-cut stacks (DRC), scan
+chains stitched one clock branch at a time, leaf clock nets judged for slew on the platform's clock wire estimate, and
+output port buffers at their ports with design repair before global routing. It is built through global routing
+(no overflow; setup +6.84 ps and hold +9.48 ps on the flow's global-route parasitics; 4 data pins over 80 ps on
+placement parasitics, against 239 at the same stage of run full-pass-c), and `runs/full_pass_d.rst` records it.
+Detailed routing, the ECO, GDS and its sign-off run are still to come, so the figures below are run full-pass-c's.
+
 ![run full-pass-c after global routing](runs/full_pass_c.png)
 
 The picture shows run full-pass-c after global routing, whose placement the detailed route and the ECO's threshold
@@ -102,21 +109,27 @@ Open:
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
 - DRC fails on run full-pass-c (M5.W.3, 1,033 markers): the memories' M4 to M7 power stacks had five V4 cuts, which
   make 480 nm M5 pads, an even multiple of M5's minimum width. The grid takes four cuts a row from commit 509a812;
-  no layout has it yet.
+  run full-pass-d is the first layout with it, and its DRC is not run yet.
 - The power grid departs from the architecture's rule of straps on M8 and M9 only (the specification's section Power
   grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over
   each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
   reads 1.64% and 1.51% at sign-off (run full-pass-c).
 - The project's clock check fails slew on run full-pass-c (52 tree pins over 45 ps, worst 65.0 ps at the input of
   one core tree buffer, on a 66 um H-tree net) and trunk layers (51 of 401 trunk nets leave M6 and M7 for up to
-  3.96 um). The tree's slew repair aims at 42 ps on M6 wire parasitics, which the routed extraction exceeds by up to
-  55%. A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and was not taken.
+  3.96 um). On run full-pass-c's extraction the tree's M6 estimate read single nets up to 2.16 times low: H-tree and
+  trunk nets with many buffer loads (up to 65 ps) and the size unit's leaf nets (up to 49.7 ps, 40.1 ps estimated).
+  Leaf nets are now judged on the platform's clock wire estimate at 38 ps (commit e8c1e49); judging every net so
+  split trunk nets round after round and lost the balance (run full-pass-d's first tree, not taken). The buffer nets
+  keep the M6 estimate at 42 ps, so the H-tree misses are not yet addressed. A trial tree with smaller clusters and
+  buffers every 50 um was worse at the tree stage and was not taken.
 - Data transition: 342 pins over 80 ps at SS on run full-pass-c (981 on run full-pass-b), worst `scan_out[15]` at
-  676 ps and a reset path input at 590 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Neither
-  is traced pin by pin yet.
-- Hold in `shift` at FF is met by 1.6 ps only. The scan chains now change clock branch only through lock-up latches
-  (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 5,068 in a tree-stage trial; no layout has
-  that stitching yet.
+  676 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Traced on run full-pass-c: the design
+  repair judged output port nets at their drivers (74 ports), and skipped nets held constant by `test_mode`'s case
+  analysis (the clock mux select net, 590 ps) or by tie cells (seven histogram nets). The global-route preparation
+  now mends all three kinds (commit bc9cb30); run full-pass-d is the first layout with it.
+- Hold in `shift` at FF is met by 1.6 ps only on run full-pass-c. The scan chains now change clock branch only
+  through lock-up latches (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 4,844 on run
+  full-pass-d.
 - The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-c they took hold
   from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to +5.13 ps)
   but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds buffers needs a detailed
@@ -165,8 +178,10 @@ detailed route; the sign-off run of the testbench took 16 minutes at the last CI
 
 `make signoff` builds the layout (`make cts grt route final`) and runs the whole sign-off, `signoff run
 signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift
-reset-x`. Each stage reruns only when the content of its inputs changed. Global routing repairs setup (10 ps margin)
-and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
+reset-x`. Each stage reruns only when the content of its inputs changed. Before global routing
+(`flow/scripts/grt_prepare.tcl`), each output port's buffer moves to its port, design repair runs with `test_mode`
+free and a 20% slew margin, and the drivers of nets that the netlist holds constant, which the repair skips, are
+upsized. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
 (`flow/scripts/eco.tcl`), which extracts the routed wires and times them at SS and FF. Below 5 ps of setup it swaps
 cells on the failing paths to a faster threshold voltage, and below zero hold to a slower one, keeping every wire.
 A miss that the swaps leave goes to sign-off as it is: the repair with buffers and sizing that routes the block again

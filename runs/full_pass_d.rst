@@ -64,6 +64,17 @@ On the platform's estimate every pin over 45 ps on the extraction read
 39.6 ps or more; on M6's, six of them read 38 ps or less. The size unit's leaf
 pins read 40.1 ps on every wire setting.
 
+The trunk nets show why the M6 estimate reads low. In the same DEF the root
+net ``clknet_0_core_clk`` runs east on M6 at y = 54.35 um from x = 213 to
+247 um, and at every 4.32 um it steps down through M5 to a 0.48 um piece of
+M4 and back: 13 M4 pieces against 16 of M6. The core grid joins the M2 rails
+to each M7 strap (every 2.16 um, the two nets in turn) by a stack of vias at
+every rail of the strap's net, 0.54 um apart, so each strap stands on a wall of
+M3 to M6 landing pads that an M6 wire can only pass under. Over the 1,652
+clock nets the DEF has 278 M4 pieces of 0.40 to 0.52 um. Each step adds four
+vias to the wire, which the estimate leaves out, and each is a piece off M6 and
+M7 for the trunk-layer check (51 of 401 trunk nets on run full-pass-c).
+
 A first tree at commit 6be6442 judged every tree net on the platform's estimate
 with a 38 ps target and repeated the last upsize and split up to four times. It
 split 111 nets, then 66, 49, 34 and 28 in the four rounds, mostly trunk and

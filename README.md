@@ -120,7 +120,11 @@ Open:
   trunk nets with many buffer loads (up to 65 ps) and the size unit's leaf nets (up to 49.7 ps, 40.1 ps estimated).
   Leaf nets are now judged on the platform's clock wire estimate at 38 ps (commit e8c1e49); judging every net so
   split trunk nets round after round and lost the balance (run full-pass-d's first tree, not taken). The buffer nets
-  keep the M6 estimate at 42 ps, so the H-tree misses are not yet addressed. A trial tree with smaller clusters and
+  keep the M6 estimate at 42 ps, so the H-tree misses are not yet addressed. Their cause, read from run
+  full-pass-c's routed wires: the core grid's stacks from the M2 rails to each M7 strap stand 0.54 um apart along the
+  strap and wall off M6, so a trunk on M6 steps down to M4 at every strap (278 such steps on the clock nets), which
+  adds vias that the estimate leaves out and breaks the trunk-layer rule; a trunk net crossing a memory detoured
+  70 um around its grid. A trial tree with smaller clusters and
   buffers every 50 um was worse at the tree stage and was not taken.
 - Data transition: 342 pins over 80 ps at SS on run full-pass-c (981 on run full-pass-b), worst `scan_out[15]` at
   676 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Traced on run full-pass-c: the design

@@ -68,9 +68,10 @@ The trunk nets show why the M6 estimate reads low. In the same DEF the root
 net ``clknet_0_core_clk`` runs east on M6 at y = 54.35 um from x = 213 to
 247 um, and at every 4.32 um it steps down through M5 to a 0.48 um piece of
 M4 and back: 13 M4 pieces against 16 of M6. The core grid joins the M2 rails
-to each M7 strap (every 2.16 um, the two nets in turn) by a stack of vias at
-every rail of the strap's net, 0.54 um apart, so each strap stands on a wall of
-M3 to M6 landing pads that an M6 wire can only pass under. Over the 1,652
+to the M7 straps by a stack of vias at every rail of the strap's net, 0.54 um
+apart along the strap, so a strap stands on a wall of M3 to M6 landing pads;
+the steps fall at the straps' 4.32 um pitch (which of the two nets' walls they
+pass was not traced). Over the 1,652
 clock nets the DEF has 278 M4 pieces of 0.40 to 0.52 um. Each step adds four
 vias to the wire, which the estimate leaves out, and each is a piece off M6 and
 M7 for the trunk-layer check (51 of 401 trunk nets on run full-pass-c).

@@ -124,13 +124,14 @@ Open:
   full-pass-c's routed wires: the core grid's stacks from the M2 rails to each M7 strap stand 0.54 um apart along the
   strap and wall off M6, so a trunk on M6 steps down to M4 at every strap (278 such steps on the clock nets), which
   adds vias that the estimate leaves out and breaks the trunk-layer rule; a trunk net crossing a memory detoured
-  70 um around its grid. A trial tree with smaller clusters and
-  buffers every 50 um was worse at the tree stage and was not taken.
+  70 um around its grid. A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and
+  was not taken.
 - Data transition: 342 pins over 80 ps at SS on run full-pass-c (981 on run full-pass-b), worst `scan_out[15]` at
   676 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Traced on run full-pass-c: the design
   repair judged output port nets at their drivers (74 ports), and skipped nets held constant by `test_mode`'s case
   analysis (the clock mux select net, 590 ps) or by tie cells (seven histogram nets). The global-route preparation
-  now mends all three kinds (commit bc9cb30); run full-pass-d is the first layout with it.
+  now repairs all three kinds (commit bc9cb30): on run full-pass-d's global route, 4 data pins read over 80 ps on
+  placement parasitics (worst 80.17 ps) against 239 on run full-pass-c's; sign-off has not read that layout yet.
 - Hold in `shift` at FF is met by 1.6 ps only on run full-pass-c. The scan chains now change clock branch only
   through lock-up latches (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 4,844 on run
   full-pass-d.

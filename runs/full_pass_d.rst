@@ -64,6 +64,14 @@ On the platform's estimate every pin over 45 ps on the extraction read
 39.6 ps or more; on M6's, six of them read 38 ps or less. The size unit's leaf
 pins read 40.1 ps on every wire setting.
 
+By kind: the 22,288 register clock pins read 1.02 times the M6 estimate at the
+median and at most 1.36 times, almost the same on every wire setting, and a
+38 ps target on any of them would have caught every one that the extraction
+put over 45 ps (114 pins over the target on M6). The 2,645 buffer and gate
+inputs read 0.99 times at the median but up to 2.16 times; a 38 ps target
+misses 6 of them on M6, 3 on M4 and none on the platform's estimate, which
+puts 240 over the target.
+
 The trunk nets show why the M6 estimate reads low. In the same DEF the root
 net ``clknet_0_core_clk`` runs east on M6 at y = 54.35 um from x = 213 to
 247 um, and at every 4.32 um it steps down through M5 to a 0.48 um piece of

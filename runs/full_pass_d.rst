@@ -202,8 +202,7 @@ buffers inserted on two-pin data nets with every other cell locked,
 ``detailed_placement``, the touched nets' wires destroyed,
 ``global_route -end_incremental`` and ``detailed_route`` on 4 threads. Pin
 access took 34 min; track assignment then laid 717,578 vertical and 508,832
-horizontal wires from 1,542,247 guides, that is, every net of the block, and
-its shape query held no routed wires of the signal nets (196,148 shapes on M2).
-The detailed router read from a database does not take the routed wires as
-its own, so a rerouting repair remains a second full detailed route. The run
-was stopped at the start of detailed routing.
+horizontal wires from 1,542,247 guides, that is, for every net of the block,
+as in run full-pass-b, where the same repair piled new wires on the old ones.
+The run was stopped at the start of detailed routing, so whether its passes
+would have kept the old wires was not seen; the rerouting repair stays off.

@@ -79,7 +79,13 @@ M4 and back: 13 M4 pieces against 16 of M6. The core grid joins the M2 rails
 to the M7 straps by a stack of vias at every rail of the strap's net, 0.54 um
 apart along the strap, so a strap stands on a wall of M3 to M6 landing pads;
 the steps fall at the straps' 4.32 um pitch (which of the two nets' walls they
-pass was not traced). Over the 1,652
+pass was not traced). On run full-pass-d's ``2_floorplan.odb`` (the same core
+grid) each stack's M6 pad is 0.288 x 0.054 um; along a VDD strap they stand at
+y = 53.163 + 0.54 k um and along a VSS strap 0.27 um off, so a straight M6 wire
+that crosses both kinds of strap has bands of 0.216 um between pad rows, two or
+three tracks of M6's 0.064 um pitch, and fewer for a net with the root's
+double-spacing rule. ``clknet_4_4_0_core_clk``, the H-tree net behind the worst
+pin, has 23 pieces on M6, 21 on M5, 10 on M4 and 66 vias. Over the 1,652
 clock nets the DEF has 278 M4 pieces of 0.40 to 0.52 um. Each step adds four
 vias to the wire, which the estimate leaves out, and each is a piece off M6 and
 M7 for the trunk-layer check (51 of 401 trunk nets on run full-pass-c).

@@ -30,6 +30,11 @@ Stage times: floorplan and placement 34 min on 8 threads (global placement
 21 min, +11.45% of area from timing-driven inflation; repair inserted 111
 buffers for 141 slew misses), clock tree 34 min (3.4 GB).
 
+``make place-check`` on this run's ``3_place.odb`` passed the constraint
+check in all five modes, the early sign-off (5 passed, the rest not run in the
+early mode) and all items of the floorplan and scan check (utilization 51.9% of
+the L core, supply on M1, M2, M7, M8 and M9).
+
 Where the clock slew of run full-pass-c came from
 -------------------------------------------------
 

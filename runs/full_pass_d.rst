@@ -203,6 +203,19 @@ A scratch timing of ``5_1_grt.odb`` with placement parasitics at SS, the flow's
 constraints and ``test_mode`` free counted 4 data pins over 80 ps, worst
 80.17 ps; the same script counted 239 on run full-pass-c's ``5_1_grt.odb``.
 
+Detailed route, started
+-----------------------
+
+Detailed routing started at 13:50 on 14 threads from this run's
+``5_1_grt.odb``. Pin access took about 15 minutes; the first pass ended with
+58,885 violations after 39 min 32 s at a peak of 47.75 GB (56,983 on run
+full-pass-c), and the second with 9,213 after 40 min 35 s (9,164), with 13 to
+16 GB in the 40 GB swap file and the kernel's swap daemon busy. At that pace
+the last passes would have ended after the record had to be closed, so the run
+was stopped in its third pass. It is to be run again from ``5_1_grt.odb``,
+whose inputs are unchanged, with fewer threads or more swap: on this 48 GB
+machine 14 threads swap from the first pass on.
+
 A detailed route after an ECO, tried on run full-pass-c
 -------------------------------------------------------
 

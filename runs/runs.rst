@@ -83,7 +83,7 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-d
      - Run full-pass-d
-     - global route (detailed route started, not finished at the record)
+     - global route (detailed route stopped in its third pass: 58,885 then 9,213 violations)
      - +6.84 (flow, global-route parasitics, SS and FF)
      - 0.00
      - +9.48 (flow, global-route parasitics)

@@ -25,7 +25,8 @@ chains stitched one clock branch at a time, leaf clock nets judged for slew on t
 output port buffers at their ports with design repair before global routing. It is built through global routing
 (no overflow; setup +6.84 ps and hold +9.48 ps on the flow's global-route parasitics; 4 data pins over 80 ps on
 placement parasitics, against 239 at the same stage of run full-pass-c), and `runs/full_pass_d.rst` records it.
-Detailed routing, the ECO, GDS and its sign-off run are still to come, so the figures below are run full-pass-c's.
+Its detailed route was stopped in the third pass (58,885 then 9,213 violations, as on run full-pass-c), so detailed
+routing, the ECO, GDS and its sign-off run are still to come, and the figures below are run full-pass-c's.
 
 ![run full-pass-c after global routing](runs/full_pass_c.png)
 
@@ -193,7 +194,8 @@ A miss that the swaps leave goes to sign-off as it is: the repair with buffers a
 (`ECO_REROUTE=1`) is off, since the router does not keep untouched wires and the second route takes as long as the
 first (run full-pass-b). On run full-pass-b's routed database the swaps took setup from -65.89 to +5.13 ps (87
 cells) and left hold at -31.48 ps (187 cells, 183 endpoints under 5 ps down to 32), a scratch run of the stage. Detailed routing took 1 h 50 min on 14 threads and 46.4 GB in run full-pass-b, so on a machine of
-48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it.
+48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it. On run full-pass-d,
+14 threads peaked at 47.75 GB in the first pass and kept 13 to 16 GB in swap through the second, which slowed it.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make
 cases` (regenerates the testbench cases from the model), `make model-test`, `make unit-test`.

@@ -5,7 +5,7 @@ This run continues the build folder of run full-pass-c (its synthesis is
 unchanged) from the floorplan on, since the floorplan's grid script changed:
 ``make place``, ``make cts`` and ``make route`` with ``NUM_CORES=8`` (14 from
 global routing on). The floorplan and placement ran at commit 6d71791, the
-clock tree at commit e8c1e49 and global routing at commit 048ec87; the stages
+clock tree and global routing at commit e8c1e49; the stages
 before each are the same at the later commits, and the flow reruns a stage
 only when the content of its inputs changes. It is the first layout with:
 

@@ -5,13 +5,15 @@
 # margin, it swaps cells on the failing paths to a faster threshold voltage of
 # the same cell; where hold misses zero, it swaps cells on the failing hold
 # paths to a slower one. The flavours share one layout apart from the implant,
-# so the wires stay as they are and nothing is routed again. A miss that the
-# swaps leave is repaired with buffers and sizing only with ECO_REROUTE set:
+# so the wires stay as they are and nothing is routed again. The drivers of
+# data nets near the transition limit take a faster flavour the same way. A
+# timing miss that the swaps leave is repaired with buffers and sizing only with ECO_REROUTE set:
 # that repair takes the fill out, places the new and resized cells with every
 # other cell locked, and routes the whole block again in detail, which takes as
 # long as the detailed route itself.
 #
-# Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_MAX_PASSES, ECO_REROUTE.
+# Environment: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SLEW_MARGIN (%),
+# ECO_MAX_PASSES, ECO_REROUTE.
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -113,12 +115,6 @@ lassign [report_state "routed"] setup hold
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-    puts "eco: no repair needed (margins: setup $setup_margin ps, hold $hold_margin ps)"
-    write_with_swaps $block $initial $::env(RESULTS_DIR)/5_route.odb
-    exit
-}
-
 # Swap threshold voltages on the setup paths, on the routed wires
 # Only swaps between flavours of one cell are allowed, and each swapped cell is
 # checked to keep its size, so that the routed wires still meet its pins.
@@ -140,17 +136,26 @@ if {$setup < $setup_margin} {
 # capturing register, is tried one flavour slower (SLVT to LVT to RVT). A swap
 # stays only if it raises that path's slack and leaves the cell's setup slack at
 # the margin or above; otherwise the cell goes back.
-proc slower_master {master} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+# The next flavour of a cell along a list of suffixes, if it has the same width
+proc next_flavour {master suffixes} {
+    foreach {from to} $suffixes {
         if {[string match *$from $master]} {
-            set slower [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
-            if {$slower ne "NULL" && [$slower getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
-                return $slower
+            set next [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+            if {$next ne "NULL" && [$next getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
+                return $next
             }
             return ""
         }
     }
     return ""
+}
+
+proc slower_master {master} {
+    return [next_flavour $master {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}]
+}
+
+proc faster_master {master} {
+    return [next_flavour $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
 }
 
 # Worst slack in ps over a cell's pins (slack_max for setup, slack_min for hold)
@@ -242,6 +247,102 @@ if {$hold < 0} {
     puts "eco: $swapped cells swapped to a slower threshold voltage"
     lassign [report_state "after hold swaps"] setup hold
 }
+
+# Data transition: a faster flavour for the drivers of slow data nets
+# Sign-off holds every data pin to the grade's limit in every mode and corner on
+# its own extraction, test_mode either way. The flow repaired transition on
+# estimated wires; here the driver of each data net with a pin within
+# ECO_SLEW_MARGIN percent of the limit on the extracted wires takes the next
+# faster flavour of its cell (RVT to LVT to SLVT), which keeps its size and
+# pins. A swap stays only if it lowers the net's worst transition and leaves the
+# cell's setup and hold slack at the margins or at their old values.
+# Worst transition (ps) over a net's cell pins; a port's reading follows its driver.
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Data nets with a pin over the given transition (ps), from the timer's own check
+proc nets_over_slew {target report} {
+    set_max_transition $target [current_design]
+    set_max_transition -data_path $target [all_clocks]
+    report_check_types -max_slew -violators > $report
+    set nets {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> object]} {
+            continue
+        }
+        if {[string first / $object] < 0} {
+            set net [get_nets -of_objects [get_ports $object]]
+        } else {
+            set net [get_nets -of_objects [get_pins $object]]
+        }
+        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
+}
+
+proc swap_for_slew {limit target setup_margin hold_margin passes} {
+    set swapped 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set nets [nets_over_slew $target $::env(REPORTS_DIR)/5_4_eco_slew_$pass.rpt]
+        set pass_swaps 0
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $pin]
+                set inst [sta::sta_to_db_inst $cell]
+                set master [[$inst getMaster] getName]
+                set faster [faster_master $master]
+                if {$faster eq "" || [$inst isFixed] || [drives_clock $inst]} {
+                    continue
+                }
+                set slew_before [net_worst_slew $net]
+                set own_setup [expr {min([cell_slack $cell slack_max], $setup_margin)}]
+                set own_hold [expr {min([cell_slack $cell slack_min], $hold_margin)}]
+                replace_cell $cell [$faster getName]
+                if {[net_worst_slew $net] >= $slew_before || [cell_slack $cell slack_max] < $own_setup ||
+                    [cell_slack $cell slack_min] < $own_hold} {
+                    replace_cell $cell $master
+                    continue
+                }
+                incr pass_swaps
+            }
+        }
+        incr swapped $pass_swaps
+        puts "eco: slew swaps, pass $pass: [llength $nets] data nets over $target ps, $pass_swaps cells swapped"
+        if {$pass_swaps == 0} {
+            break
+        }
+    }
+    # This sets the limit back as well.
+    set left [nets_over_slew $limit $::env(REPORTS_DIR)/5_4_eco_slew_left.rpt]
+    puts "eco: [llength $left] data nets left over the $limit ps limit on the extracted wires, test_mode free"
+    return $swapped
+}
+
+set before [cell_state $block]
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental
+# The grade's data transition limit, which the constraints set
+source build/flow/grade/long_life.tcl
+set limit $grade_data_transition
+swap_for_slew $limit [expr {$limit * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}] \
+    $setup_margin $hold_margin $::env(ECO_MAX_PASSES)
+global_route -end_incremental
+set_case_analysis 0 [get_ports test_mode]
+set swapped [check_swaps $block $before]
+puts "eco: $swapped cells swapped to a faster threshold voltage for transition"
+lassign [report_state "after slew swaps"] setup hold
 
 # The repair below routes the whole block again (about two hours and 48 GB at
 # this size), so it runs only for a real miss, and only with ECO_REROUTE set; a

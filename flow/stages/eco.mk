@@ -4,6 +4,10 @@
 # Setup swaps run below the setup margin and hold swaps below zero.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# Data transition: drivers of data nets within this share (%) of the grade's
+# limit on the flow's extraction take a faster threshold voltage, since
+# sign-off judges transition on its own extraction.
+export ECO_SLEW_MARGIN = 5
 # Repair passes at most
 export ECO_MAX_PASSES = 10
 # The repair that routes the block again is off: in run full-pass-b the router

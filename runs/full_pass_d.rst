@@ -3,9 +3,12 @@ Run full-pass-d: the memory grid's four-cut stacks, branch-wise scan, clock and 
 
 This run continues the build folder of run full-pass-c (its synthesis is
 unchanged) from the floorplan on, since the floorplan's grid script changed:
-``make place``, ``make cts`` and ``make route`` with ``NUM_CORES=8`` (14 from
-global routing on). The floorplan and placement ran at commit 6d71791, the
-clock tree and global routing at commit e8c1e49; the stages
+``make place``, ``make cts`` and ``make route`` with ``NUM_CORES=8`` (14 for
+global routing, 12 for detailed routing), then ``make signoff NUM_CORES=14
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``. The floorplan and placement ran at
+commit 6d71791, the clock tree and global routing at commit e8c1e49, detailed
+routing at commit 612f556, and the ECO, final stage and sign-off run at commit
+023707a; the stages
 before each are the same at the later commits, and the flow reruns a stage
 only when the content of its inputs changes. It is the first layout with:
 
@@ -16,7 +19,9 @@ only when the content of its inputs changes. It is the first layout with:
 - leaf clock nets judged for slew on the platform's clock wire estimate (commit
   e8c1e49);
 - output port buffers at their ports and design repair with ``test_mode`` free
-  before global routing (commit bc9cb30).
+  before global routing (commit bc9cb30);
+- threshold-voltage swaps for data transition in the timing ECO (commit
+  023707a).
 
 .. image:: full_pass_d.png
 
@@ -203,18 +208,186 @@ A scratch timing of ``5_1_grt.odb`` with placement parasitics at SS, the flow's
 constraints and ``test_mode`` free counted 4 data pins over 80 ps, worst
 80.17 ps; the same script counted 239 on run full-pass-c's ``5_1_grt.odb``.
 
-Detailed route, started
------------------------
+Detailed route
+--------------
 
-Detailed routing started at 13:50 on 14 threads from this run's
+The first detailed route started at 13:50 on 14 threads from this run's
 ``5_1_grt.odb``. Pin access took about 15 minutes; the first pass ended with
-58,885 violations after 39 min 32 s at a peak of 47.75 GB (56,983 on run
-full-pass-c), and the second with 9,213 after 40 min 35 s (9,164), with 13 to
-16 GB in the 40 GB swap file and the kernel's swap daemon busy. At that pace
-the last passes would have ended after the record had to be closed, so the run
-was stopped in its third pass. It is to be run again from ``5_1_grt.odb``,
-whose inputs are unchanged, with fewer threads or more swap: on this 48 GB
-machine 14 threads swap from the first pass on.
+58,885 violations after 39 min 32 s at a peak of 47.75 GB, and the second
+with 9,213 after 40 min 35 s, with 13 to 16 GB in the 40 GB swap file. It
+was stopped in its third pass, since it could not end before the record had
+to be closed.
+
+The second started from the same ``5_1_grt.odb`` at commit 612f556 (the
+route stage's inputs unchanged, so ``make route NUM_CORES=12`` went straight
+to detailed routing) on 12 threads with a 48 GB swap file. Fewer threads did
+not lower the peak, which stayed at 47.8 GB with up to 12 GB swapped, and made
+the first passes slower. It ended with no violation after 2 h 24 min of
+routing (pin access 14 min 28 s); the passes repeat the first try's counts:
+
+=====  ==========================  ==========================
+pass   full-pass-d (12 threads)    full-pass-c (14 threads)
+=====  ==========================  ==========================
+0      58,885 (40 min 34 s)        56,983 (41 min 3 s)
+1      9,213 (47 min 21 s)         9,164 (41 min 8 s)
+2      7,512 (33 min 11 s)         7,477 (33 min 19 s)
+3      247 (19 min 7 s)            280 (16 min 23 s)
+4      9 (2 min 28 s)              13 (1 min 51 s)
+5 to   1, 1, 0                     3, 3, 0
+7
+=====  ==========================  ==========================
+
+Timing ECO
+----------
+
+The ECO stage first ran inside ``make route`` and stopped on a missing
+setting, since that make had read the stage's settings before commit 023707a
+added ``ECO_SLEW_MARGIN``; it ran again at commit 023707a inside ``make
+signoff`` (7 min). On the extracted wires (flow constraints, SS and FF
+together)::
+
+    eco: routed: setup WNS 15.75 ps, TNS 0.00 ns; hold WNS 0.77 ps, TNS 0.00 ns
+    eco: slew swaps, pass 1: 9 data nets over 76.0 ps, 9 cells swapped
+    eco: slew swaps, pass 2: 3 data nets over 76.0 ps, 0 cells swapped
+    eco: 2 data nets left over the 80.0 ps limit on the extracted wires, test_mode free
+    eco: 9 cells swapped to a faster threshold voltage for transition
+    eco: after slew swaps: setup WNS 15.75 ps, TNS 0.00 ns; hold WNS 0.77 ps, TNS 0.00 ns
+    eco: no rerouting repair, since setup and hold are met (margins: setup 5 ps, hold 5 ps)
+
+Setup met its margin and hold was above zero, so no cell was swapped for
+timing. The transition pass is new in this run (commit 023707a): the driver of
+each data net with a pin over 76 ps on the flow's extraction takes the next
+faster threshold voltage of the same cell, kept only where the net's worst
+transition falls and the cell's setup and hold slack stay at the margins or
+at their old values. Before it, nine nets read over 76 ps, worst 96.66 ps at
+a lane 1 histogram input; after the swaps three read over 76 ps and two over
+80 ps, both with SLVT drivers: 24 pins, 14 of them on a lane 1 histogram net
+(worst 87.46 ps) and 10 on ``u_size_unit/net79967``, 32 pins on one BUFx6f
+(worst 84.57 ps). Mending those
+needs a buffer, that is, the rerouting repair, which stays off.
+
+Final stage and clock tree on the routed layout
+-----------------------------------------------
+
+The final stage (density fill, report, GDS) took 13 min 30 s.
+
+.. image:: full_pass_d_routed.png
+
+The routed block as the flow's final report draws it
+(``final_routing.webp.png``, scaled to 720 pixels and 48 colours with
+ImageMagick's ``convert -resize 720x -colors 48``).
+
+The project's clock check on ``6_final.odb`` with the final SPEF (``make
+clock-check``, every corner and mode; the figures are ``func``):
+
+==========================  ===============  ===============  ===============
+item (limit)                SS               FF               SS, full-pass-c
+==========================  ===============  ===============  ===============
+core_clk insertion, mean    287.7 ps         201.3 ps         285.7 ps
+core_clk insertion, latest  317.7 ps         227.4 ps         323.7 ps
+(350 ps)
+core_clk skew (80 ps)       49.7 ps          41.9 ps          56.0 ps
+cfg_clk insertion, latest   285.7 ps         193.6 ps         298.6 ps
+(420 ps)
+cfg_clk skew (80 ps)        9.4 ps           7.5 ps           9.5 ps
+tree pins over 45 ps        **26** of        **23**, worst    **52**, worst
+                            26,583, worst    60.4 ps          65.0 ps
+                            63.1 ps
+trunk nets with a piece     **46** of 400,   46               **51** of 401,
+off M6 and M7               longest 9.96 um                   longest 3.96 um
+==========================  ===============  ===============  ===============
+
+The unaged and shift modes read the same slew and trunk figures. Of the 26
+pins over 45 ps at SS, 20 are inputs of tree buffers on buffer nets, which the
+tree still judges on M6 estimates (worst ``clkbuf_leaf_321_core_clk/A``
+63.1 ps, ``clkbuf_leaf_305_core_clk/A`` 60.9 ps, the four ``clkbuf_6_*__f``
+H-tree buffers 52.1 to 54.1 ps), one is a histogram bank's clock gate
+(47.6 ps), and five are size unit flops at 45.1 to 45.8 ps (49.7 ps on run
+full-pass-c), the leaf nets that the platform's estimate now judges. The
+longest piece off M6 and M7 is 9.96 um on ``clknet_4_3_0`` of lane 1's
+tree.
+
+``make design-check``: 165,269 standard cells, LVT 30.3%, RVT 51.1%, SLVT
+18.6% (limit 25%); 60.0% of the L core with the memories.
+
+Sign-off run
+------------
+
+``signoff run signoff/entropy_encoder.toml -j 8 --record`` read the layout at
+commit 023707a, with the pending list of commit 612f556. Its slack, from
+sign-off's own extraction at each corner:
+
+============  =============  =============  =============  =============
+mode          setup SS       setup FF       hold SS        hold FF
+============  =============  =============  =============  =============
+func          +15.7 ps       +295.9 ps      +34.4 ps       +0.8 ps
+func_unaged   +74.1 ps       +308.5 ps      +42.1 ps       +5.4 ps
+shift         +1,076.6 ps    +1,094.2 ps    +23.0 ps       +0.8 ps
+shift_unaged  +1,077.7 ps    +1,094.8 ps    +27.6 ps       +5.4 ps
+============  =============  =============  =============  =============
+
+The flow's ECO read +15.75 ps setup and +0.77 ps hold (SS and FF together).
+The worst setup path in ``func`` at SS runs from lane 1's table builder
+``in_table`` flag into its length count ``u_lengths.count[15][3]``
+(+15.7 ps, 1.024 ns of data path after a 286 ps clock arrival; +5.4 ps on the
+same kind of path in run full-pass-c). The worst hold path at FF, in
+``func`` and ``shift`` alike, is ``u_size_unit/write_word[7]`` into the size
+memory's data input (+0.8 ps); the next are the size unit table builder's
+write address into the LSB bins memory and another write word bit (+2.5 ps).
+
+Items (the tools' lines, shortened):
+
+::
+
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  power        3 of 3 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   21 of 25 items passed
+            fail slew/func/SS: 24 pins over; worst g_lane[1].g_used.u_lane/u_histogram/_4743_/A 0.08746 ns (at most 0.08)
+            (the same in func_unaged, shift and shift_unaged)
+    PASS  slack        72 of 72 items passed
+    PASS  corners      17 of 17 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/rule/M5.W.3: nothing fails under the pending row entropy_encoder:drc:rule/M5.W.3: remove the row
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  33 of 33 items passed
+    FAIL  clocks       26 of 27 items passed
+            fail pending/slew/*: nothing fails under the pending row entropy_encoder:clocks:slew/*: remove the row
+    PASS  sdc          42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  goals        1 of 2 items passed
+            fail bench_coefficients_per_cycle: 2.975 (at least 3.99) [open: ...]
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL entropy_encoder (not signed off): 24 passed; failed: drc, clocks; open: electrical, goals;
+        not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two failed checks failed only on pending rows with nothing left under
+them: DRC found no marker and the clock pin slew at TT passes, so both rows are
+removed, and with the new pending list the verdict would read open, not
+failed (electrical and goals). The run took 1 h 33 min; power 137.7 mW on the
+workload run (137.4 mW on run full-pass-c).
+The memory grid's four-cut stacks ended M5.W.3, and judging leaf nets on the
+platform's clock wire estimate brought the size unit's leaf nets under 45 ps
+at TT. Static IR drop reads 1.66% on VDD and 1.55% on VSS (1.64% and 1.51% on
+run full-pass-c). The data transition row now gives this run's 24 pins. The
+project's own checks (``make clock-check design-check scan-shift reset-x``)
+fail on clock slew and trunk layers as above; the 16 chains of 1,379 to 1,391
+flops shift every bit as expected on the final netlist, and no control output
+is unknown after reset in 392 cycles.
 
 A detailed route after an ECO, tried on run full-pass-c
 -------------------------------------------------------

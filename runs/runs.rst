@@ -83,10 +83,10 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-d
      - Run full-pass-d
-     - global route (detailed route stopped in its third pass: 58,885 then 9,213 violations)
-     - +6.84 (flow, global-route parasitics, SS and FF)
+     - GDS and the whole sign-off run
+     - +15.7 (sign-off, extracted; ``func_unaged`` +74.1)
      - 0.00
-     - +9.48 (flow, global-route parasitics)
+     - +0.8 in ``func`` and ``shift`` at FF (sign-off)
      - none
-     - not routed
+     - router 0; DRC and LVS pass
      - die 316.656 x 197.910

@@ -11,37 +11,29 @@ utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,
 RTL change came after the freeze, at commit 786339f: the table builder's length counts read zero outside their
 index range, because sign-off's `rtl` check failed on the layout of run full-pass-b (see Open).
 
-The block is **not signed off**. Run full-pass-c, built by `make signoff` from a clean checkout and an empty build
-folder, is routed to zero router violations, streamed to GDS and put through the whole sign-off run. Setup and hold
-are met in every mode and corner, static IR drop reads 1.64% on VDD and 1.51% on VSS with the reworked power grid,
-and `rtl`, LVS, equivalence, gate-level simulation, crossings and power pass. DRC fails on one rule (M5.W.3, the
-memories' power vias), which the grid script now avoids for the next layout. The project's clock check fails on
-clock slew (52 tree pins over 45 ps) and trunk layers, and sign-off leaves data transition (342 pins over 80 ps)
-and clock pin slew at TT (25 pins, worst 48.1 ps) open under their pending rows. Each miss stands in `signoff/pending` with its figure, and
-`runs/full_pass_c.rst` is the run's record.
+The block is **not signed off**. Run full-pass-d, built by `make route` and `make signoff` from run full-pass-c's
+build folder (synthesis unchanged, floorplan on), is routed to zero router violations, streamed to GDS and put
+through the whole sign-off run. Setup and hold are met in every mode and corner, LVS passes, static IR drop reads
+1.66% on VDD and 1.55% on VSS, and `rtl`, equivalence, gate-level simulation, crossings, power and macros pass; scan
+shift, the reset simulation and the design check pass. DRC found no marker and sign-off's clock pin slew passed, so
+those two checks failed only to ask for their pending rows' removal, which is done. Sign-off leaves data transition open under
+its pending row (24 pins over 80 ps at SS, worst 87.46 ps, on two nets with SLVT drivers), and the project's clock
+check fails on clock slew (26 tree pins over 45 ps at SS, worst 63.1 ps, mostly H-tree and trunk buffer inputs) and
+trunk layers (46 of 400 trunk nets leave M6 and M7). Each miss stands in `signoff/pending` with its figure, and
+`runs/full_pass_d.rst` is the run's record.
 
-Run full-pass-d, the next layout, carries the fixes for these misses: the memory grid's four-cut stacks (DRC), scan
-chains stitched one clock branch at a time, leaf clock nets judged for slew on the platform's clock wire estimate, and
-output port buffers at their ports with design repair before global routing. It is built through global routing
-(no overflow; setup +6.84 ps and hold +9.48 ps on the flow's global-route parasitics; 4 data pins over 80 ps on
-placement parasitics, against 239 at the same stage of run full-pass-c), and `runs/full_pass_d.rst` records it.
-Its detailed route was stopped in the third pass (58,885 then 9,213 violations, as on run full-pass-c), so detailed
-routing, the ECO, GDS and its sign-off run are still to come, and the figures below are run full-pass-c's.
+![run full-pass-d routed](runs/full_pass_d_routed.png)
 
-![run full-pass-c after global routing](runs/full_pass_c.png)
-
-The picture shows run full-pass-c after global routing, whose placement the detailed route and the ECO's threshold
-swaps leave as it is: the three lane columns (blue, green, orange) with their register files at the head and symbol
-buffers at the foot, the arbiter (cyan) by the inner corner, the size unit (red) and the register slave (yellow)
-under the notch (dark), which the rate-control block takes. It is drawn by `runs/tools/placement_picture.py` from a
-dump made by `runs/tools/dump_placement.tcl`.
+The routed block of run full-pass-d as the flow's final report draws it (its routing view, scaled down): the L core
+with the notch at the top right, which the rate-control block takes.
 
 ## Targets and results
 
 Figures come from the sign-off run of the testbench, coverage and mutants on commit 695d38d (the CI target
-`verify`, RTL of cb95555) and from run full-pass-c (a clean checkout through clock tree, routing, the timing ECO,
-GDS and the whole sign-off run, commit e4e9410 from the ECO on), whose records are in `runs/`. Clock figures are
-the project's clock check on the final layout with its extracted parasitics, in `func`.
+`verify`, RTL of cb95555) and from run full-pass-d (floorplan and placement at commit 6d71791, clock tree and
+global routing at commit e8c1e49, detailed routing at 612f556, the timing ECO, GDS and the whole sign-off run at
+023707a), whose records are in `runs/`. Clock figures are the project's clock check on the final layout with its
+extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -50,23 +42,23 @@ the project's clock check on the final layout with its extracted parasitics, in 
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
 | mutants | 85% caught (all), 70% (control) | 93% (28 of 30), 95% (19 of 20) | signoff mutants |
-| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 164,258 routed (standard cells, without fill and taps); 17 macros | full-pass-c |
-| setup at SS, OCV and aging | met | +5.4 ps in `func` at SS, +62.3 ps in `func_unaged` | full-pass-c, signoff slack |
-| hold at SS and FF | met | +1.6 ps in `shift` at FF, +5.1 ps in `func` at FF | full-pass-c, signoff slack |
-| data transition | 80 ps | **342 pins over** at SS (981 in run full-pass-b), worst 676 ps at `scan_out[15]` | full-pass-c, signoff electrical |
-| static IR drop | 2.5% per rail | 1.64% on VDD, 1.51% on VSS (bumps on a 50 um checkerboard) | full-pass-c, signoff ir |
-| RTL to netlist | proved equal | rtl and equiv pass | full-pass-c, signoff |
-| DRC, LVS | clean | LVS passes; **DRC fails M5.W.3** (1,033 markers, memory power vias), fixed for the next layout | full-pass-c, signoff |
-| SLVT share | at most 25% | 18.5% of 164,258 cells | full-pass-c, design check |
-| core_clk insertion | about 300 ps, at most 350 ps | mean 285.7 ps, latest 323.7 ps at SS; latest 233.3 ps at FF | full-pass-c, clock check |
-| cfg_clk insertion | at most 420 ps | latest 298.6 ps at SS | full-pass-c, clock check |
-| skew per domain | 80 ps | core_clk 56.0 ps (memories included), cfg_clk 9.5 ps at SS | full-pass-c, clock check |
-| clock slew | 45 ps | **52 of 26,591 tree pins over** at SS (34 at FF), worst 65.0 ps; sign-off: 25 clock pins over at TT, worst 48.1 ps | full-pass-c, clock check, signoff clocks |
-| trunk layers | M6 and M7 | **51 of 401 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 3.96 um | full-pass-c, clock check |
-| global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-c |
-| detailed routing | no violation | 0 after eight passes, 2 h 33 min on 14 threads, 47.7 GB | full-pass-c |
-| scan chains | 16, balanced | 15 of 1,391 flops and one of 1,379; shift simulation passes on the final netlist | full-pass-c |
-| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-c |
+| size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 165,269 routed (standard cells, without fill and taps); 17 macros | full-pass-d |
+| setup at SS, OCV and aging | met | +15.7 ps in `func` at SS, +74.1 ps in `func_unaged` | full-pass-d, signoff slack |
+| hold at SS and FF | met | +0.8 ps in `func` and `shift` at FF (a size unit flop into the size memory) | full-pass-d, signoff slack |
+| data transition | 80 ps | **24 pins over** at SS (342 in run full-pass-c), worst 87.46 ps on a lane 1 histogram net | full-pass-d, signoff electrical |
+| static IR drop | 2.5% per rail | 1.66% on VDD, 1.55% on VSS (bumps on a 50 um checkerboard) | full-pass-d, signoff ir |
+| RTL to netlist | proved equal | rtl and equiv pass | full-pass-d, signoff |
+| DRC, LVS | clean | no DRC marker (the item failed only to ask for the M5.W.3 pending row's removal, now done); LVS passes | full-pass-d, signoff |
+| SLVT share | at most 25% | 18.6% of 165,269 cells | full-pass-d, design check |
+| core_clk insertion | about 300 ps, at most 350 ps | mean 287.7 ps, latest 317.7 ps at SS; latest 227.4 ps at FF | full-pass-d, clock check |
+| cfg_clk insertion | at most 420 ps | latest 285.7 ps at SS | full-pass-d, clock check |
+| skew per domain | 80 ps | core_clk 49.7 ps (memories included), cfg_clk 9.4 ps at SS | full-pass-d, clock check |
+| clock slew | 45 ps | **26 of 26,583 tree pins over** at SS (23 at FF), worst 63.1 ps; sign-off's clock pin slew at TT passes | full-pass-d, clock check, signoff clocks |
+| trunk layers | M6 and M7 | **46 of 400 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 9.96 um | full-pass-d, clock check |
+| global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-d |
+| detailed routing | no violation | 0 after eight passes, 2 h 24 min on 12 threads, 47.8 GB | full-pass-d |
+| scan chains | 16, balanced | 1,379 to 1,391 flops; shift simulation passes on the final netlist | full-pass-d |
+| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-d |
 
 ## Closed and open
 
@@ -86,8 +78,8 @@ Closed:
 - Constraints for the four modes, the long-life grade script, and the flow through placement with the L outline,
   macro columns, pins by interface, power grid, taps and scan flops.
 - Scan chains stitched by placement, one clock gate's branch at a time, with a lock-up latch at each change of branch
-  and at the clock mux branch. No layout has this stitching yet: run full-pass-c links flops across lane branches,
-  which cost hold buffers on scan links between lanes.
+  and at the clock mux branch (run full-pass-d: three chains change branch once; 4,844 hold buffers after the tree,
+  against 6,384 on run full-pass-c, whose chains crossed between lane branches).
 - The clock tree: register trees built alone, joined by trunks from the port and balanced by branch, with the
   divider and clock mux beside the root (run full-pass-b). On the routed layout insertion and skew meet their limits
   at SS and FF in every mode.
@@ -99,6 +91,10 @@ Closed:
   (53 cells swapped to a slower threshold voltage for hold, no wire changed), GDS and the whole sign-off run. Setup
   and hold are met in every mode and corner, and `rtl`, `ir` (1.64% and 1.51%), LVS, equivalence, gate-level
   simulation, crossings, power and macros pass, as do scan shift, the reset simulation and the design check.
+- The third full pass (run full-pass-d): the memory grid's four-cut stacks, branch-wise scan, leaf clock nets judged
+  on the platform's clock wire estimate, output port buffers at their ports and design repair before global routing,
+  and threshold-voltage swaps for transition in the ECO. DRC passes (M5.W.3 is gone), sign-off's clock pin slew at TT
+  passes, and data transition fell from 342 pins over 80 ps to 24; setup, hold, LVS, `rtl`, `ir` and the rest pass.
 - The project's own checks: clock tree by corner and mode (`flow/checks/clock_check.tcl`), Vt mix and utilization
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
@@ -108,40 +104,39 @@ Open:
   synthesis therefore set `LANES` to 3, so the throughput goal, which assumes four lanes, is listed in
   `signoff/pending`. The synthesized count (146,155) is within the sign-off ceiling of 150,000.
 - Packing still happens while a lane holds the arbiter (second review, case R2-1), which limits dense layers.
-- DRC fails on run full-pass-c (M5.W.3, 1,033 markers): the memories' M4 to M7 power stacks had five V4 cuts, which
-  make 480 nm M5 pads, an even multiple of M5's minimum width. The grid takes four cuts a row from commit 509a812;
-  run full-pass-d is the first layout with it, and its DRC is not run yet.
 - The power grid departs from the architecture's rule of straps on M8 and M9 only (the specification's section Power
   grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over
   each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
-  reads 1.64% and 1.51% at sign-off (run full-pass-c).
-- The project's clock check fails slew on run full-pass-c (52 tree pins over 45 ps, worst 65.0 ps at the input of
-  one core tree buffer, on a 66 um H-tree net) and trunk layers (51 of 401 trunk nets leave M6 and M7 for up to
-  3.96 um). On run full-pass-c's extraction the tree's M6 estimate read single nets up to 2.16 times low: H-tree and
-  trunk nets with many buffer loads (up to 65 ps) and the size unit's leaf nets (up to 49.7 ps, 40.1 ps estimated).
-  Leaf nets are now judged on the platform's clock wire estimate at 38 ps (commit e8c1e49); judging every net so
-  split trunk nets round after round and lost the balance (run full-pass-d's first tree, not taken). The buffer nets
-  keep the M6 estimate at 42 ps, so the H-tree misses are not yet addressed. Their cause, read from run
-  full-pass-c's routed wires: the core grid's stacks from the M2 rails to each M7 strap stand 0.54 um apart along the
-  strap and wall off M6, so a trunk on M6 steps down to M4 at every strap (278 such steps on the clock nets), which
-  adds vias that the estimate leaves out and breaks the trunk-layer rule; a trunk net crossing a memory detoured
-  70 um around its grid. A trial tree with smaller clusters and buffers every 50 um was worse at the tree stage and
-  was not taken.
-- Data transition: 342 pins over 80 ps at SS on run full-pass-c (981 on run full-pass-b), worst `scan_out[15]` at
-  676 ps, and 25 clock pins over 45 ps at TT on the size unit's leaf nets. Traced on run full-pass-c: the design
-  repair judged output port nets at their drivers (74 ports), and skipped nets held constant by `test_mode`'s case
-  analysis (the clock mux select net, 590 ps) or by tie cells (seven histogram nets). The global-route preparation
-  now repairs all three kinds (commit bc9cb30): on run full-pass-d's global route, 4 data pins read over 80 ps on
-  placement parasitics (worst 80.17 ps) against 239 on run full-pass-c's; sign-off has not read that layout yet.
-- Hold in `shift` at FF is met by 1.6 ps only on run full-pass-c. The scan chains now change clock branch only
-  through lock-up latches (commit 2db2580), which cut the hold buffers after the tree from 6,384 to 4,844 on run
-  full-pass-d.
+  reads 1.66% and 1.55% at sign-off (run full-pass-d).
+- The project's clock check fails slew on run full-pass-d (26 tree pins over 45 ps at SS, 52 on run full-pass-c;
+  worst 63.1 ps at the input of a leaf buffer on a trunk net) and trunk layers (46 of 400 trunk nets leave M6 and M7,
+  for up to 9.96 um). Twenty of the 26 are inputs of tree buffers on H-tree and trunk nets, which the tree stage
+  still judges on M6 wire estimates at 42 ps; five are size unit flops at 45.1 to 45.8 ps (49.7 ps on run
+  full-pass-c), since leaf nets are now judged on the platform's clock wire estimate at 38 ps (commit e8c1e49).
+  Judging every net so split trunk nets round after round and lost the balance (run full-pass-d's first tree, not
+  taken). The cause, read from run full-pass-c's routed wires: the core grid's stacks from the M2 rails to each M7
+  strap stand 0.54 um apart along the strap and wall off M6, so a trunk on M6 steps down to M4 at the straps (278
+  such steps on the clock nets), which adds vias that the estimate leaves out and breaks the trunk-layer rule; a
+  trunk net crossing a memory detoured 70 um around its grid. A change of the core grid (for instance M5 straps under
+  the M7 straps and M6 straps between them, so that no stack crosses M6) needs its own IR-drop trial and a new layout
+  from the floorplan on; it is not made. A trial tree with smaller clusters and buffers every 50 um was worse at the
+  tree stage and was not taken.
+- Data transition: 24 pins over 80 ps at SS on run full-pass-d (342 on run full-pass-c, 981 on run full-pass-b),
+  worst 87.46 ps, on two nets whose drivers are already SLVT: a lane 1 histogram net (14 pins) and a size unit net of
+  32 pins on one BUFx6f (10 pins). The global-route preparation (commit bc9cb30) mended the kinds traced on run
+  full-pass-c (output ports judged at their drivers, nets held constant by `test_mode`'s case analysis or by tie
+  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. The two left need
+  a buffer, that is, the rerouting repair.
+- Hold at FF is met by 0.8 ps only on run full-pass-d, in `func` and `shift` alike (+1.6 ps in `shift` on run
+  full-pass-c): a size unit flop into the size memory's input. The ECO swaps cells for hold only below zero, so its
+  5 ps margin does not act on this path (+0.77 ps on the flow's extraction).
 - The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-c they took hold
   from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to +5.13 ps)
   but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds buffers needs a detailed
   route that keeps the untouched wires; the flow's router did not (run full-pass-b), so that repair is off
   (`ECO_REROUTE`).
-- Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`.
+- Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
+  full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
 - Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
   held open); for each the reason is:
@@ -189,7 +184,8 @@ reset-x`. Each stage reruns only when the content of its inputs changed. Before 
 free and a 20% slew margin, and the drivers of nets that the netlist holds constant, which the repair skips, are
 upsized. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
 (`flow/scripts/eco.tcl`), which extracts the routed wires and times them at SS and FF. Below 5 ps of setup it swaps
-cells on the failing paths to a faster threshold voltage, and below zero hold to a slower one, keeping every wire.
+cells on the failing paths to a faster threshold voltage, and below zero hold to a slower one, keeping every wire;
+the driver of each data net within 5% of the transition limit takes a faster threshold voltage too.
 A miss that the swaps leave goes to sign-off as it is: the repair with buffers and sizing that routes the block again
 (`ECO_REROUTE=1`) is off, since the router does not keep untouched wires and the second route takes as long as the
 first (run full-pass-b). On run full-pass-b's routed database the swaps took setup from -65.89 to +5.13 ps (87

@@ -377,8 +377,9 @@ Items (the tools' lines, shortened):
 
 The two failed checks failed only on pending rows with nothing left under
 them: DRC found no marker and the clock pin slew at TT passes, so both rows are
-removed, and with the new pending list the verdict would read open, not
-failed (electrical and goals). The run took 1 h 33 min; power 137.7 mW on the
+removed. A sign-off run of ``drc`` and ``clocks`` alone with the new pending
+list was started and stopped after 37 minutes, still in its DRC windows, so the
+verdict under the new list is not read yet. The whole run took 1 h 33 min; power 137.7 mW on the
 workload run (137.4 mW on run full-pass-c).
 The memory grid's four-cut stacks ended M5.W.3, and judging leaf nets on the
 platform's clock wire estimate brought the size unit's leaf nets under 45 ps

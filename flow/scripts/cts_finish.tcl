@@ -258,6 +258,36 @@ proc worst_load_slew {net} {
     return $worst
 }
 
+# A buffer net whose driver and some load have a memory between them
+# On run full-pass-d all 20 tree buffer inputs over the limit after routing sat
+# on such nets, at 1.1 to 2.1 times the M6 estimate (the four H-tree buffers
+# clkbuf_6_0 to 6_3 at 1.54, clknet_6_4__leaf_core_clk at 2.1 with a 32 um
+# detour around a symbol buffer), while the median pin of the tree read 1.0:
+# M6 over a memory is shared with its supply stacks and the buses that cross
+# it. The memory lies between two points when it spans the gap between them
+# in one direction and overlaps their range, or holds one of them, in the other.
+proc crosses_memory {net} {
+    lassign [center [[[net_driver $net] getInst] getBBox]] x0 y0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [center [[$iterm getInst] getBBox]] x1 y1
+        set low_x [expr {min($x0, $x1)}]
+        set high_x [expr {max($x0, $x1)}]
+        set low_y [expr {min($y0, $y1)}]
+        set high_y [expr {max($y0, $y1)}]
+        foreach box $::macro_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {($bx0 >= $low_x && $bx1 <= $high_x && $by1 >= $low_y && $by0 <= $high_y) ||
+                ($by0 >= $low_y && $by1 <= $high_y && $bx1 >= $low_x && $bx0 <= $high_x)} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc slow_nets {nets target} {
     set slow {}
     set leaves {}
@@ -267,7 +297,10 @@ proc slow_nets {nets target} {
         }
         if {[leaf_net $net]} {
             lappend leaves $net
-        } elseif {[set worst [worst_load_slew $net]] > $target} {
+            continue
+        }
+        set net_target [expr {[crosses_memory $net] ? $target / $::env(CTS_CROSSING_FACTOR) : $target}]
+        if {[set worst [worst_load_slew $net]] > $net_target} {
             lappend slow [list $net $worst]
         }
     }
@@ -656,7 +689,7 @@ foreach item $memory_buffers {
     puts "cts_finish: [pin_name $iterm] on [[$iterm getNet] getName], [format %+.1f [expr {[mean_arrival $pins] - $latest}]] ps from the branches"
 }
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
-puts "cts_finish: [llength [slow_nets $tree $grade_clock_transition]] nets over $grade_clock_transition ps of slew left"
+puts "cts_finish: [llength [slow_nets $tree $grade_clock_transition]] nets over $grade_clock_transition ps of slew left (over [format %.1f [expr {$grade_clock_transition / $::env(CTS_CROSSING_FACTOR)}]] ps where a memory lies between driver and load)"
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min

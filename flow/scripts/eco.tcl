@@ -3,8 +3,9 @@
 # Reads the routed and filled database, extracts parasitics from its wires and
 # times it at both corners with the flow's constraints. Where setup misses the
 # margin, it swaps cells on the failing paths to a faster threshold voltage of
-# the same cell; where hold misses zero, it swaps cells on the failing hold
-# paths to a slower one. The flavours share one layout apart from the implant,
+# the same cell; where hold misses its margin, it swaps cells on the failing
+# hold paths to a slower one (run full-pass-d left hold at +0.77 ps, under the
+# 5 ps margin, since swaps then ran only below zero). The flavours share one layout apart from the implant,
 # so the wires stay as they are and nothing is routed again. The drivers of
 # data nets near the transition limit take a faster flavour the same way. A
 # timing miss that the swaps leave is repaired with buffers and sizing only with ECO_REROUTE set:
@@ -19,43 +20,12 @@ utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
-
-# Extract the wires and give each corner the same parasitics
-# ASAP7 has one extraction rule file; each corner reads the SPEF on its own,
-# since a single read leaves the fast corner's hold off.
-proc extract_wires {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
-# Worst slack and total negative slack in ps; the timer works in seconds
-proc report_state {label} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco: %s: setup WNS %.2f ps, TNS %.2f ns; hold WNS %.2f ps, TNS %.2f ns" $label \
-        $setup [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}] \
-        $hold [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd min]] / 1000.0}]]
-    return [list $setup $hold]
-}
-
-proc cell_state {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        dict set state [$inst getName] [list [[$inst getMaster] getName] $x $y]
-    }
-    return $state
-}
 
 # Count the swapped cells and stop on any that was added, resized or moved
 proc check_swaps {block before} {
@@ -158,29 +128,6 @@ proc faster_master {master} {
     return [next_flavour $master {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}]
 }
 
-# Worst slack in ps over a cell's pins (slack_max for setup, slack_min for hold)
-proc cell_slack {cell property} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects $cell] {
-        set slack [get_property $pin $property]
-        if {[string is double -strict $slack] && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-# A cell of the clock network that a path passes as data is left alone.
-proc drives_clock {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Objects are used rather than names, since the names hold brackets.
 proc swap_for_hold {setup_margin hold_margin passes} {
     set swapped 0
@@ -238,7 +185,7 @@ proc swap_for_hold {setup_margin hold_margin passes} {
     return $swapped
 }
 
-if {$hold < 0} {
+if {$hold < $hold_margin} {
     set before [cell_state $block]
     global_route -start_incremental
     swap_for_hold $setup_margin $hold_margin $::env(ECO_MAX_PASSES)
@@ -256,41 +203,6 @@ if {$hold < 0} {
 # faster flavour of its cell (RVT to LVT to SLVT), which keeps its size and
 # pins. A swap stays only if it lowers the net's worst transition and leaves the
 # cell's setup and hold slack at the margins or at their old values.
-# Worst transition (ps) over a net's cell pins; a port's reading follows its driver.
-proc net_worst_slew {net} {
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
-        set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && $slew > $worst} {
-            set worst $slew
-        }
-    }
-    return $worst
-}
-
-# Data nets with a pin over the given transition (ps), from the timer's own check
-proc nets_over_slew {target report} {
-    set_max_transition $target [current_design]
-    set_max_transition -data_path $target [all_clocks]
-    report_check_types -max_slew -violators > $report
-    set nets {}
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> object]} {
-            continue
-        }
-        if {[string first / $object] < 0} {
-            set net [get_nets -of_objects [get_ports $object]]
-        } else {
-            set net [get_nets -of_objects [get_pins $object]]
-        }
-        if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" && $net ni $nets} {
-            lappend nets $net
-        }
-    }
-    close $channel
-    return $nets
-}
 
 proc swap_for_slew {limit target setup_margin hold_margin passes} {
     set swapped 0

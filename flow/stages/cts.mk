@@ -16,5 +16,8 @@ export CTS_DELAY_STEP = 26
 export CTS_MEMORY_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_MEMORY_DELAY = 30
 export CTS_GATE_DELAY = 30
+# Buffer nets with a memory between driver and load are held to the slew target
+# divided by this factor on M6 estimates (cts_finish.tcl, crosses_memory).
+export CTS_CROSSING_FACTOR = 1.55
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

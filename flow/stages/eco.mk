@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 # Repair aims this far above zero on the flow's own extraction. Sign-off extracts
 # its slow and fast corners with their own RC, so a little margin is kept.
-# Setup swaps run below the setup margin and hold swaps below zero.
+# Setup and hold swaps run below their margins.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 # Data transition: drivers of data nets within this share (%) of the grade's

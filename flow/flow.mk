@@ -28,6 +28,8 @@ GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk 
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
     flow/scripts/eco.tcl flow/scripts/eco_procs.tcl
+ECO_SLEW_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
+    flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $(GRADE)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/stages/final.mk \
     flow/scripts/final_prepare.tcl
 
@@ -162,17 +164,27 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	@echo "flow: detailed route done ($$(date +%H:%M:%S))"
 
-# Timing ECO on the routed database, which writes 5_route.odb
+# Timing ECO on the routed database (threshold-voltage swaps), which writes
+# 5_4_eco.odb, and the transition ECO (buffers, routed incrementally), which
+# writes 5_route.odb
 include flow/stages/eco.mk
 
 $(FLOW_STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
 	$(call update_hash,$(ECO_INPUTS),)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash
 	@echo "flow: timing ECO ($$(date +%H:%M:%S))"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) do-5_route.sdc
 	@echo "flow: timing ECO done ($$(date +%H:%M:%S))"
+
+$(FLOW_STAMPS)/eco_slew.hash: $(ECO_SLEW_INPUTS) FORCE
+	$(call update_hash,$(ECO_SLEW_INPUTS),)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco_slew.hash
+	@echo "flow: transition ECO ($$(date +%H:%M:%S))"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
+	$(ORFS) do-5_route.sdc
+	@echo "flow: transition ECO done ($$(date +%H:%M:%S))"
 
 # Density fill, final report and layout
 final: $(FLOW_RESULTS)/6_final.gds

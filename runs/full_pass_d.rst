@@ -390,6 +390,54 @@ fail on clock slew and trunk layers as above; the 16 chains of 1,379 to 1,391
 flops shift every bit as expected on the final netlist, and no control output
 is unknown after reset in 392 cycles.
 
+Sign-off under the current pending list
+---------------------------------------
+
+``signoff run signoff/entropy_encoder.toml -j 8 --record`` ran again on the
+same layout, from a checkout at commit 35e3a51 (the pending list without the
+M5.W.3 and clock pin slew rows), beside other runs; it took 1 h 53 min. Its
+figures equal the first run's (``runs/signoff.csv`` unchanged). The tools' lines:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        3 of 3 items passed
+    PASS  macros       19 of 19 items passed
+    OPEN  electrical   21 of 25 items passed
+            fail slew/func/SS: 24 pins over; worst g_lane[1].g_used.u_lane/u_histogram/_4743_/A 0.08746 ns (at most 0.08)
+            (the same in func_unaged, shift and shift_unaged)
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       26 of 26 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  goals        1 of 2 items passed
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN entropy_encoder (not signed off): 26 passed; open: electrical, goals;
+        not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Everything that fails is on the pending list: data transition (24 pins) and the
+throughput goal (three lanes). The project's own checks are unchanged from the
+run above, since the layout is the same.
+
 A detailed route after an ECO, tried on run full-pass-c
 -------------------------------------------------------
 

@@ -268,7 +268,7 @@ if {($setup >= 0 && $hold >= 0) || !$reroute} {
     }
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
-    write_with_swaps $block $initial $::env(RESULTS_DIR)/5_route.odb
+    write_with_swaps $block $initial $::env(RESULTS_DIR)/5_4_eco.odb
     exit
 }
 
@@ -362,4 +362,4 @@ extract_wires $spef
 report_state "after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -7,7 +7,11 @@
 # ASAP7 has one extraction rule file; each corner reads the SPEF on its own,
 # since a single read leaves the fast corner's hold off.
 proc extract_wires {spef} {
-    define_process_corner -ext_model_index 0 X
+    # A second extraction in one session reuses the process corner.
+    if {![info exists ::eco_process_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_process_corner X
+    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     file delete $::env(DESIGN_NAME).totCap

@@ -14,3 +14,6 @@ export ECO_MAX_PASSES = 10
 # did not keep the untouched wires, so it is a second full detailed route (two
 # hours, 48 GB). A miss that the swaps leave goes to sign-off as it is.
 export ECO_REROUTE = 0
+# Buffers on the data nets that the swaps leave near the transition limit,
+# routed incrementally beside the wires that stay (eco_slew.tcl)
+export ECO_SLEW_BUFFERS = 1

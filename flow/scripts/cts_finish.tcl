@@ -260,12 +260,13 @@ proc worst_load_slew {net} {
 
 # A buffer net whose driver and some load have a memory between them
 # On run full-pass-d all 20 tree buffer inputs over the limit after routing sat
-# on such nets, at 1.1 to 2.1 times the M6 estimate (the four H-tree buffers
+# on such nets: 18 at 1.1 to 2.1 times the M6 estimate (the four H-tree buffers
 # clkbuf_6_0 to 6_3 at 1.54, clknet_6_4__leaf_core_clk at 2.1 with a 32 um
-# detour around a symbol buffer), while the median pin of the tree read 1.0:
-# M6 over a memory is shared with its supply stacks and the buses that cross
-# it. The memory lies between two points when it spans the gap between them
-# in one direction and overlaps their range, or holds one of them, in the other.
+# detour around a symbol buffer), two on a net already over the limit at this
+# stage, while the median pin of the tree read 1.0. M6 over a memory is shared
+# with its supply stacks and the buses that cross it. A memory lies between two
+# points when it spans the gap between them in one direction and overlaps their
+# range in the other.
 proc crosses_memory {net} {
     lassign [center [[[net_driver $net] getInst] getBBox]] x0 y0
     foreach iterm [$net getITerms] {

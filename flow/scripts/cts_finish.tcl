@@ -300,7 +300,13 @@ proc slow_nets {nets target} {
             lappend leaves $net
             continue
         }
-        set net_target [expr {[crosses_memory $net] ? $target / $::env(CTS_CROSSING_FACTOR) : $target}]
+        # Only the tree builder's nets (clknet_*) take the lower target. On
+        # the trunks and on the copies that this stage places, moving or
+        # copying a driver for it lengthened the net above, which nothing then
+        # split again: the first tree of run full-pass-e left the clock mux
+        # output at 76.0 ps and a trunk buffer input at 77.3 ps on the estimate.
+        set crossing [expr {[string match clknet_* [$net getName]] && [crosses_memory $net]}]
+        set net_target [expr {$crossing ? $target / $::env(CTS_CROSSING_FACTOR) : $target}]
         if {[set worst [worst_load_slew $net]] > $net_target} {
             lappend slow [list $net $worst]
         }

@@ -12,6 +12,9 @@
 # buffer: 14 pins of a lane 1 histogram net and 10 of u_size_unit/net79967 (32
 # loads on one BUFx6f), up to 87.46 ps against 80 ps.
 #
+# The repair is off (ECO_SLEW_BUFFERS = 0 in eco.mk): on run full-pass-d the
+# detailed router counted 1,921,646 violations from 30% of its first pass on.
+#
 # Environment: ECO_SLEW_MARGIN (%), ECO_SLEW_BUFFERS (0 skips the repair and
 # writes the database as it was read).
 

@@ -55,7 +55,13 @@ detailed_placement
 # full-pass-c, in every mode.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+# A fanout limit of 28 for this repair: the three data nets that run
+# full-pass-d's routed wires took over 76 ps (two of them over 80 ps at
+# sign-off) had 31 to 39 loads, and 181 data nets had more than 28. No fanout
+# limit can be removed, so it is raised out of reach after the repair.
+set_max_fanout 28 [current_design]
 repair_design_helper
+set_max_fanout 10000 [current_design]
 
 # Data nets with a pin over the limit, as listed by a report
 # A port's net counts under the port's name, and clock tree nets are left out.

@@ -14,6 +14,11 @@ export ECO_MAX_PASSES = 10
 # did not keep the untouched wires, so it is a second full detailed route (two
 # hours, 48 GB). A miss that the swaps leave goes to sign-off as it is.
 export ECO_REROUTE = 0
-# Buffers on the data nets that the swaps leave near the transition limit,
-# routed incrementally beside the wires that stay (eco_slew.tcl)
-export ECO_SLEW_BUFFERS = 1
+# Buffers on the data nets that the swaps leave near the transition limit
+# (eco_slew.tcl) are off. On run full-pass-d's routed database, with guides
+# for the 6 new and split nets only, the detailed router read no violation up
+# to 20% of its first pass and 1,921,646 from 30% on, as run full-pass-b's
+# full ECO route did (1,828,939 at 30%): it does not route beside wires read
+# back from the database. With 0 the stage lists the nets over the margin and
+# writes the database as it read it.
+export ECO_SLEW_BUFFERS = 0

@@ -452,3 +452,58 @@ horizontal wires from 1,542,247 guides, that is, for every net of the block,
 as in run full-pass-b, where the same repair piled new wires on the old ones.
 The run was stopped at the start of detailed routing, so whether its passes
 would have kept the old wires was not seen; the rerouting repair stays off.
+
+The ECO stages again (commits 787f652 and 8512b22)
+--------------------------------------------------
+
+``make final NUM_CORES=10`` ran the two ECO stages of commit 787f652 on this
+run's routed database, in the same build folder, with the tree stage's files of
+commit 35e3a51 put back in the checkout (and the tree stage's input hash with
+them), so that nothing before the ECO was built again. The swap stage, which
+now swaps for hold below the 5 ps margin and not only below zero, read on the
+flow's extraction:
+
+::
+
+    eco: routed: setup WNS 15.75 ps, TNS 0.00 ns; hold WNS 0.77 ps, TNS 0.00 ns
+    eco: hold swaps, pass 1: 16 endpoints under the margin, 14 cells swapped
+    eco: hold swaps, pass 2: 1 endpoints under the margin, 0 cells swapped
+    eco: after hold swaps: setup WNS 15.75 ps, TNS 0.00 ns; hold WNS 3.55 ps, TNS 0.00 ns
+    eco: slew swaps, pass 1: 9 data nets over 76.0 ps, 9 cells swapped
+    eco: 2 data nets left over the 80.0 ps limit on the extracted wires, test_mode free
+    eco: wrote .../5_4_eco.odb with 23 swapped cells, every net routed
+
+The transition stage (``eco_slew.tcl``) then split the three data nets over
+76 ps, each with a buffer of its driver's cell for the far half of its loads:
+
+::
+
+    eco_slew: 3 data nets over 76.0 ps on the extracted wires, test_mode free
+    eco_slew: g_lane\[1\].g_used.u_lane/u_histogram/net71352: BUFx5_ASAP7_75t_SL eco_slew_buf_1 takes 19 of 39 loads
+    eco_slew: u_size_unit/net79967: BUFx6f_ASAP7_75t_SL eco_slew_buf_2 takes 15 of 31 loads
+    eco_slew: u_size_unit/net80096: BUFx10_ASAP7_75t_SL eco_slew_buf_3 takes 16 of 33 loads
+    eco_slew: guides of 165737 routed nets cleared
+    eco_slew: 6 nets without wires go to the detailed router
+
+The detailed router's pin access took 16 min 16 s on 10 threads and its track
+assignment laid only the six nets' wires (177 vertical and 121 horizontal),
+but its first pass read:
+
+::
+
+    Completing 10% with 0 violations.        elapsed time = 00:04:32, memory = 34331.34 (MB).
+    Completing 20% with 0 violations.        elapsed time = 00:08:27, memory = 45139.37 (MB).
+    Completing 30% with 1921646 violations.  elapsed time = 00:19:33, memory = 42912.67 (MB).
+    Completing 50% with 1921646 violations.  elapsed time = 00:25:42, memory = 40397.79 (MB).
+
+It was stopped there. The markers are pieces of M2 of 0.036 x 0.018 um on
+untouched nets, and the count matches run full-pass-b's full ECO route
+(1,828,939 at 30%), so the router does not route beside wires read back from
+the database, with or without their guides (a first trial that kept every
+guide assigned tracks to all nets again and held 30 GB at 10% on 6 threads; it
+was stopped at 20% for memory). Commit 8512b22 switches the buffers off
+(``ECO_SLEW_BUFFERS = 0``): the stage then lists the nets and writes the
+database as it read it. The three nets had 31 to 39 loads, so the global-route
+preparation now repairs with a fanout limit of 28 (run full-pass-e). No final
+stage or sign-off ran on this ECO; the sign-off figures above stand for run
+full-pass-d.

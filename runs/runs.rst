@@ -83,10 +83,19 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-d
      - Run full-pass-d
-     - GDS and the whole sign-off run
+     - GDS and the whole sign-off run (SIGNOFF OPEN with the pending list of commit 35e3a51)
      - +15.7 (sign-off, extracted; ``func_unaged`` +74.1)
      - 0.00
      - +0.8 in ``func`` and ``shift`` at FF (sign-off)
      - none
      - router 0; DRC and LVS pass
+     - die 316.656 x 197.910
+   * - full-pass-e
+     - Run full-pass-e
+     - clock tree; global route started
+     - -0.07 (flow, after the tree's repair)
+     - 
+     - +9.9 (flow, after the tree's repair)
+     - not yet routed
+     - not routed
      - die 316.656 x 197.910

@@ -13,14 +13,16 @@ index range, because sign-off's `rtl` check failed on the layout of run full-pas
 
 The block is **not signed off**. Run full-pass-d, built by `make route` and `make signoff` from run full-pass-c's
 build folder (synthesis unchanged, floorplan on), is routed to zero router violations, streamed to GDS and put
-through the whole sign-off run. Setup and hold are met in every mode and corner, LVS passes, static IR drop reads
-1.66% on VDD and 1.55% on VSS, and `rtl`, equivalence, gate-level simulation, crossings, power and macros pass; scan
-shift, the reset simulation and the design check pass. DRC found no marker and sign-off's clock pin slew passed, so
-those two checks failed only to ask for their pending rows' removal, which is done. Sign-off leaves data transition open under
-its pending row (24 pins over 80 ps at SS, worst 87.46 ps, on two nets with SLVT drivers), and the project's clock
-check fails on clock slew (26 tree pins over 45 ps at SS, worst 63.1 ps, mostly H-tree and trunk buffer inputs) and
-trunk layers (46 of 400 trunk nets leave M6 and M7). Each miss stands in `signoff/pending` with its figure, and
-`runs/full_pass_d.rst` is the run's record.
+through the whole sign-off run. Its latest sign-off run, with the pending list of commit 35e3a51, reads **SIGNOFF
+OPEN**: 26 checks pass and everything that fails is on the pending list, namely data transition (24 pins over 80 ps
+at SS, worst 87.46 ps, on two nets with SLVT drivers) and the throughput goal (three lanes). Setup and hold are met
+in every mode and corner, DRC and LVS pass, static IR drop reads 1.66% on VDD and 1.55% on VSS, and `rtl`,
+equivalence, gate-level simulation, crossings, power, macros and clocks pass; scan shift, the reset simulation and
+the design check pass. The project's clock check fails on clock slew (26 tree pins over 45 ps at SS, worst 63.1 ps,
+all tree cell inputs among them on buffer nets that cross a memory) and trunk layers (46 of 400 trunk nets leave M6
+and M7). Each miss stands in `signoff/pending` with its figure, and `runs/full_pass_d.rst` is the run's record. Run
+full-pass-e, which carries the tree stage's and the global-route preparation's answers to these misses, has its
+clock tree built and its global route started (`runs/full_pass_e.rst`).
 
 ![run full-pass-d routed](runs/full_pass_d_routed.png)
 
@@ -109,32 +111,39 @@ Open:
   each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
   reads 1.66% and 1.55% at sign-off (run full-pass-d).
 - The project's clock check fails slew on run full-pass-d (26 tree pins over 45 ps at SS, 52 on run full-pass-c;
-  worst 63.1 ps at the input of a leaf buffer on a trunk net) and trunk layers (46 of 400 trunk nets leave M6 and M7,
-  for up to 9.96 um). Twenty of the 26 are inputs of tree buffers on H-tree and trunk nets, which the tree stage
-  still judges on M6 wire estimates at 42 ps; five are size unit flops at 45.1 to 45.8 ps (49.7 ps on run
-  full-pass-c), since leaf nets are now judged on the platform's clock wire estimate at 38 ps (commit e8c1e49).
-  Judging every net so split trunk nets round after round and lost the balance (run full-pass-d's first tree, not
-  taken). The cause, read from run full-pass-c's routed wires: the core grid's stacks from the M2 rails to each M7
-  strap stand 0.54 um apart along the strap and wall off M6, so a trunk on M6 steps down to M4 at the straps (278
-  such steps on the clock nets), which adds vias that the estimate leaves out and breaks the trunk-layer rule; a
-  trunk net crossing a memory detoured 70 um around its grid. A change of the core grid (for instance M5 straps under
-  the M7 straps and M6 straps between them, so that no stack crosses M6) needs its own IR-drop trial and a new layout
-  from the floorplan on; it is not made. A trial tree with smaller clusters and buffers every 50 um was worse at the
-  tree stage and was not taken.
+  worst 63.1 ps at the input of a leaf buffer) and trunk layers (46 of 400 trunk nets leave M6 and M7, for up to
+  9.96 um). Twenty of the 26 are inputs of tree buffers and one a histogram bank clock gate; five are size unit flops
+  at 45.1 to 45.8 ps (49.7 ps on run full-pass-c), since leaf nets are judged on the platform's clock wire estimate
+  at 38 ps (commit e8c1e49). Read on run full-pass-d's routed wires: every one of the 21 tree cell inputs sits on a
+  buffer net with a memory between its driver and a load, where the routed slew read up to 2.1 times the tree
+  stage's M6 estimate (a leaf-level net detoured 32 um around lane 2's symbol buffer; the H-tree net into
+  clkbuf_6_0 to 6_3 read 1.54 times), while the median pin of the tree read 1.0. The tree stage therefore holds such
+  nets to 29 ps on its estimate (commit fd8fad4, `CTS_CROSSING_FACTOR`); run full-pass-e carries it and is not yet
+  routed. Of the 46 trunk-layer misses, two nets also clock a register, so the global router routes them as leaf
+  nets; the other 44 have global-route guides on M6 and M7 except three (M5 runs of 4.0 to 12.5 um, the longest
+  where an M7 supply strap covers the gcell column), and their pieces off M6 and M7 (1.2 to 3.9 um) are the detailed
+  router's. The core grid's rail stacks (M6 pads of 0.288 by 0.054 um every 0.54 um along each strap, the two nets'
+  rows 0.27 um apart) leave a straight M6 wire two or three tracks between pad rows where it crosses both nets'
+  straps, and the short M4 steps there (0.40 to 0.52 um, run full-pass-c's record) stay under the trunk-layer limit;
+  the pieces over it are the ones above. Not yet changed.
 - Data transition: 24 pins over 80 ps at SS on run full-pass-d (342 on run full-pass-c, 981 on run full-pass-b),
   worst 87.46 ps, on two nets whose drivers are already SLVT: a lane 1 histogram net (14 pins) and a size unit net of
   32 pins on one BUFx6f (10 pins). The global-route preparation (commit bc9cb30) mended the kinds traced on run
   full-pass-c (output ports judged at their drivers, nets held constant by `test_mode`'s case analysis or by tie
-  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. The two left need
-  a buffer, that is, the rerouting repair.
-- Hold at FF is met by 0.8 ps only on run full-pass-d, in `func` and `shift` alike (+1.6 ps in `shift` on run
-  full-pass-c): a size unit flop into the size memory's input. The ECO swaps cells for hold only below zero, so its
-  5 ps margin does not act on this path (+0.77 ps on the flow's extraction).
-- The timing ECO mends timing only by threshold-voltage swaps on the routed wires. On run full-pass-c they took hold
-  from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to +5.13 ps)
-  but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds buffers needs a detailed
-  route that keeps the untouched wires; the flow's router did not (run full-pass-b), so that repair is off
-  (`ECO_REROUTE`).
+  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. The transition
+  ECO stage (commit 787f652) split the three nets over 76 ps (31 to 39 loads each) with buffers, but the detailed
+  router, asked to route only the six new and split nets, counted 1,921,646 violations from 30% of its first pass
+  on, as run full-pass-b's full ECO route had, and was stopped; the stage's buffers are off (`ECO_SLEW_BUFFERS`).
+  The global-route preparation now repairs with a fanout limit of 28 (commit 8512b22, run full-pass-e).
+- Hold at FF is met by 0.8 ps only on run full-pass-d, in `func` and `shift` alike: a size unit flop into the size
+  memory's input. The ECO swapped for hold only below zero; it now swaps below its 5 ps margin (commit fd8fad4),
+  which on run full-pass-d's routed database took hold from +0.77 to +3.55 ps on the flow's extraction with 14
+  swaps (one endpoint left under 5 ps). That database did not go on to the final stage and sign-off.
+- The timing ECO mends setup and hold only by threshold-voltage swaps on the routed wires. On run full-pass-c they
+  took hold from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to
+  +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds cells needs a
+  detailed route that keeps the untouched wires, which the flow's router does not do (runs full-pass-b and
+  full-pass-d), so that repair is off (`ECO_REROUTE`, `ECO_SLEW_BUFFERS`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
@@ -181,14 +190,18 @@ detailed route; the sign-off run of the testbench took 16 minutes at the last CI
 signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift
 reset-x`. Each stage reruns only when the content of its inputs changed. Before global routing
 (`flow/scripts/grt_prepare.tcl`), each output port's buffer moves to its port, design repair runs with `test_mode`
-free and a 20% slew margin, and the drivers of nets that the netlist holds constant, which the repair skips, are
-upsized. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then the timing ECO stage
-(`flow/scripts/eco.tcl`), which extracts the routed wires and times them at SS and FF. Below 5 ps of setup it swaps
-cells on the failing paths to a faster threshold voltage, and below zero hold to a slower one, keeping every wire;
-the driver of each data net within 5% of the transition limit takes a faster threshold voltage too.
-A miss that the swaps leave goes to sign-off as it is: the repair with buffers and sizing that routes the block again
-(`ECO_REROUTE=1`) is off, since the router does not keep untouched wires and the second route takes as long as the
-first (run full-pass-b). On run full-pass-b's routed database the swaps took setup from -65.89 to +5.13 ps (87
+free, a 20% slew margin and a fanout limit of 28, and the drivers of nets that the netlist holds constant, which the repair skips, are
+upsized. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then two ECO stages
+on the routed database. The timing ECO (`flow/scripts/eco.tcl`) extracts the routed wires and times them at SS and
+FF. Below 5 ps of setup it swaps cells on the failing paths to a faster threshold voltage, and below 5 ps of hold to
+a slower one, keeping every wire; the driver of each data net within 5% of the transition limit takes a faster
+threshold voltage too. The transition ECO (`flow/scripts/eco_slew.tcl`) then lists the data nets still within 5% of the limit. With
+`ECO_SLEW_BUFFERS=1` it gives each a buffer of its driver's cell for the far half of its loads, places the buffers
+with every other cell locked, takes up only the split nets' wires, clears the guides of every net that keeps its
+wires and runs the detailed router; that is off, since on run full-pass-d the router counted 1,921,646 violations
+from 30% of its first pass on (pin access 16 minutes, 45 GB on 10 threads). With it off, the stage writes the
+database as it read it. The repair with buffers and sizing for setup and hold that routes the whole block again (`ECO_REROUTE=1`) stays
+off. On run full-pass-b's routed database the swaps took setup from -65.89 to +5.13 ps (87
 cells) and left hold at -31.48 ps (187 cells, 183 endpoints under 5 ps down to 32), a scratch run of the stage. Detailed routing took 1 h 50 min on 14 threads and 46.4 GB in run full-pass-b, so on a machine of
 48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it. On run full-pass-d,
 14 threads peaked at 47.75 GB in the first pass and kept 13 to 16 GB in swap through the second, which slowed it.

@@ -85,5 +85,24 @@ expected to keep a few pins over 45 ps; the routed layout will tell.
 Global route
 ------------
 
-``make grt NUM_CORES=12`` started at 01:33 from the second tree, with the
-fanout limit of commit 8512b22.
+``make grt NUM_CORES=12`` started from the second tree at commit 8512b22. Its
+preparation found 195 fanout violations beside 1,376 slew violations and
+inserted 1,605 buffers in 864 nets (run full-pass-d: 1,251 in 666 nets); the
+global route has no overflow (22.64% of M2 to M7 used, 1,146,984 um; run
+full-pass-d 22.47%, 1,139,293 um), and the design repair after it inserted
+2,307 buffers in 1,283 nets (2,000 in 1,126). Its setup repair on global-route
+parasitics then started from a worse point and moved more slowly than run
+full-pass-d's:
+
+::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -197.046 |   -77986.9 |  -226503.6 |   3147 | g_lane[2]...u_buckets...
+         2400+|      22 |    1330 |      266 |     21 |   242 |    +0.1% |  -30.016 |   -61822.8 |     -903.7 |    712 | u_size_unit/u_table_builder/hold_two/D
+
+Run full-pass-d's repair began at -157.16 ps and ended at +7.86 ps with one
+endpoint left. The stage was still in its setup repair (iteration 2,400 at
+1 h 41 min) when the runs were stopped for this submission, so
+``5_1_grt.odb`` is not written. Whether the
+fanout limit's extra buffers cost the setup that the repair is short of is the
+first thing to read when the stage runs again.

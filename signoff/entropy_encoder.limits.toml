@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; this is a ceiling at twice that
-cells = 100000
+# Planned size corrected by the trial synthesis to about 150,000 cells with
+# three lanes; this is a ceiling at twice that
+cells = 300000
 
 [limits]
 ir_drop_pct = 2.5
@@ -78,12 +79,17 @@ fakeregfile_128x64 = 2.0
 fakeregfile_64x64 = 1.5
 fakeram7_256x32 = 1.5
 
-# Each lane sustains one coefficient per cycle
+# Three lanes, each sustaining one coefficient per cycle (2.7 G/s at 900 MHz)
 [[goal]]
 figure = "bench_coefficients_per_cycle"
-min = 3.99
+min = 2.99
 
 # Tables built within 4,000 cycles of a chunk's last coefficient
 [[goal]]
 figure = "bench_table_build_cycles"
 max = 4000
+
+# Outline fixed at RTL freeze: the L's 316.656 x 197.910 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 62670

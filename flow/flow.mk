@@ -20,7 +20,7 @@ CONSTRAINT_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(wildcard flow/constraints/*.sd
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc flow/config.mk \
     $(addprefix flow/scripts/,footprint.tcl outline.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_flops.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
-    flow/scripts/place_repair.tcl flow/scripts/place_ports.tcl flow/scripts/place_supply.tcl
+    flow/scripts/place_fanout.tcl flow/scripts/place_repair.tcl flow/scripts/place_ports.tcl flow/scripts/place_supply.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc flow/config.mk flow/stages/cts.mk \
     flow/constraints/flow.sdc $(addprefix flow/scripts/,scan_chains.tcl cts_prepare.tcl cts_finish.tcl)
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/stages/route.mk \

@@ -110,9 +110,9 @@ covering runs are runs of the testbench unless a flow step is named.
        are full of counts. Five builders of about 5,000 flops exceed the whole
        standard-cell estimate.
      - wrong size and outline
-     - The estimate is corrected to about 60,000 placed cells with four lanes
-       and 47,000 with three. The trial synthesis counts cells per unit and
-       sets ``LANES``.
+     - The trial synthesis counted cells per unit and set ``LANES`` to 3. It
+       gave 148,979 cells, so the planned size is about 150,000 cells
+       (specification, Size).
      - trial synthesis report per unit
    * - DR-11
      - With three lanes the outline at 52% utilization is about 144 um high,

@@ -148,9 +148,8 @@ Registers
 ==========  ==========================  ======  ============  ==========================================
 address     name                        access  reset         fields
 ==========  ==========================  ======  ============  ==========================================
-0x00        ``VERSION``                 RO      0x00010004    [7:0] ``LANES``, [31:16] 0x0001. The
-                                                              reset shown is for four lanes.
-0x04        ``LANE_ENABLE``             RW      0x0000000F    [LANES-1:0] one enable for each lane
+0x00        ``VERSION``                 RO      0x00010003    [7:0] ``LANES``, [31:16] 0x0001
+0x04        ``LANE_ENABLE``             RW      0x00000007    [LANES-1:0] one enable for each lane
 0x08        ``CODE_LIMIT``              RW      0x0000000C    [3:0] code-length limit, 8 to 12
 0x0C        ``STATUS``                  RO/W1C  0x00000000    see below
 0x10        ``COUNTER_CLEAR``           WO      0x00000000    [0] write 1 to set every counter to zero.

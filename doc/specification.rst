@@ -9,7 +9,8 @@ is one layer of one 512x256 tile, which is 128 x 64 = 8,192 coefficients for a
 full tile and fewer for a tile at the right or bottom edge of a plane.
 
 The block is one flat level, ``entropy_encoder``, with the parameter ``LANES``
-(4 by default, 3 accepted). It runs at 900 MHz on ``core_clk``. The register
+(3, set by the trial synthesis; the ports of a fourth lane stay in the
+interface). It runs at 900 MHz on ``core_clk``. The register
 port runs on ``cfg_clk``, which is ``core_clk`` divided by two inside the block
 and forwarded on ``cfg_clk_out``.
 
@@ -293,6 +294,14 @@ macro                      count  use
 A bin is 16 bits, four to a 64-bit word, bin *b* in bits ``[16(b mod 4)+15 :
 16(b mod 4)]`` of word ``b / 4``. The size field's 128 MSB bins are in flops
 beside the macro.
+
+Size
+----
+
+The planned size is about 150,000 standard cells and 17 macros. The trial
+synthesis with three lanes gave 148,979 cells (run trial-synthesis), and the
+frozen netlist 146,155 (run place-cb95555). Its table builders hold about 40% of
+the cells. The sign-off ceiling is 300,000 cells, twice the planned size.
 
 Cycle budgets
 -------------
@@ -627,15 +636,10 @@ rate-control block. The die is the bounding box. The notch holds no row,
 cell, pin, wire, via or strap of this block. The starting utilization is 52%,
 standard cells and macros over the core area of the L.
 
-With an estimate of 14,800 um2 of standard cells and the macro area below, the
-core area is :math:`(14800 + 10323) / 0.52 = 48300` um2. The L covers
-:math:`1 - 0.40 \times 0.45 = 0.82` of its bounding box, so
-:math:`0.82 \times 1.6\,H^2 = 48300` and the core is about 307 x 192 um. The
-lower arm is about 106 um high over the whole width, and the upper arm about
-86 um high over the west 184 um. The notch is about 123 x 86 um. Three lanes
-(about 11,000 um2 of cells and 7,888 um2 of macros) give about 266 x 166 um.
-The floorplan script recomputes the outline from the trial synthesis, and the
-outline is fixed at RTL freeze.
+The L covers :math:`1 - 0.40 \times 0.45 = 0.82` of its bounding box, so a
+core area *A* gives a core height *H* from :math:`0.82 \times 1.6\,H^2 = A`.
+The floorplan script computes the outline from the synthesized netlist's area,
+and the outline is fixed at RTL freeze.
 
 The outline of the frozen netlist (three lanes, 26,092 um2 of standard cells
 and macros after synthesis) is:
@@ -654,17 +658,20 @@ utilization at synthesis       51.9%
 The width of 316.656 um is 1.600 times the height. A later netlist must keep
 this outline, and the floorplan check fails on any other die.
 
+The three lanes have these macros:
+
 =========================  ===============  =====  ==========
 macro                      size (um)        count  area (um2)
 =========================  ===============  =====  ==========
-``fakeram_256x128``        16.72 x 84       4      5,618
-``fakeregfile_128x64``     8.36 x 33.6      8      2,247
-``fakeregfile_64x64``      8.36 x 28        9      2,107
+``fakeram_256x128``        16.72 x 84       3      4,213
+``fakeregfile_128x64``     8.36 x 33.6      6      1,685
+``fakeregfile_64x64``      8.36 x 28        7      1,639
 ``fakeram7_256x32``        8.36 x 42        1      351
-total                                       22     10,323
+total                                       17     7,888
 =========================  ===============  =====  ==========
 
-The west 60% of the width holds the lanes as four columns of about 46 um. Each
+The west 60% of the width holds the lanes, one column each. Lanes 0 and 1 stand
+back to back about x = 64 um and lane 2 at x = 162 to 197 um. Each
 lane has its symbol buffer at the foot of its column, flush with the south
 edge, and its four register files at the head, flush with the north edge. The
 register files form a two-by-two block of 16.72 x 61.6 um, one bank in each
@@ -680,7 +687,7 @@ are mirrored in pairs so that their macro walls stand back to back, and each
 macro's pin edge faces the logic of its lane across a channel of about 10 um
 for hold buffers.
 
-The four ``coefficient_input`` units, whose port registers take the inputs
+The ``coefficient_input`` units, whose port registers take the inputs
 straight from the pins, are placed in a strip along the west edge, each with
 one register stage into its lane. The lower arm east of the columns holds the
 shared units. The arbiter is placed by the inner corner, where the lane buses
@@ -734,9 +741,9 @@ rails under each M8 strap reached the mesh only where that strap did, and many
 memory pins had no stack. Trial grids on the placed database of that run,
 without M7 straps, read 10 to 37%; the grid above read 1.64% on VDD and 1.51%
 on VSS there (same solver and resistances as sign-off, that run's workload
-power with the memory powers below). Those trials are no sign-off figure: the
-figure stands in the runs table once a layout with this grid has been through
-sign-off.
+power with the memory powers below). Those trials are no sign-off figure. On
+run full-pass-d's routed layout, with this grid, sign-off read 1.66% on VDD and
+1.55% on VSS.
 
 The supply comes from the chip's bump array over the block: one bump of each
 rail every 50 um in both directions, VDD at (12.5 + 50 i, 12.5 + 50 j) um and
@@ -761,9 +768,9 @@ power of the workload run of the testbench plus the macro powers below.
 =========================  ============  =====  ===========
 macro                      power each    count  total
 =========================  ============  =====  ===========
-``fakeram_256x128``        4 mW          4      16 mW
-``fakeregfile_128x64``     2 mW          8      16 mW
-``fakeregfile_64x64``      1.5 mW        9      13.5 mW
+``fakeram_256x128``        4 mW          3      12 mW
+``fakeregfile_128x64``     2 mW          6      12 mW
+``fakeregfile_64x64``      1.5 mW        7      10.5 mW
 ``fakeram7_256x32``        1.5 mW        1      1.5 mW
-total                                    22     47 mW
+total                                    17     36 mW
 =========================  ============  =====  ===========

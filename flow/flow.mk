@@ -159,7 +159,17 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_INPUTS),)
 
+# Detailed routing peaked at 47.8 GB on 12 threads (run full-pass-d), so it
+# needs this much free memory and swap together before it starts.
+ROUTE_MEMORY_GB ?= 56
+
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
+	@free_gb=$$(awk '/^(MemAvailable|SwapFree):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo); \
+	if [ "$$free_gb" -lt $(ROUTE_MEMORY_GB) ]; then \
+	    echo "flow: detailed routing needs $(ROUTE_MEMORY_GB) GB of free memory and swap, and $$free_gb GB are free."; \
+	    echo "flow: add swap (see the README, Running it) or stop other runs, then run make route again."; \
+	    exit 1; \
+	fi
 	@echo "flow: detailed route ($$(date +%H:%M:%S))"
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	@echo "flow: detailed route done ($$(date +%H:%M:%S))"

@@ -62,7 +62,6 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_fanout.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/place_ports.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/place_fanout.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl

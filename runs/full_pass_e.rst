@@ -100,9 +100,17 @@ full-pass-d's:
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -197.046 |   -77986.9 |  -226503.6 |   3147 | g_lane[2]...u_buckets...
          2400+|      22 |    1330 |      266 |     21 |   242 |    +0.1% |  -30.016 |   -61822.8 |     -903.7 |    712 | u_size_unit/u_table_builder/hold_two/D
 
-Run full-pass-d's repair began at -157.16 ps and ended at +7.86 ps with one
-endpoint left. The stage was still in its setup repair (iteration 2,400 at
-1 h 41 min) when the runs were stopped for this submission, so
-``5_1_grt.odb`` is not written. Whether the
-fanout limit's extra buffers cost the setup that the repair is short of is the
-first thing to read when the stage runs again.
+The last iteration line is not where the repair stopped. Read again, the log
+goes on with the repair's own summary, after which the stage was stopped in the
+hold repair that follows it::
+
+        final |      22 |    2155 |      266 |     21 |   242 |    +0.1% |   -2.881 |   -61115.0 |       -2.9 |     37 | u_size_unit/u_table_builder/u_lengths.count[4][7]/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The setup repair therefore ended at -2.88 ps with 37 endpoints under its 10 ps
+margin, against run full-pass-d's +7.86 ps with one endpoint (which began at
+-157.16 ps). An earlier version of this record, and of the README, gave the
+-30.0 ps of the last iteration line as the standing figure. ``5_1_grt.odb`` is
+not written. The fanout limit's extra buffers at this stage cost about 10.7 ps
+of the repair's end point, so the limit moves to the placement repair (run
+full-pass-f).

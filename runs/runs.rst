@@ -92,7 +92,7 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-e
      - Run full-pass-e
-     - clock tree; global route, stopped in its setup repair at -30.0 ps
+     - clock tree; global route, whose setup repair ended at -2.88 ps with 37 endpoints under its 10 ps margin; stopped in the hold repair
      - -0.07 (flow, after the tree's repair)
      - 
      - +9.9 (flow, after the tree's repair)

@@ -22,8 +22,8 @@ the design check pass. The project's clock check fails on clock slew (26 tree pi
 all tree cell inputs among them on buffer nets that cross a memory) and trunk layers (46 of 400 trunk nets leave M6
 and M7). Each miss stands in `signoff/pending` with its figure, and `runs/full_pass_d.rst` is the run's record. Run
 full-pass-e, which carries the tree stage's and the global-route preparation's answers to these misses, has its
-clock tree built; its global route has no overflow, and its setup repair there stood at -30.0 ps when it was
-stopped for this submission (`runs/full_pass_e.rst`).
+clock tree built; its global route has no overflow, and its setup repair there ended at -2.88 ps with 37 endpoints
+under its 10 ps margin (run full-pass-d: +7.86 ps), before the stage was stopped (`runs/full_pass_e.rst`).
 
 ![run full-pass-d routed](runs/full_pass_d_routed.png)
 

@@ -69,6 +69,7 @@
       "+test=table_build",
       "+test=dense_in_step",
       "+test=density",
+      "+test=mixed_layer",
       "+test=resets",
       "+test=registers",
       "+test=framing",

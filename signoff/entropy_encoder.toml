@@ -117,3 +117,8 @@ reason = "asynchronous register reset, synchronized on core_clk by two flops, be
 # bump's 16 um pad on the M9 straps of its net under it; the specification's power grid section)
 [power]
 mode = "func"
+
+# Testbench's mixed layer at the 8K60 rate of the specification (second review, case R2-1)
+[[goal]]
+figure = "bench_mixed_layer_coefficients_per_cycle"
+min = 2.78

@@ -864,6 +864,76 @@ module entropy_encoder_tb;
         end
     endtask
 
+    // Full-tile layer of RLE-only chunks between Huffman chunks of 2,000 symbols (R2-1)
+    // The rate is taken at the output over chunks 6 to 17, two of each kind on every lane. The first two
+    // chunks of each lane start with the lanes and the arbiter idle, and no input follows the last six.
+    localparam int MIXED_FIRST = 6;
+    localparam int MIXED_LAST = 17;
+
+    task automatic run_mixed_layer();
+        longint start_cycle;
+        longint end_cycle;
+        longint coefficients;
+        real    arbiter_cycles;
+        real    rate;
+        real    formula;
+
+        $display("mixed_layer: RLE-only chunks of one symbol a coefficient between Huffman chunks of 2,000 symbols, full tiles on %0d lanes",
+                 LANES);
+        prepare_case("mixed_layer");
+        start_case();
+        while (u_scoreboard.lane_received < MIXED_FIRST)
+            step();
+        start_cycle = u_scoreboard.last_beat_cycle;
+        $display("mixed_layer: chunk %0d sent by cycle %0d", MIXED_FIRST - 1, start_cycle);
+        while (u_scoreboard.lane_received <= MIXED_LAST)
+            step();
+        end_cycle = u_scoreboard.last_beat_cycle;
+        $display("mixed_layer: chunk %0d sent by cycle %0d", MIXED_LAST, end_cycle);
+        finish_case();
+        report_rate("");
+
+        // Add up the arbiter holds that the specification gives for the measured chunks
+        // An RLE-only chunk waits with 4,096 symbols coded, so it holds the arbiter for the rest of its coefficients.
+        coefficients = 0;
+        arbiter_cycles = 0.0;
+        for (int index = MIXED_FIRST; index <= MIXED_LAST; index++) begin
+            logic [127:0] chunk;
+            logic [147:0] header;
+            logic [147:0] last_beat;
+            int           beats;
+            int           count;
+            int           symbols;
+            real          rest;
+            chunk = u_scoreboard.lane_chunks[index];
+            beats = int'(chunk[63:48]);
+            header = u_scoreboard.lane_beats[int'(chunk[87:64])];
+            last_beat = u_scoreboard.lane_beats[int'(chunk[87:64]) + beats - 1];
+            count = int'(chunk_table[index][87:72]);
+            coefficients += count;
+            if (chunk[89:88] == 2'd1) begin
+                symbols = 16 * (beats - 2) + $countones(last_beat[143:128]);
+                rest = real'(count) - 4096.0 * real'(count) / real'(symbols);
+                arbiter_cycles += 1.0 + (rest > real'(beats - 1) ? rest : real'(beats - 1));
+            end else begin
+                symbols = int'(header[55:40]);
+                arbiter_cycles += 25.0 + real'(symbols);
+            end
+        end
+        formula = real'(coefficients) / arbiter_cycles;
+        if (formula > real'(LANES))
+            formula = real'(LANES);
+
+        rate = real'(coefficients) / real'(end_cycle - start_cycle);
+        $display("case mixed_layer: %0.3f coefficients a cycle over chunks %0d to %0d, %0d coefficients in %0d cycles",
+                 rate, MIXED_FIRST, MIXED_LAST, coefficients, end_cycle - start_cycle);
+        $display("case mixed_layer: the specification's arbiter holds 1 + max(N - 4096 / d, S / 16) and 25 + S give %0.3f, the 8K60 target is %0.2f",
+                 formula, REQUIRED_RATE);
+        if (rate < REQUIRED_RATE)
+            $display("case mixed_layer: %0.3f coefficients a cycle below the target", REQUIRED_RATE - rate);
+        $display("FIGURE mixed_layer_coefficients_per_cycle %0.3f", rate);
+    endtask
+
     // Resets alone, together, at minimum length and in mid-traffic (DR-7, DR-8)
     task automatic run_resets();
         logic [31:0] data;
@@ -1213,6 +1283,7 @@ module entropy_encoder_tb;
             "table_build": run_table_build();
             "dense_in_step": run_dense_in_step();
             "density": run_density();
+            "mixed_layer": run_mixed_layer();
             "resets": run_resets();
             "registers": run_registers();
             "framing": run_framing();

@@ -89,6 +89,14 @@ def one_symbol_each(rng, count):
     return [rng.choice((-1, 1)) * rng.randint(1, 32) for _ in range(count)]
 
 
+def one_symbol_runs(rng, count):
+    # short coefficients in runs of one value, which the driver's files fold into one line a run
+    values = []
+    while len(values) < count:
+        values += [rng.choice((-1, 1)) * rng.randint(1, 32)] * rng.randint(1, 24)
+    return values[:count]
+
+
 def two_symbols_each(rng, count):
     return [rng.choice((-1, 1)) * rng.randint(33, 8192) for _ in range(count)]
 
@@ -541,6 +549,19 @@ def density(rng):
             chunk.lane, chunk.encoded.symbol_count, (chunk.encoded.symbol_count - 4) % 16))
 
 
+def mixed_layer(rng):
+    # A full-tile layer in which RLE-only chunks of one symbol a coefficient alternate with Huffman chunks of
+    # 2,000 symbols, so every lane takes both kinds in turn
+    run = Run()
+    case = Case(run, "mixed_layer", loq0=geometry(8, 3, 128, 64))
+    case.layer(lambda count: (one_symbol_runs(rng, count) if len(case.chunks) % 2 == 0
+                              else with_symbols(rng, count, 2000, limit=2048)), 0, 0, 0)
+    finish(case)
+    for chunk in case.chunks[:6]:
+        print("    lane %d: %s, %d symbols" % (chunk.lane, "RLE-only" if chunk.encoded.kind == model.RLE_ONLY
+                                                else "Huffman", chunk.encoded.symbol_count))
+
+
 def resets(rng):
     run = Run()
     small = geometry(1, 16, 32, 64)
@@ -803,8 +824,8 @@ def main():
     if CASES.exists():
         shutil.rmtree(CASES)
     CASES.mkdir(parents=True)
-    for generate in (workload, table_build, dense_in_step, density, resets, registers, framing, backpressure,
-                     size_field, edge_tiles):
+    for generate in (workload, table_build, dense_in_step, density, mixed_layer, resets, registers, framing,
+                     backpressure, size_field, edge_tiles):
         print(generate.__name__)
         generate(random.Random(generate.__name__))
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())

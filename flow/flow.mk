@@ -28,7 +28,7 @@ GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk 
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk flow/stages/route.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
     flow/scripts/eco.tcl flow/scripts/eco_procs.tcl
-ECO_SLEW_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
+ECO_SLEW_INPUTS = $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/stages/eco.mk \
     flow/scripts/eco_slew.tcl flow/scripts/eco_procs.tcl $(GRADE)
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/stages/final.mk \
     flow/scripts/final_prepare.tcl
@@ -39,6 +39,7 @@ $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb ;
 $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_place.odb ;
 $(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_cts.odb ;
 $(FLOW_RESULTS)/5_route.sdc: $(FLOW_RESULTS)/5_route.odb ;
+$(FLOW_RESULTS)/5_4_eco.spef: $(FLOW_RESULTS)/5_4_eco.odb ;
 
 # Rewrite a stage's hash only when its inputs' content changed
 # Make then reruns the stage only when the hash file is newer than the stage's database.

@@ -325,11 +325,11 @@ dict for {name net} $nets {
 global_route -end_incremental
 
 # Route the whole block again from the updated guides
-# The detailed router does not keep the wires of untouched nets: with them in
-# place it assigned tracks to every net again and piled new wires on the old
-# ones (1,828,939 violations at 30% of its first pass in run full-pass-b). So
-# every signal and clock wire is destroyed, and the global route's guides,
-# updated for the changed nets, lead a full detailed route.
+# The extraction at the start of this session rewrote every wire in an order
+# that the detailed router misreads (1,828,939 violations at 30% of its first
+# pass in run full-pass-b, see extract_wires). So every signal and clock wire
+# is destroyed, and the global route's guides, updated for the changed nets,
+# lead a full detailed route.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -358,8 +358,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before the extraction, since the transition ECO routes it again
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract_wires $spef
 report_state "after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -4,8 +4,10 @@
 # slow data nets), each in its own session on the routed database.
 
 # Extract the wires and give each corner the same parasitics
-# ASAP7 has one extraction rule file; each corner reads the SPEF on its own,
-# since a single read leaves the fast corner's hold off.
+# The extraction rewrites every net's wire in tree order and drops the router's
+# patches, and the detailed router misreads such a wire (each segment after a
+# downward via lands one layer up). Write the database before this is called,
+# and never route in the same session after it.
 proc extract_wires {spef} {
     # A second extraction in one session reuses the process corner.
     if {![info exists ::eco_process_corner]} {
@@ -15,6 +17,13 @@ proc extract_wires {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     file delete $::env(DESIGN_NAME).totCap
+    read_wires $spef
+}
+
+# Give each corner the parasitics of a SPEF file
+# ASAP7 has one extraction rule file; each corner reads the SPEF on its own,
+# since a single read leaves the fast corner's hold off.
+proc read_wires {spef} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }

@@ -1,6 +1,6 @@
 # Data transition ECO with buffers on the routed database
 #
-# Reads the database of the threshold-voltage ECO, extracts its wires and lists
+# Reads the database of the threshold-voltage ECO with its parasitics and lists
 # the data nets that still have a pin over the grade's transition limit less
 # ECO_SLEW_MARGIN percent, test_mode free. On each, a buffer of the driver's
 # cell takes over the far half of the loads from a point beside them. The new
@@ -12,8 +12,9 @@
 # buffer: 14 pins of a lane 1 histogram net and 10 of u_size_unit/net79967 (32
 # loads on one BUFx6f), up to 87.46 ps against 80 ps.
 #
-# The repair is off (ECO_SLEW_BUFFERS = 0 in eco.mk): on run full-pass-d the
-# detailed router counted 1,921,646 violations from 30% of its first pass on.
+# The parasitics are read from the timing ECO's SPEF, which it extracted from
+# the same wires, and nothing is extracted here ahead of the detailed route (see
+# extract_wires). The repair is off unless ECO_SLEW_BUFFERS is set (eco.mk).
 #
 # Environment: ECO_SLEW_MARGIN (%), ECO_SLEW_BUFFERS (0 skips the repair and
 # writes the database as it was read).
@@ -30,7 +31,8 @@ source build/flow/grade/long_life.tcl
 set limit $grade_data_transition
 set target [expr {$limit * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
 
-extract_wires $spef
+# Read the timing ECO's parasitics; its threshold swaps left the wires as they were
+read_wires $::env(RESULTS_DIR)/5_4_eco.spef
 report_state "routed"
 unset_case_analysis [get_ports test_mode]
 set slow [nets_over_slew $target $::env(REPORTS_DIR)/5_5_eco_slew.rpt]
@@ -151,6 +153,20 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_slew: $unrouted nets without wires go to the detailed router"
+
+# Take the clock tree's non-default rules off the nets that keep their wires
+# The detailed router reads such a wire back without the taper at its pins and
+# marks the default vias there against the rule's spacing. It cannot repair a
+# net without guides, so it ran every iteration with the markers in place. The
+# rules keep the default widths, so the wires stay legal without them.
+set released 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr released
+    }
+}
+puts "eco_slew: non-default rules taken off $released routed nets"
 
 # The same arguments as the flow's detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_slew_drc.rpt -verbose 1 -drc_report_iter_step 5]

@@ -10,15 +10,17 @@ export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_MARGIN = 5
 # Repair passes at most
 export ECO_MAX_PASSES = 10
-# The repair that routes the block again is off: in run full-pass-b the router
-# did not keep the untouched wires, so it is a second full detailed route (two
-# hours, 48 GB). A miss that the swaps leave goes to sign-off as it is.
+# The repair that routes the block again is off. It is a second full detailed
+# route (two hours, 48 GB), because the session's own extraction leaves wires
+# that the router misreads. A miss that the swaps leave goes to sign-off as it is.
 export ECO_REROUTE = 0
 # Buffers on the data nets that the swaps leave near the transition limit
-# (eco_slew.tcl) are off. On run full-pass-d's routed database, with guides
-# for the 6 new and split nets only, the detailed router read no violation up
-# to 20% of its first pass and 1,921,646 from 30% on, as run full-pass-b's
-# full ECO route did (1,828,939 at 30%): it does not route beside wires read
-# back from the database. With 0 the stage lists the nets over the margin and
-# writes the database as it read it.
+# (eco_slew.tcl) are off. The stage no longer extracts ahead of its detailed
+# route, whose misread wires gave run full-pass-d's 1,921,646 violations (run
+# eco-route). The repaired route has not been run at this size. Its first pass
+# still visits the whole die, at about the time and memory of the flow's own
+# first pass, and on a 9,059-instance block the router stopped with DRT-1231
+# when it routed that block's routed database a second time, with or without
+# the ECO. With 0 the stage lists the nets over the margin and writes the
+# database as it read it.
 export ECO_SLEW_BUFFERS = 0

@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/entropy_encoder.toml
 PYTHON ?= python3
 
-.PHONY: all model-test unit-test cases bench coverage mutants verify early ci signoff scan-shift reset-x clean
+.PHONY: all model-test unit-test cases bench coverage mutants verify early ci signoff scan-shift reset-x clean handoff
 
 all: bench place
 
@@ -35,6 +35,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Run the testbench, its coverage and the mutants in one sign-off run
 verify:

@@ -113,25 +113,359 @@ beat and, once its buffers are full, stops taking coefficients. A core reset
 can cut a chunk off without ``payload_tlast``. Drop the beats received since
 the last ``payload_tlast`` when the block is reset.
 
-Physical integration
---------------------
+Hand-off views
+--------------
 
-The block is an L whose bounding box is 1.6 times as wide as it is high. The
-northeast notch, 40% of the width by 45% of the height, belongs to the
-rate-control block. The block puts no row, pin, wire, via or strap in the
-notch. The outline is derived in the specification's section Floorplan, and the
-final figure comes from the floorplan script and is fixed at RTL freeze.
+You take the block from its final routed database. The block is not signed off
+yet: its latest layout, run full-pass-d, reads SIGNOFF OPEN, with data
+transition (24 pins over 80 ps at SS) and the four-lane throughput goal on the
+pending list, and the project's clock check fails on clock slew and trunk
+layers. The figures below come from that run, from its sign-off run and from
+``make handoff`` on its database, unless another run is named.
 
-The pins face their neighbours. The coefficient inputs are on the west edge,
-the payload output and ``core_clk`` on the south edge, the size report on the
-south-facing edge of the notch, where the rate-control block can take it over
-a short distance, and the register port with ``cfg_clk_out`` and ``cfg_rst_n``
-on the east edge of the lower arm. ``core_rst_n`` and the test ports are on the
-south edge.
+``make -j3 handoff`` writes every view into ``build/handoff`` and checks each
+one as it is written. It reads the layout that ``make final`` left in the
+build folder and never builds it. ``FLOW_RESULTS`` names another results folder
+and ``HANDOFF_OUT`` another output folder. On run full-pass-d it took about
+30 minutes with three jobs and 8 GB.
 
-The block routes signals on M1 to M7, and its power on M8 and M9 with thin M7
-straps that join the rails to them. Route chip
-wires round it and not over it. Its supply is fed from bumps over its M9
-straps at the pitch and origin given in the specification's section Power grid. The
-block's IR-drop limit counts from those bumps, so any drop in the package and
-bumps comes on top and must be budgeted at chip level.
+============================================  ========================================================================
+file                                          contents
+============================================  ========================================================================
+``database/entropy_encoder.odb``, ``.gds``    routed database and layout, as sign-off reads them
+``lef/entropy_encoder.lef``                   abstract with pins, supply straps and obstructions
+``lib/entropy_encoder_MODE_CORNER.lib``       timing models (see Timing models)
+``verilog/entropy_encoder.v``                 netlist without taps, fill and decaps
+``verilog/entropy_encoder_physical.v``        netlist with every cell and the supply connections
+``spef/entropy_encoder_CORNER.spef``          parasitics at SS, TT and FF
+``sdc/MODE.sdc``                              constraints of ``func``, ``func_unaged``, ``shift`` and ``shift_unaged``
+``grade/long_life.tcl``                       long-life grade script
+``grade/long_life_values.tcl``                the values that it derived from the PDK
+``clock/clock_report.txt``                    clock report
+``checks.txt``                                results of the view checks
+``manifest.txt``                              checksum of every view
+============================================  ========================================================================
+
+The checks compare each view with the database it came from:
+
+* the abstract's size and every pin's direction, layer and shape with the die
+  and the block terminals, and its notch obstructions with the database's;
+* each timing model's setup and hold at every input and its clock-to-output at
+  every output with a timing of the database at the same corner and mode
+  (within 5 ps), once as the writer wrote it and once with the derates added
+  (see Timing models);
+* each netlist's instance count with the database's;
+* each SPEF's net count with the database's routed signal nets.
+
+Each check was seen to fail on a doctored view
+(``flow/checks/bad_inputs/handoff_views.sh``). The record Hand-off trial on
+run full-pass-d gives the run on that run's database.
+
+The SPEF files are extracted by OpenROAD with the platform's extraction rules
+and its via resistances. The platform has one rule set, so the three corners'
+files hold the same extraction. On run full-pass-d it matched sign-off's own
+extraction line for line, apart from the hierarchy divider.
+
+The SDC files are written from a timing session of each mode at SS, so every
+value of the grade is written in and they read without the build folder. The
+port budgets count from the mean ``core_clk`` arrival at the registers, and the
+written SDC keeps that reference as ``-reference_pin`` on the register chosen
+at SS.
+
+Outline and keep-outs
+---------------------
+
+The block is an L in a die of 316.656 x 197.910 um, with its origin at the
+die's southwest corner. The lower arm spans the whole width up to y = 108.810
+um, and the upper arm the west 189.972 um above it. The notch, from (189.972,
+108.810) to (316.656, 197.910) um, is 126.684 x 89.100 um and belongs to the
+rate-control block. The core keeps 1.08 um from every edge of the L, also from
+the notch's edges.
+
+The block puts no row, cell, pin, wire, via or strap in the notch. Its database
+blocks the notch on every routing layer (M1 to M9 and Pad) and blocks cells from
+(188.892, 107.730) um up. The abstract is the bounding box, blocked on every
+layer that the block uses, the notch included. When you place the rate-control
+block in the notch, let it overlap the abstract there, or cut the notch out of
+the abstract's obstructions if your router has to reach the rate-control
+block's pins through it.
+
+The block routes its signals on M2 to M7, its supply rails on M1 and M2 and
+its supply straps on M7 to M9. Route chip wires round it, not over it.
+
+Pins
+----
+
+Every pin sits on the die edge. A pin on the west or east edge is an M4
+rectangle of 0.192 x 0.024 um, and a pin on the south edge or on the notch's
+south-facing edge an M5 rectangle of 0.024 x 0.192 um. Within a group the pins
+are spread evenly. The positions are the pin centres along the edge.
+
+========================================  =====  =================  =====  ====================
+pins                                      count  edge               layer  position (um)
+========================================  =====  =================  =====  ====================
+``coef0_``                                51     west               M4     y 1.548 to 49.548
+``coef1_``                                51     west               M4     y 50.508 to 98.460
+``coef2_``                                51     west               M4     y 99.420 to 147.420
+``coef3_``                                51     west               M4     y 148.380 to 196.332
+``payload_``                              147    south              M5     x 189.324 to 315.132
+``size_report_``                          49     notch (y 108.810)  M5     x 192.300 to 314.316
+``cfg_``, ``cfg_clk_out``, ``cfg_rst_n``  100    east               M4     y 1.596 to 107.196
+``cfg_clk_out``                           1      east               M4     y 1.596
+``cfg_rst_n``                             1      east               M4     y 106.140
+``scan_en``                               1      south              M5     x 81.804
+``test_mode``                             1      south              M5     x 82.476
+``scan_in``                               16     south              M5     x 83.148 to 97.356
+``core_clk``                              1      south              M5     x 95.004
+``core_rst_n``                            1      south              M5     x 96.012
+``scan_out``                              16     south              M5     x 98.028 to 108.204
+========================================  =====  =================  =====  ====================
+
+``core_clk`` and ``core_rst_n`` stand between the scan inputs, and the east
+group holds ``cfg_clk_out`` at its south end and ``cfg_rst_n`` near its north
+end. The abstract gives every pin's exact rectangle.
+
+Power
+-----
+
+The standard-cell rails run on M1 and M2. Thin M7 straps (0.288 um, one of each
+net every 4.32 um) take the rails up, each memory has M7 straps of its own
+(0.544 um), and a mesh of 1.6 um straps on M8 (east-west) and M9 (north-south),
+one of each net every 5.4 um, carries the supply. The Residual entropy encoder
+specification gives the grid in its section Power grid.
+
+The block's supply pins are its M9 straps: 58 of VDD and 59 of VSS, 1.6 um
+wide, VSS from x = 1.28 um and VDD from x = 3.98 um, each net every 5.4 um.
+They run from y = 1.071 um to the north edge of the upper arm (196.839 um for
+VDD, 197.28 um for VSS) or to the notch (107.81 um). The abstract carries them as the VDD and VSS pins. No
+strap enters the notch.
+
+Feed the block from the chip's bump array, one bump of each rail every 50 um,
+VDD at (12.5 + 50 i, 12.5 + 50 j) um and VSS at (37.5 + 50 i, 37.5 + 50 j) um
+from the die's southwest corner, with 16 um pads. The block meets 25 VDD and 20
+VSS bumps. The IR analysis fed each M9 strap that lies wholly under a pad over
+the pad's length, 594 points on VDD and 480 on VSS, because these are the
+points where the chip's current enters. A feed along the whole length of every
+strap would hide the drop between bumps, and a single point a bump would charge
+the pad's own spread to the block. If your bumps sit elsewhere, the block's
+drop changes and must be analysed again.
+
+At sign-off (run full-pass-d, static, at TT, 137.7 mW on the workload run of the
+testbench with the memory powers of the specification) the block's drop reads
+1.66% of the supply on VDD (11.7 mV) and 1.55% on VSS (10.9 mV). In a hierarchy the
+limit of 2.5% a rail is shared between the levels, since their drops add. The
+block uses 66% of it on VDD and 62% on VSS, which leaves 0.84% (5.9 mV at
+0.7 V) on VDD and 0.95% (6.7 mV) on VSS for the package, the bumps and the
+chip's grid. The memories' power (84.6 mW, of which 47 mW are the
+specification's assumed figures and the rest comes from their typical-only
+views) is an estimate, so the drop is one too.
+
+Clocks
+------
+
+``core_clk`` (900 MHz) enters on the south edge at x = 95.004 um. A root buffer
+beside the pin drives M6 and M7 trunks to the core tree, to each lane's clock
+gate and to the ``cfg_clk`` tree. The divider flop and the clock mux sit beside
+the root. With ``test_mode`` at 0 the mux passes the divider's output as
+``cfg_clk`` (450 MHz), which clocks only the register slave. ``cfg_clk`` is
+forwarded from the mux to ``cfg_clk_out`` on the east edge, and the register
+master must be clocked from it.
+
+The insertion delays, read by the project's clock check on the hand-off SPEF
+(``clock/clock_report.txt``), are:
+
+=================================  ==============  ==============  ==============  ==============
+figure (ps)                        SS, ``func``    SS, unaged      FF, ``func``    FF, unaged
+=================================  ==============  ==============  ==============  ==============
+``core_clk`` insertion, mean       287.7           274.9           201.3           193.1
+``core_clk`` insertion, earliest   268.0 to 317.7  256.2 to 304.1  185.5 to 227.4  178.0 to 218.6
+to latest
+``core_clk`` skew                  49.7            47.9            41.9            40.6
+``cfg_clk`` insertion, latest      285.7           272.8           193.6           185.6
+``cfg_clk_out`` at its pin         294.8           281.6           200.8           192.5
+=================================  ==============  ==============  ==============  ==============
+
+The shift modes read the same ``core_clk`` figures. There the mux passes
+``core_clk`` itself, and ``cfg_clk`` arrives up to 288.3 ps at SS (201.4 ps at
+FF), ``cfg_clk_out`` at 297.5 ps (208.6 ps). The earliest ``core_clk`` sink is
+a memory clock pin. The divider's own clock pin sits 6.4 ps (3.8 ps) after the
+port.
+
+TT is not timed by the clock check. The skew of each domain counts every
+register and memory clock pin. You balance your own tree to the insertion at
+the corner you close. The timing model's ``core_clk`` pin carries the earliest
+and latest tree paths too, but without the derates.
+
+The tree misses its 45 ps transition limit at 26 of 26,583 tree pins at SS
+(23 at FF), worst 63.1 ps at the input of a leaf buffer, and 46 of 400 trunk
+nets have a piece off M6 and M7 longer than their widest cell, up to 9.96 um.
+Both are open items of the block. The clock report gives the worst pin of each
+kind at each corner and mode, and every trunk net's wire by layer. At SS in
+``func``:
+
+========  ======  ====  =========  =================================================
+kind      pins    over  worst ps   pin
+========  ======  ====  =========  =================================================
+buffer    4,277   20    63.1       ``clkbuf_leaf_321_core_clk/A``
+gate      18      1     47.6       clock gate of lane 1's histogram bank 0
+mux       3       0     19.7       ``u_clock_reset/u_clock_mux/u_mux/Y``
+register  22,252  5     45.8       a size unit flop
+memory    30      0     22.2       write clock of a lane 1 histogram memory
+port      2       0     25.1       ``cfg_clk_out``
+========  ======  ====  =========  =================================================
+
+The port budgets of each mode are:
+
+=====================================  ===================  =================================
+ports                                  ``func``,            ``shift``, ``shift_unaged``
+                                       ``func_unaged``
+=====================================  ===================  =================================
+``coefN_`` in and out                  500 ps               not timed
+``payload_`` in and out                445 ps               not timed
+``size_report_``                       390 ps               not timed
+``cfg_`` register port, against        1,110 ps each way    not timed
+``cfg_clk_out`` at the pin
+``scan_in``, ``scan_out``              444 ps               4 ns
+=====================================  ===================  =================================
+
+A budget is the external delay that the outside logic may use, counted from
+the mean ``core_clk`` arrival at the block's registers (about 288 ps after the
+pin at SS). ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and only bound
+to one ``core_clk`` period of wire from the pin. In the shift modes the tester
+drives and strobes every port at 40% of the 10 ns period, and the functional
+ports carry no shift data, so their paths are not timed. ``test_mode`` is
+static and ``scan_en`` changes only between shift and capture.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized on
+``core_clk`` inside the block. Hold each low for at least 4 ``core_clk``
+cycles (4.44 ns), with ``core_clk`` running. They can be asserted and released
+in any order. To bring the block up, release ``cfg_rst_n`` first, program the
+registers while ``core_rst_n`` is still low and then release ``core_rst_n``, as
+the section Register master gives.
+
+A core reset alone drops the chunk that each lane is taking and cuts off a
+chunk that is leaving on the payload port, without ``payload_tlast`` and
+without a size report. ``coefN_tready`` stays low until the lane has cleared its
+histogram banks, ``payload_tvalid`` and ``size_report_valid`` are low during
+the reset, and the register port and ``cfg_clk_out`` keep running. A
+register-domain reset alone drops the register transaction in flight without a
+response and holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low,
+while the coefficient and payload ports keep working. With both asserted,
+``cfg_clk_out`` stops, and it starts again when either is released. The
+Residual entropy encoder specification gives the details in its section
+Resets.
+
+Scan
+----
+
+The block has full scan with 16 chains, shifted on ``core_clk`` at 100 MHz.
+Set ``test_mode`` to 1, which makes the clock mux pass ``core_clk`` as
+``cfg_clk``, and ``scan_en`` to 1 to shift. ``scan_en`` also opens every clock
+gate. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and every link
+inverts, because the scan flops have only an inverted output.
+
+On run full-pass-d the chains hold 22,244 flops: chains 0 to 14 have 1,391
+flops each and chain 15 has 1,379. The divider flop and the reset synchronizers
+are left out. Chains 3, 7 and 10 pass from one clock branch to another through
+a lock-up latch (DLLx1) each, and chain 15 ends in the 133 ``cfg_clk`` flops
+behind a lock-up latch of its own, so that no other link crosses between the
+two clocks. The project's scan shift simulation passed every chain on the
+final netlist of that run. In the functional modes ``scan_en`` is held at 0
+and ``test_mode`` at 0.
+
+Timing models
+-------------
+
+Each model comes from its own timing session of the routed database with the
+hand-off SPEF, because a session that loads several corners can give a fast
+view the slow delays. All five share the cell name ``entropy_encoder``, and
+the ``func`` and ``shift`` models have different arcs, so give each mode its
+own scene when you load them together.
+
+==========================================  ================  ======  ==============
+file                                        mode              corner  aging derate
+==========================================  ================  ======  ==============
+``entropy_encoder_func_SS.lib``             ``func``          SS      6% late
+``entropy_encoder_func_unaged_SS.lib``      ``func_unaged``   SS      none
+``entropy_encoder_func_FF.lib``             ``func``          FF      6% late
+``entropy_encoder_shift_SS.lib``            ``shift``         SS      6% late
+``entropy_encoder_shift_FF.lib``            ``shift``         FF      6% late
+==========================================  ================  ======  ==============
+
+Every model carries the on-chip variation of its mode's SDC (5% early and late
+on cells and nets, 10% on the memories) and, in the aged modes, the 6% late
+aging derate on cells and memories. It carries none of the SDC's clock
+uncertainty, which you add at your level. Its times count from the clock edge
+at the ``core_clk`` pin.
+
+OpenROAD's model writer leaves the SDC's derates out. ``make handoff``
+therefore times every port on the database twice, with the derates and
+without them, and checks the written model against the second timing. It then
+adds each port's derate share to the setup and hold constraints, scales the
+clock-to-output tables by it, and checks the result against the first timing.
+The ``core_clk`` pin's two clock tree arcs (the earliest and latest insertion)
+keep the writer's values, without the derates.
+
+* Inputs timed against ``core_clk`` have a setup and a hold constraint.
+* Outputs timed against ``core_clk`` have one clock-to-output arc, with tables
+  over the load. It is the late delay. The early delay lies 45 to 164 ps
+  below it at FF in ``func`` (79 to 265 ps at SS), so a hold check at your
+  level on the FF model is optimistic by that much. Time the block's outputs
+  into your hold paths with the early figures below, or keep that much hold
+  margin.
+* The register port is timed against ``cfg_clk_out``, a clock that the block
+  forwards on an output, and the model writer gives its ports no arc. Time
+  them with their budgets against ``cfg_clk_out`` at the pin, as the SDC does.
+  The arcs that the writer relates ``cfg_clk_out`` to itself are taken out.
+  In ``func`` this also leaves ``scan_out[15]`` without an arc, because its
+  last flop is a register of the ``cfg_clk`` domain.
+* ``core_rst_n`` and ``cfg_rst_n`` carry setup arcs to their synchronizers'
+  first stages. They mean nothing, since the inputs are asynchronous.
+* The lane 3 ports and the register port's unread bits read or drive nothing.
+* In the shift models only the scan ports are timed. OpenSTA passes no clock
+  edge through a clock gate whose test enable is held at 1, so the shift
+  sessions lift the SDC's case analysis on ``scan_en`` before timing, as the
+  project's clock check does. The SDC views keep it. The writer still gives
+  the functional outputs clock-to-output arcs, which the shift SDC leaves
+  untimed, so leave those outputs unconstrained in shift.
+
+The worst figure of each group of ports, at 10 fF on the outputs (late
+clock-to-output, then early), is:
+
+===============================  ===============  ===============  ===============
+ports, figure (ps)               SS, ``func``     SS, unaged       FF, ``func``
+===============================  ===============  ===============  ===============
+``coefN_`` inputs, setup, hold   136.4, 192.1     118.7, 178.7     38.2, 148.8
+``payload_tready``, setup, hold  215.3, 184.0     193.9, 171.4     73.4, 147.1
+``coefN_tready``                 802.1, 484.7     763.7, 484.7     483.5, 301.3
+``payload_`` outputs             607.8, 334.7     578.1, 334.7     358.3, 218.5
+``size_report_``                 626.4, 354.7     595.9, 354.7     374.0, 230.6
+===============================  ===============  ===============  ===============
+
+A setup figure is the time before the ``core_clk`` edge at the pin by which
+the input must be stable, and a hold figure the time after it for which it
+must stay. The three lanes' ports are alike. Lane 3 is not built, so its
+ports carry no arc.
+
+Estimates
+---------
+
+The memories (``fakeram_256x128``, ``fakeregfile_128x64``,
+``fakeregfile_64x64``, ``fakeram7_256x32``) have a typical view only, which
+every corner uses, with twice the cells' variation. Every figure that a memory
+takes part in is therefore an estimate:
+
+* setup and hold of paths into or out of a memory at SS and FF, among them the
+  worst hold of run full-pass-d (+0.8 ps at FF, into the size memory's data
+  input);
+* the memories' clock pin arrivals, and so the skew and the insertion delays
+  that count them;
+* the timing models' figures for ports whose paths pass a memory;
+* the IR drop, whose memory powers are assumed figures.
+
+The insertion delays, the port figures of the timing models and the static
+drop rest on the routed wires of run full-pass-d and on its extraction. The
+TT corner has SPEF but no timing model, and the clock check does not time it.

@@ -215,6 +215,14 @@ fallocate -l 48G /var/cache/swapfile && chmod 600 /var/cache/swapfile
 mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 ```
 
+`make -j3 handoff` writes the views for chip integration into `build/handoff` from the final layout, without
+building it: the routed database and GDS, a LEF abstract, Liberty models (`func` at SS aged and unaged and at FF,
+`shift` at SS and FF), netlists with and without physical cells, SPEF at SS, TT and FF, the SDC of each mode, the
+grade scripts and a clock report. Each view is checked against the database as it is written, and the target fails
+on a mismatch. `FLOW_RESULTS=...` takes another results folder. On run full-pass-d's database it took 33 minutes
+with three jobs and at most 8 GB (`runs/handoff_trial.rst`). The integration notes describe the views; they are
+not signed off.
+
 Other targets: `make bench`, `make coverage`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make
 cases` (regenerates the testbench cases from the model), `make model-test`, `make unit-test`.
 

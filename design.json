@@ -21,6 +21,7 @@
     "rtl/table_builder.sv",
     "rtl/second_pass.sv",
     "rtl/bit_packer.sv",
+    "rtl/packed_store.sv",
     "rtl/table_assembler.sv",
     "rtl/lane_output.sv",
     "rtl/encoder_lane.sv",

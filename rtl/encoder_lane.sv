@@ -161,6 +161,15 @@ module encoder_lane (
     logic         ring_read_grant;
     logic [127:0] ring_read_data;
     logic [8:0]   ring_used;
+    logic [8:0]   ring_free;
+    logic [10:0]  ring_words_read;
+    logic         store_write_request;
+    logic [7:0]   store_write_address;
+    logic [127:0] store_write_data;
+    logic         store_write_grant;
+    logic         store_read_request;
+    logic [7:0]   store_read_address;
+    logic         store_read_grant;
     logic         writer_busy;
 
     symbol_writer u_writer (
@@ -182,19 +191,30 @@ module encoder_lane (
         .ring_address (ring_write_address),
         .ring_data    (ring_write_data),
         .ring_read    (ring_read_request && ring_read_grant),
+        .ring_free    (ring_free),
         .ring_used    (ring_used),
         .busy         (writer_busy)
     );
 
-    // Give the writer priority on the single port
-    assign ring_read_grant = !ring_write;
+    // Share the single port: symbol writes, drain reads, second-pass reads, packed writes
+    // The symbol writer always wins, because its queue holds only two words. The drain is
+    // bounded by the packed words and the second pass by its two-word queue, so the packed
+    // writes, which come last, are never shut out for long.
+    logic store_write;
+
+    assign store_read_grant = !ring_write;
+    assign ring_read_grant = !ring_write && !store_read_request;
+    assign store_write_grant = !ring_write && !store_read_request && !ring_read_request;
+    assign store_write = store_write_request && store_write_grant;
 
     symbol_ram u_symbol_ram (
         .clk         (lane_clock),
-        .enable      (ring_write || ring_read_request),
-        .write_enable(ring_write),
-        .address     (ring_write ? ring_write_address : ring_read_address),
-        .write_data  (ring_write_data),
+        .enable      (ring_write || store_read_request || ring_read_request || store_write_request),
+        .write_enable(ring_write || store_write),
+        .address     (ring_write ? ring_write_address
+                      : store_read_request ? store_read_address
+                      : ring_read_request ? ring_read_address : store_write_address),
+        .write_data  (ring_write ? ring_write_data : store_write_data),
         .read_data   (ring_read_data)
     );
 
@@ -279,7 +299,12 @@ module encoder_lane (
     // Send chunks
     logic         output_start;
     logic         output_end;
-    logic         table_finished;
+    logic         pass_start;
+    logic         pack_start;
+    logic         pass_started;
+    logic         table_reading;
+    logic         draining;
+    logic         table_sent;
     logic         table_large_enable;
     logic [6:0]   table_large_address;
     logic         table_small_enable;
@@ -298,6 +323,13 @@ module encoder_lane (
     logic [127:0] word;
     logic [15:0]  word_keep;
     logic         word_last;
+    logic         drain_valid;
+    logic         drain_ready;
+    logic [127:0] drain_word;
+    logic [15:0]  drain_keep;
+    logic         drain_last;
+    logic         store_packed;
+    logic         store_busy;
     logic         raw_valid;
     logic         raw_ready;
     logic [127:0] raw_word;
@@ -309,18 +341,19 @@ module encoder_lane (
     second_pass u_second_pass (
         .clk                 (lane_clock),
         .rst                 (rst),
-        .start               (output_start),
+        .start               (pass_start),
         .raw_mode            (record_rle[record_head]),
         .run_start           (record_run_start[record_head]),
         .chunk_symbols       (record_symbols[record_head]),
         .chunk_complete      (record_complete[record_head]),
         .chunk_words         (record_words[record_head]),
-        .lookup_allowed      (table_finished),
+        .lookup_allowed      (!table_reading),
         .ring_read_request   (ring_read_request),
         .ring_read_address   (ring_read_address),
         .ring_read_grant     (ring_read_grant),
         .ring_read_data      (ring_read_data),
         .ring_used           (ring_used),
+        .ring_words_read     (ring_words_read),
         .lookup_large_enable (pass_large_enable),
         .lookup_large_address(pass_large_address),
         .lookup_small_enable (pass_small_enable),
@@ -360,6 +393,36 @@ module encoder_lane (
         .word_last (word_last)
     );
 
+    // Pack ahead of the grant into the words already read
+    packed_store u_store (
+        .clk               (lane_clock),
+        .rst               (rst),
+        .start             (pack_start),
+        .base              (ring_read_address),
+        .words_read        (ring_words_read),
+        .drain             (draining),
+        .word_valid        (word_valid),
+        .word_ready        (word_ready),
+        .word              (word),
+        .word_keep         (word_keep),
+        .word_last         (word_last),
+        .ring_write_request(store_write_request),
+        .ring_write_address(store_write_address),
+        .ring_write_data   (store_write_data),
+        .ring_write_grant  (store_write_grant),
+        .ring_read_request (store_read_request),
+        .ring_read_address (store_read_address),
+        .ring_read_grant   (store_read_grant),
+        .ring_read_data    (ring_read_data),
+        .out_valid         (drain_valid),
+        .out_ready         (drain_ready),
+        .out_word          (drain_word),
+        .out_keep          (drain_keep),
+        .out_last          (drain_last),
+        .all_packed        (store_packed),
+        .busy              (store_busy)
+    );
+
     lane_output u_output (
         .clk                (lane_clock),
         .rst                (rst),
@@ -374,18 +437,20 @@ module encoder_lane (
         .head_limit         (record_limit[record_head]),
         .chunk_start        (output_start),
         .chunk_end          (output_end),
-        .table_finished     (table_finished),
+        .table_reading      (table_reading),
+        .draining           (draining),
+        .table_sent         (table_sent),
         .table_large_enable (table_large_enable),
         .table_large_address(table_large_address),
         .table_small_enable (table_small_enable),
         .table_small_address(table_small_address),
         .large_data         (lookup_large_data),
         .small_data         (lookup_small_data),
-        .word_valid         (word_valid),
-        .word_ready         (word_ready),
-        .word               (word),
-        .word_keep          (word_keep),
-        .word_last          (word_last),
+        .word_valid         (drain_valid),
+        .word_ready         (drain_ready),
+        .word               (drain_word),
+        .word_keep          (drain_keep),
+        .word_last          (drain_last),
         .raw_valid          (raw_valid),
         .raw_ready          (raw_ready),
         .raw_word           (raw_word),
@@ -398,6 +463,24 @@ module encoder_lane (
         .beat_last          (beat_last),
         .busy               (output_busy)
     );
+
+    // Start packing a Huffman chunk once it is the head and built, and an RLE-only chunk on its grant
+    assign pack_start = head_valid && !record_rle[record_head] && record_built[record_head] && !pass_started;
+    assign pass_start = pack_start || (output_start && record_rle[record_head]);
+
+    always_ff @(posedge lane_clock) begin
+        if (rst) begin
+            pass_started <= 1'b0;
+        end else if (output_end) begin
+            pass_started <= 1'b0;
+        end else if (pack_start) begin
+            pass_started <= 1'b1;
+        end
+    end
+
+    // Free raw words as they are read, and a Huffman chunk's words when it has been sent
+    assign ring_free = (output_end && !record_rle[record_head]) ? record_words[record_head][8:0]
+        : {8'd0, ring_read_request && ring_read_grant && record_rle[record_head]};
 
     // Present the head chunk
     assign head_valid = record_count != 3'd0;
@@ -513,16 +596,14 @@ module encoder_lane (
 
     // Sequence the banks
     logic output_bank;
-    logic output_huffman;
 
     assign output_bank = record_bank[record_head];
-    assign output_huffman = !record_rle[record_head];
 
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             clear_start[bank] = 1'b0;
             case (bank_state[bank])
-                BANK_READ: clear_start[bank] = output_end;
+                BANK_READ: clear_start[bank] = (store_packed && table_sent) || output_end;
                 BANK_DRAIN_CLEAR: clear_start[bank] = !bank_pending[bank];
                 default: clear_start[bank] = 1'b0;
             endcase
@@ -560,7 +641,7 @@ module encoder_lane (
                         end
                     end
                     BANK_BUILT: begin
-                        if (output_start && output_huffman && output_bank == bank[0]) begin
+                        if (pack_start && output_bank == bank[0]) begin
                             bank_state[bank] <= BANK_READ;
                         end
                     end
@@ -613,7 +694,7 @@ module encoder_lane (
 
     assign lane_busy = input_busy || coder_busy || writer_busy || (record_count != 3'd0)
         || (bank_state[0] != BANK_FREE) || (bank_state[1] != BANK_FREE)
-        || pass_busy || output_busy || builder_busy;
+        || pass_busy || output_busy || builder_busy || store_busy;
     assign busy = lane_busy;
 
 endmodule

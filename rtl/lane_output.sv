@@ -14,7 +14,9 @@ module lane_output (
     input  logic [3:0]   head_limit,
     output logic         chunk_start,
     output logic         chunk_end,
-    output logic         table_finished,
+    output logic         table_reading,
+    output logic         draining,
+    output logic         table_sent,
     output logic         table_large_enable,
     output logic [6:0]   table_large_address,
     output logic         table_small_enable,
@@ -83,8 +85,6 @@ module lane_output (
     logic         small_available;
     logic [127:0] large_beat;
     logic [127:0] small_beat;
-    logic         large_finished;
-    logic         small_finished;
 
     assign large_take = (state == TABLE) && room && large_turn && large_available;
     assign small_take = (state == TABLE) && room && !large_turn && small_available;
@@ -101,7 +101,7 @@ module lane_output (
         .read_enable (table_large_enable),
         .read_address(table_large_address),
         .read_data   (large_data),
-        .finished    (large_finished)
+        .finished    ()
     );
 
     table_assembler #(
@@ -116,10 +116,13 @@ module lane_output (
         .read_enable (table_small_enable),
         .read_address(table_small_address),
         .read_data   (small_data),
-        .finished    (small_finished)
+        .finished    ()
     );
 
-    assign table_finished = large_finished && small_finished;
+    // Hold the second pass's look-ups off the banks while the table is read
+    assign table_reading = !rle && ((state == HEADER) || (state == TABLE));
+    assign draining = !rle && ((state == HEADER) || (state == TABLE) || (state == PAYLOAD));
+    assign table_sent = !rle && ((state == PAYLOAD) || (state == DRAIN));
 
     // Select the beat to send
     assign word_ready = (state == PAYLOAD) && room;

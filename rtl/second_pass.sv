@@ -15,6 +15,7 @@ module second_pass (
     input  logic         ring_read_grant,
     input  logic [127:0] ring_read_data,
     input  logic [8:0]   ring_used,
+    output logic [10:0]  ring_words_read,
     output logic         lookup_large_enable,
     output logic [6:0]   lookup_large_address,
     output logic         lookup_small_enable,
@@ -74,6 +75,7 @@ module second_pass (
     assign ring_read_address = read_pointer;
     assign read_issued = ring_read_request && ring_read_grant;
     assign read_is_last = total_known && (words_read == total_words - 11'd1);
+    assign ring_words_read = words_read;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -14,7 +14,7 @@ module size_msb_bins (
 );
 
     logic [31:0][63:0] bin_words;
-    logic [5:0]        read_word;
+    logic              read_empty;
     logic              write_pending;
     logic [4:0]        write_word;
     logic [63:0]       pending_data;
@@ -26,11 +26,31 @@ module size_msb_bins (
     // read of the same cycle, as the register file does.
     always_ff @(posedge clk) begin
         if (read_enable) begin
-            read_word <= read_address;
+            read_empty <= read_address[5];
         end
     end
 
-    assign read_data = read_word[5] ? 64'd0 : bin_words[read_word[4:0]];
+    // Copy the word select for each quarter of the data
+    // The copies must not be merged: a single select fans out to over 30 mux inputs in
+    // each bit group, and its net was over the 80 ps transition limit on the routed layout.
+    (* keep *) logic [4:0] read_select_0;
+    (* keep *) logic [4:0] read_select_1;
+    (* keep *) logic [4:0] read_select_2;
+    (* keep *) logic [4:0] read_select_3;
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (read_enable) begin
+            read_select_0 <= read_address[4:0];
+            read_select_1 <= read_address[4:0];
+            read_select_2 <= read_address[4:0];
+            read_select_3 <= read_address[4:0];
+        end
+    end
+
+    assign read_data[15:0] = read_empty ? 16'd0 : bin_words[read_select_0][15:0];
+    assign read_data[31:16] = read_empty ? 16'd0 : bin_words[read_select_1][31:16];
+    assign read_data[47:32] = read_empty ? 16'd0 : bin_words[read_select_2][47:32];
+    assign read_data[63:48] = read_empty ? 16'd0 : bin_words[read_select_3][63:48];
 
     // Hold each write for one cycle
     always_ff @(posedge clk) begin

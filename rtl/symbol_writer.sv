@@ -19,6 +19,7 @@ module symbol_writer (
     output logic [7:0]   ring_address,
     output logic [127:0] ring_data,
     input  logic         ring_read,
+    input  logic [8:0]   ring_free,
     output logic [8:0]   ring_used,
     output logic         busy
 );
@@ -31,6 +32,7 @@ module symbol_writer (
     logic [1:0]   queue_count;
     logic [7:0]   write_pointer;
     logic [8:0]   used;
+    logic [8:0]   held;
     logic         stall;
 
     logic         accept_group;
@@ -142,16 +144,17 @@ module symbol_writer (
     logic [1:0]   queue_next_count;
     logic [8:0]   used_next;
 
-    assign write_now = (queue_count != 2'd0) && (used != 9'd256);
+    assign write_now = (queue_count != 2'd0) && (held != 9'd256);
     assign remaining = queue_count - {1'b0, write_now};
     assign queue_next_count = remaining + push_count;
     assign used_next = used + {8'd0, write_now} - {8'd0, ring_read};
 
-    // Leave the read out of the stall decision, to keep the read path short.
+    // Hold every word until it is freed, since a Huffman chunk's packed words go back into
+    // its own words. Leave the free out of the stall decision, to keep the free path short.
     // The stall is then one cycle early at worst, and only when the ring is full.
-    logic [8:0] used_after_write;
+    logic [8:0] held_after_write;
 
-    assign used_after_write = used + {8'd0, write_now};
+    assign held_after_write = held + {8'd0, write_now};
 
     always_ff @(posedge clk) begin
         if (write_now && queue_count == 2'd2) begin
@@ -173,14 +176,16 @@ module symbol_writer (
             queue_count <= 2'd0;
             write_pointer <= 8'd0;
             used <= 9'd0;
+            held <= 9'd0;
             stall <= 1'b0;
         end else begin
             queue_count <= queue_next_count;
             used <= used_next;
+            held <= held_after_write - ring_free;
             if (write_now) begin
                 write_pointer <= write_pointer + 8'd1;
             end
-            stall <= (queue_next_count == 2'd2) || (queue_next_count == 2'd1 && used_after_write == 9'd256);
+            stall <= (queue_next_count == 2'd2) || (queue_next_count == 2'd1 && held_after_write == 9'd256);
         end
     end
 

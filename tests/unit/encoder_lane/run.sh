@@ -31,6 +31,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     "$root/rtl/histogram_unit.sv" \
     "$root/rtl/second_pass.sv" \
     "$root/rtl/bit_packer.sv" \
+    "$root/rtl/packed_store.sv" \
     "$root/rtl/table_assembler.sv" \
     "$root/rtl/lane_output.sv" \
     "$root/rtl/encoder_lane.sv" \
@@ -59,6 +60,7 @@ iverilog -g2012 -o "$build/tb_encoder_lane.vvp" -s tb_encoder_lane \
     "$root/rtl/histogram_unit.sv" \
     "$root/rtl/second_pass.sv" \
     "$root/rtl/bit_packer.sv" \
+    "$root/rtl/packed_store.sv" \
     "$root/rtl/table_assembler.sv" \
     "$root/rtl/lane_output.sv" \
     "$root/rtl/encoder_lane.sv" \

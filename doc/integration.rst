@@ -64,13 +64,11 @@ runs, with one more for each magnitude code of 64 or more and for each run of
   Its short edge tiles cost a little rate, which the workload run of the
   testbench measures.
 * A layer of RLE-only chunks keeps the rate up to 0.78 symbols a coefficient.
-* Avoid layers that mix RLE-only chunks with Huffman chunks near the 2,048
-  limit. With Huffman chunks of 2,000 symbols such a layer can fall to
-  2.42 G coefficients/s.
-
-Chunks of more than about 1,100 symbols on lanes fed in step make the lanes
-stall once and drift apart, which the transform/quantizer must allow as given
-above.
+* A layer that mixes RLE-only chunks with Huffman chunks is limited by chunk
+  order. With Huffman chunks of 2,000 symbols it keeps the rate only while its
+  RLE-only chunks stay below about 0.53 symbols a coefficient, and at one
+  symbol a coefficient it falls to about 1.9 G coefficients/s on three lanes.
+  Avoid such layers or keep their dense chunks sparse.
 
 Register master
 ---------------

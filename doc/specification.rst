@@ -21,9 +21,12 @@ run-length coder turns its coefficients into 8-bit symbols, which are written
 to the lane's symbol buffer and counted in one of the lane's two histogram
 banks. After the last coefficient the table builder turns the bank's counts
 into length-limited canonical prefix codes and writes each code over its count.
-When the arbiter grants the chunk, the lane sends a header, the code-length
-table and the packed codes of the buffered symbols. The next chunk meanwhile
-fills the other bank and the rest of the buffer.
+The second pass then reads the buffered symbols, looks up their codes and packs
+them into 128-bit words, which it writes back into the symbol buffer over the
+words it has already read. It does this as soon as the tables are built, ahead
+of the grant. When the arbiter grants the chunk, the lane sends a header, the
+code-length table and the packed words at one a cycle. The next chunk
+meanwhile fills the other bank and the rest of the buffer.
 
 A chunk with more than 2,048 symbols is sent RLE-only: its symbols go out raw,
 16 to a beat, with no table.
@@ -263,6 +266,8 @@ unit (module)                 function
 ``second_pass``               buffer words to symbols, context recovery, code
                               look-up
 ``bit_packer``                one code a cycle into 128-bit words
+``packed_store``              packed words into the symbol buffer behind the
+                              reader, drain of the stored words on the grant
 ``lane_output``               header, code-length table, packed or raw beats
 ``encoder_lane``              one lane: the units above and its macros
 ``size_unit``                 size store, size report, size-per-tile field
@@ -280,7 +285,8 @@ Memories
 macro                      count  use
 =========================  =====  ============================================
 ``fakeram_256x128``        LANES  symbol buffer, a ring of 256 words of 16
-                                  symbols
+                                  symbols, and the packed words of the
+                                  head chunk
 ``fakeregfile_128x64``     2 x    LSB bins in words 0 to 63, run bins in
                            LANES  words 64 to 127, one per bank
 ``fakeregfile_64x64``      2 x    MSB bins, one per bank; one more for the
@@ -300,19 +306,115 @@ Cycle budgets
 The budgets below are in ``core_clk`` cycles. A chunk has *N* coefficients
 (8,192 for a full tile) and *S* symbols, and its symbol density is
 :math:`d = S / N`. *L* is the number of enabled lanes and *B* the chunk's table
-build time (see Table build time). The required rate of 2.5 G coefficients/s
-is 2.78 coefficients a cycle at 900 MHz.
+build time (see Table build time). A Huffman chunk packs into *P* words of 128
+bits, :math:`P = \lceil b / 128 \rceil` for a payload of *b* bits. The
+required rate of 2.5 G coefficients/s is 2.78 coefficients a cycle at 900 MHz.
+The figures quoted below come from the testbench runs of the RTL (run record
+Rate change) and from the formulas, whose steady-state values a cycle-stepped
+schedule of lanes and arbiter reproduces to within 0.001.
+
+Packing ahead of the grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As soon as a lane's oldest chunk (its head) is a Huffman chunk whose tables are
+built, the second pass reads the chunk's symbol words in order and packs one
+code a cycle, 6 cycles from buffer read to packed word. Each finished word *k*
+of the packed stream is written into word *k* of the chunk's own symbol words,
+and only once the second pass has read that word. Only the head chunk is
+packed. A chunk built behind it waits, with its bank clock gated, until the head
+has been sent. An RLE-only chunk is not packed and is streamed raw on its grant,
+as before.
+
+On the grant the lane sends the header and the 24 table beats, which are read
+from the chunk's bank, and then the stored packed words at one a cycle. Words
+that the packer finishes after the drain has caught up with it go straight to
+the output. The table takes
+
+.. math::
+
+   T = 8\,(8 + 7 + 7) + 2 = 178
+
+cycles from the header to the first payload beat, because the 128x64 macro
+gives the 16 beats of the LSB and run contexts at eight words a beat, and the
+64x64 macro's MSB beats and the second half of the 128x64 macro's are read only
+one beat ahead. While the table is read, the bank's read ports belong to it,
+and the second pass waits.
+
+A code is up to 12 bits long and a symbol takes 8 bits of its word, so the
+packed stream can run ahead of the symbol words read, and a whole chunk can pack
+into more words than its symbols took. The packer therefore writes a word only
+over a symbol word that has been read. When its next word would reach the
+reader, the packer waits, and the second pass waits with it. Before the grant
+the chunk then waits for its grant, and after it the words go straight to the
+output once the stored words have been sent. No word is lost, and the payload
+is the same. The second pass holds up to two words and has one more in
+flight, and a code reaches the packer a few cycles after its symbol, so the
+packer waits only where the packed stream leads the symbol words consumed by
+about five words. A length-limited code of at most 2,048 symbols leaves little
+room for that. The reference model's worst-case bins, with the coefficients of
+the longest codes first, lead by four words, and neither that chunk in the
+lane's unit bench nor any run of the testbench makes the packer wait. The wait
+is kept because no bound on the lead is proved.
+
+Symbol buffer port
+~~~~~~~~~~~~~~~~~~
+
+The symbol buffer has one port, which four users share in this order of
+priority:
+
+==========================  ==========================================
+user                        worst-case rate, words a cycle
+==========================  ==========================================
+symbol writer               1/4 in a burst of four symbols a cycle,
+                            1/8 sustained at two symbols a coefficient
+drain of stored words       1, while stored words wait and the two-word
+                            drain queue has room
+packed writes               1/10.7, since a word holds at least 128/12
+                            codes
+second-pass reads           1/16, up to two words ahead of the coder
+==========================  ==========================================
+
+The symbol writer always wins, because its queue holds two words. Packed
+writes go ahead of the second pass's reads, so that the packer's advance,
+which closes in one cycle, does not wait on the read decision. The second pass
+reads up to two words ahead and needs one word in 16 cycles, so it loses
+nothing to a packed write. While a chunk is packed ahead of its grant the port
+is busy for at most :math:`1/4 + 1/10.7 + 1/16 < 0.42` of the cycles, and
+packing keeps one code a cycle. On the grant the drain takes the port until it
+has caught up with the stored words, so a chunk that is still packing then
+pauses for as many cycles as there are stored words. During the drain the
+writer takes at most one cycle in four, and only at two symbols a coefficient
+or more.
+
+The words of a Huffman chunk stay held in the ring, and count against its 256
+words, from the symbol writer's write until the chunk's last beat has been
+sent. They are then freed together. The raw words of an RLE-only chunk are
+freed as they are read. Addresses count modulo 256, so a chunk's symbol words,
+and the packed words written over them, wrap at the end of the ring in the same
+way.
+
+A core reset in mid-pack clears the pointers, the chunk records and the store.
+The stored words are left in the ring unread, and the chunk is dropped like
+every chunk in flight. Lane enables change only while every lane and the
+arbiter are idle, when no word is packed or stored. While ``payload_tready``
+is low in mid-drain, the drain stops with its queue full, the packer goes on
+over the words already read, and the next chunk's symbols fill the ring until
+it is full.
 
 Arbiter hold
 ~~~~~~~~~~~~
 
-The arbiter carries one chunk at a time. A Huffman chunk holds it for the
-header beat, the 24 table beats and one cycle a symbol, because the lane packs
-one code a cycle and packs only while it holds the grant:
+The arbiter carries one chunk at a time. A Huffman chunk that has been packed
+before its grant holds it for the header, the table and its packed words:
 
 .. math::
 
-   H_H = 25 + S
+   H_H = 1 + T + P
+
+A chunk that is granted with *s* symbols still to pack holds it for about
+:math:`1 + T + s` cycles instead, because the table stops the packing. The
+arbiter adds about *g* = 8 cycles between two chunks (the last beat leaves the
+output register and the head pipeline settles).
 
 An RLE-only chunk is ready as soon as it overflows, and it holds the arbiter
 until its last coefficient has been coded and its last symbol word sent. If the
@@ -329,51 +431,49 @@ the whole chunk is already in the buffer.
 Bank-free deadline
 ~~~~~~~~~~~~~~~~~~
 
-While a lane codes a chunk into one histogram bank and one half of its symbol
-buffer, the chunk before it is built, waits for the grant and is packed from
-the other bank and half. That bank is then cleared, which takes 128 cycles.
-Both must be free again when the lane starts the chunk after next, so for a
-Huffman chunk followed by a chunk of :math:`N_{next}` coefficients
+While a lane codes a chunk into one histogram bank, the chunk before it is
+built, packed and sent from the other bank. That bank is cleared, which takes
+128 cycles, once the chunk is packed and its table has been sent. The bank
+must be free again when the lane starts the chunk after next, so for a Huffman
+chunk followed by a chunk of :math:`N_{next}` coefficients
 
 .. math::
 
-   B + W + H_H + 128 \le N_{next}
+   B + \max\left(S + 6,\ W + 1 + T\right) + 128 \le N_{next}
 
-where *W* is the wait for the grant after the tables are built. When the sum is
-larger, the lane holds ``tready`` low for the difference. This costs rate but
-loses nothing. Note that the deadline is the length of the next chunk, and a
-short edge tile tightens it. On a plane 3,840 pixels wide each row has 8
-tiles, the last of them 4,096 coefficients, and with four lanes all of those
-fall on lane 3.
+where *W* is the wait for the grant after the tables are built. The grant
+wait and the payload's hold count only where they exceed the packing, and the
+chunk's ring words, which are held until its last beat, count against the ring
+and not against the deadline. When the sum is larger, the lane holds
+``tready`` low for the difference. This costs rate but loses nothing. Note
+that the deadline is the length of the next chunk, and a short edge tile
+tightens it. On a plane 3,840 pixels wide each row has 8 tiles, the last of
+them 4,096 coefficients, and with four lanes all of those fall on lane 3.
 
 In step and after drift
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 When the lanes are fed in step, their chunks end in the same cycle and their
 tables are ready together. The last lane in the rotation waits for the other
-:math:`L - 1`, so :math:`W = (L - 1) H_H`, and the deadline with
+:math:`L - 1`, so :math:`W = (L - 1)(H_H + g)`, and the deadline with
 :math:`N_{next} = N` gives the in-step bound
 
 .. math::
 
-   S \le \frac{N - B - 128}{L} - 25
+   B + \max\left(S + 6,\ (L - 1)(1 + T + P + g) + 1 + T\right) + 128 \le N
 
-With *B* at the table builder's target of 3,600 cycles this is 1,091 symbols
-for four lanes (about 1,100) and 1,463 for three. A chunk above the bound makes
-the last lane stall, and the lanes drift apart. Once they are spread over a
-chunk, a lane's tables are ready by the time the arbiter has finished with the
-lane before it, *W* is zero, and the limit is the arbiter itself, which must
-carry *L* chunks in the time one lane takes for one:
+With *P* at most 192 (12 bits a symbol) the second term is at most 1,316
+cycles for four lanes. A full tile therefore meets the bound for every Huffman
+chunk, since *B* is at most 4,000 and *S* at most 2,048. Once the lanes have drifted apart, *W* is small, and the limit is the
+arbiter itself, which must carry *L* chunks in the time one lane takes for one:
 
 .. math::
 
-   L\,(25 + S) \le N, \qquad S \le \frac{N}{L} - 25
+   L\,(1 + T + P + g) \le N
 
-This is 2,023 symbols for four lanes. Size-field chunks (about two cycles for
-each lane chunk of a layer) and the cycles in which the second pass waits for
-the single-port symbol buffer come off it. About 1,900 symbols a chunk is
-therefore the working bound after drift. With three lanes the bound is 2,706,
-above any Huffman chunk.
+This holds up to *P* = 1,861 for four lanes, above any Huffman chunk.
+Size-field chunks (about two cycles for each lane chunk of a layer) come off
+the same time.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -383,10 +483,10 @@ coefficients a cycle is set by the lanes or by the arbiter:
 
 .. math::
 
-   R_H(d) = \min\left(L,\ \frac{N}{25 + dN}\right)
+   R_H = \min\left(L,\ \frac{N}{1 + T + P + g}\right)
 
-For a full tile with four lanes :math:`R_H` is 4 up to 2,023 symbols and 3.95
-at 2,048. A layer of Huffman chunks therefore keeps 2.5 G/s.
+For a full tile :math:`R_H = L` for every Huffman chunk. A layer of Huffman
+chunks therefore keeps 2.5 G/s.
 
 For a layer of RLE-only chunks, a lane that waits for the grant keeps coding
 into its ring until 4,096 symbols wait, which is :math:`4096 / d`
@@ -406,22 +506,49 @@ This rate falls to 2.78 coefficients a cycle at
 for a full tile, which is about 6,400 symbols a chunk. The figure holds for
 three lanes and for four.
 
+A layer whose chunks alternate between RLE-only chunks of density *d* and
+Huffman chunks of :math:`S_H` symbols is limited by chunk order. With three
+lanes each lane alternates too. The arbiter is waiting for each Huffman chunk
+when its tables are built, so the chunk leaves
+
+.. math::
+
+   \Lambda = B + 1 + T + S_H + g
+
+cycles after its last coefficient, and only then can the RLE-only chunk behind
+it, on the next lane, be granted. That chunk has taken in :math:`4096 / d`
+coefficients and stalled, and it codes the rest while it holds the arbiter. In
+the steady state two chunks take
+:math:`N - 2048 / d + \Lambda / 2` cycles on the arbiter, so for three lanes
+
+.. math::
+
+   R_M(d) = \min\left(3,\ \frac{2N}{N - 2048 / d + \Lambda / 2}\right)
+
+With :math:`S_H` = 2,000, *B* = 860 (the build time measured for such chunks)
+and *d* = 1, :math:`\Lambda` = 3,047 and :math:`R_M` = 2.14 coefficients a cycle
+(1.92 G/s). Packing ahead does not change this rate, because the arbiter is
+already waiting when the tables are built. Even with :math:`\Lambda` = 0 the
+bound is :math:`2N / (N - 2048 / d)` = 2.67 at *d* = 1, so a mixed layer at one
+symbol a coefficient stays below 2.78 whatever the Huffman chunks cost. With
+:math:`\Lambda` = 3,047 the layer keeps 2.78 up to *d* = 0.53.
+
 =============================  ================  ===================
 layer                          coefficients a    G coefficients/s
-                               cycle, 4 lanes    at 900 MHz
+                               cycle, 3 lanes    at 900 MHz
 =============================  ================  ===================
-Huffman, 2,048 symbols         3.95              3.56
-RLE-only, *d* = 0.5            4.00              3.60
+Huffman, 2,048 symbols         3.00              2.70
+RLE-only, *d* = 0.5            3.00              2.70
 RLE-only, *d* = 0.78           2.78              2.50
 RLE-only, *d* = 1              2.00              1.80
 RLE-only, *d* = 2              1.33              1.20
+mixed, *d* = 0.53 and 2,000    2.80              2.52
+mixed, *d* = 1 and 2,000       2.14              1.92
 =============================  ================  ===================
 
-A layer that mixes RLE-only chunks with large Huffman chunks is slower than
-either formula gives, because a Huffman chunk packs only while it holds the
-grant. With Huffman chunks of 2,000 symbols the block can fall to 2.42 G/s.
 The density run of the testbench measures the rate at 0.5, 1 and 2 symbols a
-coefficient and on such mixes, and the dense_in_step run measures it with the
+coefficient and on a short mix of eight chunks fed in step, the mixed_layer
+run on the steady-state mix, and the dense_in_step run measures it with the
 lanes fed in step.
 
 Symbol buffer ring

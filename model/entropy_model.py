@@ -512,3 +512,80 @@ def worst_case_table_coefficients():
         coefficients += [coefficient_value(code)] + [0] * run
     coefficients += [coefficient_value(code) for code in alone]
     return coefficients
+
+
+def early_rare_coefficients(limit=12):
+    # the worst-case bins with the coefficients of the longest codes first
+    values = worst_case_table_coefficients()
+    units = []
+    start = 0
+    while start < len(values):
+        end = start + 1
+        while end < len(values) and values[end] == 0:
+            end += 1
+        units.append(values[start:end])
+        start = end
+
+    symbols, _, _ = coefficient_symbols(values)
+    counts = [[0] * 256 for _ in range(3)]
+    for symbol, context in symbols:
+        counts[context][symbol] += 1
+    lengths = [build_codes(context_counts, limit)[0] for context_counts in counts]
+
+    def bits_a_symbol(unit):
+        unit_symbols = coefficient_symbols(unit)[0]
+        return sum(lengths[context][symbol] for symbol, context in unit_symbols) / len(unit_symbols)
+
+    return [value for unit in sorted(units, key=bits_a_symbol, reverse=True) for value in unit]
+
+
+# Cycle budgets of the lane and the arbiter
+
+TABLE_CYCLES = 178
+CLEAR_CYCLES = 128
+PACK_LATENCY = 6
+ARBITER_GAP = 8
+RING_SYMBOLS = 4096
+
+
+def packed_words(bits):
+    return (bits + 127) // 128
+
+
+def packed_lead(coefficients, limit):
+    # most packed words finished ahead of the symbol words read, over the chunk
+    symbols, _, _ = coefficient_symbols(coefficients)
+    counts = [[0] * 256 for _ in range(3)]
+    for symbol, context in symbols:
+        counts[context][symbol] += 1
+    lengths = [build_codes(context_counts, limit)[0] for context_counts in counts]
+    bits = 0
+    lead = 0
+    for index, (symbol, context) in enumerate(symbols):
+        bits += lengths[context][symbol]
+        lead = max(lead, bits // 128 - (index + 1) // 16)
+    return lead
+
+
+def huffman_hold(words, symbols_left=0):
+    return 1 + TABLE_CYCLES + max(words, symbols_left)
+
+
+def bank_free_cycles(build, symbols, wait):
+    # last coefficient to the bank free again
+    return build + max(symbols + PACK_LATENCY, wait + 1 + TABLE_CYCLES) + CLEAR_CYCLES
+
+
+def huffman_rate(coefficients, words, lanes):
+    return min(lanes, coefficients / (huffman_hold(words) + ARBITER_GAP))
+
+
+def rle_rate(coefficients, density, lanes):
+    hold = max(coefficients - RING_SYMBOLS / density, density * coefficients / 16)
+    return min(lanes, coefficients / hold)
+
+
+def mixed_rate(coefficients, density, huffman_symbols, build):
+    # three lanes, RLE-only and Huffman chunks in turn
+    latency = build + 1 + TABLE_CYCLES + huffman_symbols + ARBITER_GAP
+    return min(3, 2 * coefficients / (coefficients - RING_SYMBOLS / 2 / density + latency / 2))

@@ -211,6 +211,27 @@ def main():
     except ValueError as error:
         report("byte beyond tkeep rejected", "beyond tkeep" in str(error), str(error))
 
+    print("cycle budgets")
+    report("table time 178 cycles", model.TABLE_CYCLES == 8 * (8 + 7 + 7) + 2)
+    report("RLE-only layer at 0.78 symbols: 2.78", abs(model.rle_rate(full, 0.78, 3) - 2.78) < 0.01)
+    report("RLE-only layer at 1 symbol: 2.00", round(model.rle_rate(full, 1.0, 3), 2) == 2.00)
+    report("Huffman layer of 2,048 symbols at 12 bits: 3 lanes",
+           model.huffman_rate(full, model.packed_words(12 * 2048), 3) == 3)
+    rate = model.mixed_rate(full, 1.0, 2000, 860)
+    report("mixed layer at 1 symbol and 2,000: %.3f" % rate, round(rate, 2) == 2.14)
+    rate = model.mixed_rate(full, 0.53, 2000, 860)
+    report("mixed layer at 0.53 symbols and 2,000: %.3f" % rate, rate >= 2.78)
+    free = model.bank_free_cycles(850, 1229, 1645)
+    report("bank free %d cycles after a 1,229-symbol chunk, within a 4,096 edge tile" % free, free <= 4096)
+
+    # packed words ahead of the symbol words read
+    lead = model.packed_lead(model.worst_case_table_coefficients(), 12)
+    report("worst-case bins: packed lead of %d words" % lead, lead == 2)
+    coefficients = model.early_rare_coefficients()
+    lead = model.packed_lead(coefficients, 12)
+    report("worst-case bins, longest codes first: packed lead of %d words" % lead, lead == 4)
+    round_trip("worst-case bins, longest codes first", coefficients, model.HUFFMAN)
+
     if failures:
         print("FAIL: %d check(s) failed" % len(failures))
         return 1

@@ -292,6 +292,12 @@ def main():
     describe("every bin occupied (%dx%d)" % (width, height), out.chunk(worst, out.tile_tag(1, True, True)))
     out.config(12, GEOMETRY_LOQ0, GEOMETRY_LOQ1)
 
+    # Longest codes first, with the packed words four words ahead of the symbol words consumed
+    out.settings(100, 0, 0, 6000)
+    describe("longest codes first, late grant", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+    out.settings(60, 0, 0)
+    describe("longest codes first, slow sink", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+
     # Back-to-back full sparse chunks for the rate
     out.settings(100, 0, 0)
     out.marker("M 1")

@@ -557,6 +557,23 @@ module tb_encoder_lane;
         end
     end
 
+    // Count the cycles in which the packer waits at the reader, and the words that go straight out
+    longint reach_cycles = 0;
+    longint direct_words = 0;
+    longint stored_words = 0;
+
+    always @(posedge clk) begin
+        if (started) begin
+            if (dut.u_store.word_valid && !dut.u_store.direct && dut.u_store.stored >= dut.u_store.words_read) begin
+                reach_cycles++;
+            end
+            if (dut.u_store.word_valid && dut.u_store.word_ready) begin
+                if (dut.u_store.direct) direct_words++;
+                else stored_words++;
+            end
+        end
+    end
+
     // Check that no control output is unknown after reset
     always @(posedge clk) begin
         if (!rst) begin
@@ -648,6 +665,9 @@ module tb_encoder_lane;
         $display("ring: peak %0d words, %0d stall cycles, %0d RLE-only chunks granted before their end",
                  ring_peak, stall_cycles, early_rle);
         $display("histogram: peak queue %0d of 4 entries", queue_peak);
+        $display("packer: %0d words stored ahead of the grant, %0d sent straight, %0d cycles waiting at the reader",
+                 stored_words, direct_words, reach_cycles);
+
         if (queue_peak > 4) begin
             $display("ERROR: histogram queue overflowed");
             errors++;

@@ -141,10 +141,20 @@ covering runs are runs of the testbench unless a flow step is named.
        mixes RLE-only chunks with Huffman chunks of 2,000 symbols the block
        falls to 2.42 G/s, below the 8K60 rate.
      - misses 2.5 G/s on mixed layers
-     - Open. The lanes still pack during their grant. Packing ahead of the
-       grant into the buffer words already read would remove the loss, and
-       it is not built.
-     - density
+     - Packing ahead of the grant is built: a lane packs a Huffman chunk once
+       its tables are built, into its own symbol words already read, and the
+       arbiter drains the packed words at one a cycle. The hold falls to
+       1 + 178 + *P* cycles and the grant wait leaves the bank-free deadline,
+       which lifts the workload run from 2.975 to 3.000 coefficients a cycle.
+       The mixed-layer loss stays, because it comes from chunk order and not
+       from the hold. Each RLE-only chunk waits for the Huffman chunk before
+       it, which leaves :math:`\Lambda = B + 1 + 178 + S + 8` cycles after
+       its own last coefficient, and meanwhile takes in only 4,096 symbols.
+       The rate is :math:`2N / (N - 2048/d + \Lambda/2)`, 2.14 coefficients
+       a cycle at one symbol a coefficient and never above 2.67. Such a layer keeps
+       2.5 G/s only below about 0.53 symbols a coefficient, as the
+       integration notes tell rate control. Open above that.
+     - density (density_mix), mixed_layer
    * - R2-2
      - Four 4K60 streams interleaved chunk by chunk would mix layers in the
        size store and corrupt the size-per-tile fields.

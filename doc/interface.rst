@@ -104,9 +104,18 @@ order. ``payload_tkeep`` is all ones on every beat but the last of a chunk,
 where it marks the low bytes that are valid. ``payload_tvalid`` can be low
 between two beats of one chunk.
 
+A lane packs a Huffman chunk before the arbiter reaches it. The header is
+followed by the 24 table beats, which take 178 cycles from the header to the
+first payload beat, and a chunk that was packed before its grant then sends
+its payload at one beat a cycle. A chunk that is granted while it is still
+being packed sends its payload as it is packed, at one code a cycle, with
+``payload_tvalid`` low between beats. The specification gives these times in
+section Cycle budgets. An RLE-only chunk's beats leave as its coefficients are
+coded, as before.
+
 You can hold ``payload_tready`` low for any length of time. The block then
-holds its beat, the lanes fill their symbol buffers and finally hold
-``coefN_tready`` low. Nothing is lost.
+holds its beat, the lanes go on packing, fill their symbol buffers and finally
+hold ``coefN_tready`` low. Nothing is lost.
 
 Size report
 -----------

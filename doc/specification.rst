@@ -367,8 +367,8 @@ user                        worst-case rate, words a cycle
 ==========================  ==========================================
 symbol writer               1/4 in a burst of four symbols a cycle,
                             1/8 sustained at two symbols a coefficient
-drain of stored words       1, while stored words wait and the two-word
-                            drain queue has room
+drain of stored words       1, while stored words wait and the lane
+                            output will have room for the word
 packed writes               1/10.7, since a word holds at least 128/12
                             codes
 second-pass reads           1/16, up to two words ahead of the coder
@@ -397,9 +397,10 @@ A core reset in mid-pack clears the pointers, the chunk records and the store.
 The stored words are left in the ring unread, and the chunk is dropped like
 every chunk in flight. Lane enables change only while every lane and the
 arbiter are idle, when no word is packed or stored. While ``payload_tready``
-is low in mid-drain, the drain stops with its queue full, the packer goes on
-over the words already read, and the next chunk's symbols fill the ring until
-it is full.
+is low in mid-drain, the drain reads a word only when the lane output will
+have room for it in the next cycle, since the word leaves the macro then. The
+packer goes on over the words already read, and the next chunk's symbols fill
+the ring until it is full.
 
 Arbiter hold
 ~~~~~~~~~~~~

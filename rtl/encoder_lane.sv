@@ -324,6 +324,7 @@ module encoder_lane (
     logic         word_last;
     logic         drain_valid;
     logic         drain_ready;
+    logic         drain_room_next;
     logic [127:0] drain_word;
     logic [15:0]  drain_keep;
     logic         drain_last;
@@ -415,6 +416,7 @@ module encoder_lane (
         .ring_read_data    (ring_read_data),
         .out_valid         (drain_valid),
         .out_ready         (drain_ready),
+        .out_room_next     (drain_room_next),
         .out_word          (drain_word),
         .out_keep          (drain_keep),
         .out_last          (drain_last),
@@ -447,6 +449,7 @@ module encoder_lane (
         .small_data         (lookup_small_data),
         .word_valid         (drain_valid),
         .word_ready         (drain_ready),
+        .word_room_next     (drain_room_next),
         .word               (drain_word),
         .word_keep          (drain_keep),
         .word_last          (drain_last),

@@ -25,6 +25,7 @@ module lane_output (
     input  logic [63:0]  small_data,
     input  logic         word_valid,
     output logic         word_ready,
+    output logic         word_room_next,
     input  logic [127:0] word,
     input  logic [15:0]  word_keep,
     input  logic         word_last,
@@ -121,7 +122,7 @@ module lane_output (
 
     // Hold the second pass's look-ups off the banks while the table is read
     assign table_reading = !rle && ((state == HEADER) || (state == TABLE));
-    assign draining = !rle && ((state == HEADER) || (state == TABLE) || (state == PAYLOAD));
+    assign draining = !rle && (state == PAYLOAD);
     assign table_sent = !rle && ((state == PAYLOAD) || (state == DRAIN));
 
     // Select the beat to send
@@ -220,6 +221,9 @@ module lane_output (
 
     assign room = !spare_valid;
     assign take = beat_valid && beat_ready;
+
+    // Tell the drain whether a word pushed in the next cycle will find room
+    assign word_room_next = spare_valid ? take : !(push && beat_valid && !take);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -22,6 +22,7 @@ module packed_store (
     input  logic [127:0] ring_read_data,
     output logic         out_valid,
     input  logic         out_ready,
+    input  logic         out_room_next,
     output logic [127:0] out_word,
     output logic [15:0]  out_keep,
     output logic         out_last,
@@ -37,18 +38,6 @@ module packed_store (
     logic         read_in_flight;
     logic         read_in_flight_last;
 
-    logic [144:0] queue_entry [2];
-    logic [1:0]   queue_count;
-    logic         queue_pop;
-    logic [1:0]   queue_remaining;
-    logic         queue_credit;
-    logic         push;
-    logic [144:0] push_entry;
-
-    assign queue_pop = out_valid && out_ready;
-    assign queue_remaining = queue_count - {1'b0, queue_pop};
-    assign queue_credit = ({1'b0, queue_remaining} + {2'b00, read_in_flight}) < 3'd2;
-
     // Pass words straight on once the drain has caught up
     // A word goes into the ring only over a word that the second pass has already read,
     // so the packer waits when it reaches the reader before the grant.
@@ -59,13 +48,15 @@ module packed_store (
     assign ring_write_request = word_valid && !direct && (stored < words_read);
     assign ring_write_address = chunk_base + stored[7:0];
     assign ring_write_data = word;
-    assign word_ready = direct ? queue_credit : ring_write_grant;
+    assign word_ready = direct ? out_ready : ring_write_grant;
     assign word_taken = word_valid && word_ready;
 
     // Drain stored words in order
+    // A read is issued only when the lane output will take its word in the next cycle,
+    // because the word arrives from the macro then and has nowhere else to wait.
     logic read_issued;
 
-    assign ring_read_request = drain && (drained != stored) && queue_credit;
+    assign ring_read_request = drain && (drained != stored) && out_room_next;
     assign ring_read_address = chunk_base + drained[7:0];
     assign read_issued = ring_read_request && ring_read_grant;
 
@@ -110,38 +101,12 @@ module packed_store (
         end
     end
 
-    // Queue words towards the lane output
-    assign push = read_in_flight || (direct && word_taken);
-    assign push_entry = read_in_flight
-        ? {read_in_flight_last, read_in_flight_last ? last_keep : 16'hFFFF, ring_read_data}
-        : {word_last, word_keep, word};
+    // Send drained words, then the packer's own
+    assign out_valid = read_in_flight || (direct && word_valid);
+    assign out_word = read_in_flight ? ring_read_data : word;
+    assign out_keep = read_in_flight ? (read_in_flight_last ? last_keep : 16'hFFFF) : word_keep;
+    assign out_last = read_in_flight ? read_in_flight_last : word_last;
 
-    always_ff @(posedge clk) begin
-        if (queue_pop) begin
-            queue_entry[0] <= queue_entry[1];
-        end
-        if (push) begin
-            if (queue_remaining == 2'd0) begin
-                queue_entry[0] <= push_entry;
-            end else begin
-                queue_entry[1] <= push_entry;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            queue_count <= 2'd0;
-        end else begin
-            queue_count <= queue_remaining + {1'b0, push};
-        end
-    end
-
-    assign out_valid = queue_count != 2'd0;
-    assign out_word = queue_entry[0][127:0];
-    assign out_keep = queue_entry[0][143:128];
-    assign out_last = queue_entry[0][144];
-
-    assign busy = (queue_count != 2'd0) || read_in_flight;
+    assign busy = read_in_flight;
 
 endmodule

@@ -367,24 +367,24 @@ user                        worst-case rate, words a cycle
 ==========================  ==========================================
 symbol writer               1/4 in a burst of four symbols a cycle,
                             1/8 sustained at two symbols a coefficient
-drain of stored words       1, while stored words wait and the lane
-                            output will have room for the word
 packed writes               1/10.7, since a word holds at least 128/12
                             codes
+drain of stored words       1, while stored words wait and the lane
+                            output will have room for the word
 second-pass reads           1/16, up to two words ahead of the coder
 ==========================  ==========================================
 
 The symbol writer always wins, because its queue holds two words. Packed
-writes go ahead of the second pass's reads, so that the packer's advance,
-which closes in one cycle, does not wait on the read decision. The second pass
-reads up to two words ahead and needs one word in 16 cycles, so it loses
-nothing to a packed write. While a chunk is packed ahead of its grant the port
-is busy for at most :math:`1/4 + 1/10.7 + 1/16 < 0.42` of the cycles, and
-packing keeps one code a cycle. On the grant the drain takes the port until it
-has caught up with the stored words, so a chunk that is still packing then
-pauses for as many cycles as there are stored words. During the drain the
-writer takes at most one cycle in four, and only at two symbols a coefficient
-or more.
+writes come next, so that the packer's advance, which closes in one cycle, sees
+only the writer's request, and they take at most one cycle in ten from the
+drain. The second pass reads up to two words ahead and needs one word in 16
+cycles, so it loses nothing to a packed write. While a chunk is packed ahead of
+its grant the port is busy for at most :math:`1/4 + 1/10.7 + 1/16 < 0.42` of
+the cycles, and packing keeps one code a cycle. On the grant the drain takes
+the port until it has caught up with the stored words, so a chunk that is still
+packing then pauses for as many cycles as there are stored words. During the
+drain the writer takes at most one cycle in four, and only at two symbols a
+coefficient or more.
 
 The words of a Huffman chunk stay held in the ring, and count against its 256
 words, from the symbol writer's write until the chunk's last beat has been
@@ -398,7 +398,8 @@ The stored words are left in the ring unread, and the chunk is dropped like
 every chunk in flight. Lane enables change only while every lane and the
 arbiter are idle, when no word is packed or stored. While ``payload_tready``
 is low in mid-drain, the drain reads a word only when the lane output will
-have room for it in the next cycle, since the word leaves the macro then. The
+have room for it in the next cycle, since the word leaves the macro then (its
+spare register is empty and its beat register is empty or taken). The
 packer goes on over the words already read, and the next chunk's symbols fill
 the ring until it is full.
 

@@ -196,23 +196,24 @@ module encoder_lane (
         .busy         (writer_busy)
     );
 
-    // Share the single port: symbol writes, drain reads, packed writes, second-pass reads
+    // Share the single port: symbol writes, packed writes, drain reads, second-pass reads
     // The symbol writer always wins, because its queue holds only two words. Packed writes
-    // go ahead of the second pass's reads so that the packer's advance sees no read request.
+    // come next, so that the packer's advance, which closes in one cycle, sees only the
+    // writer's request.
     logic store_write;
 
-    assign store_read_grant = !ring_write;
-    assign store_write_grant = !ring_write && !store_read_request;
-    assign ring_read_grant = !ring_write && !store_read_request && !store_write_request;
+    assign store_write_grant = !ring_write;
     assign store_write = store_write_request && store_write_grant;
+    assign store_read_grant = !ring_write && !store_write_request;
+    assign ring_read_grant = !ring_write && !store_write_request && !store_read_request;
 
     symbol_ram u_symbol_ram (
         .clk         (lane_clock),
-        .enable      (ring_write || store_read_request || store_write_request || ring_read_request),
+        .enable      (ring_write || store_write_request || store_read_request || ring_read_request),
         .write_enable(ring_write || store_write),
         .address     (ring_write ? ring_write_address
-                      : store_read_request ? store_read_address
-                      : store_write_request ? store_write_address : ring_read_address),
+                      : store_write_request ? store_write_address
+                      : store_read_request ? store_read_address : ring_read_address),
         .write_data  (ring_write ? ring_write_data : store_write_data),
         .read_data   (ring_read_data)
     );

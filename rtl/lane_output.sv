@@ -223,7 +223,8 @@ module lane_output (
     assign take = beat_valid && beat_ready;
 
     // Tell the drain whether a word pushed in the next cycle will find room
-    assign word_room_next = spare_valid ? take : !(push && beat_valid && !take);
+    // This assumes a push in this cycle too, which keeps the push out of the drain's read path.
+    assign word_room_next = !spare_valid && (!beat_valid || take);
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -84,7 +84,8 @@ mixed_layer        2.14                    2.141    2.14                    2.14
 The testbench figures before come from ``make bench`` on commit 77a4655 (its
 report in ``build/signoff_bench``), and those after from the bench items of
 ``signoff run signoff/entropy_encoder.toml --only lock,design,bench,mutants -j
-2 --out build/signoff_mutants`` on commit 5e786e6. density_mix is eight chunks
+2 --out build/signoff_mutants`` on commit 891ef01 (the same figures as on
+commit 5e786e6). density_mix is eight chunks
 fed in step, so its figure is a start-up figure, above the steady state. The
 mixed_layer run is being added to the testbench and is not in this commit: its
 figure before is the testbench's own record, and the figure after comes from
@@ -97,21 +98,32 @@ Synthesis (``make synth NUM_CORES=2``, cells per unit from
 ``synth_units.txt``):
 
 ==================  ===============  ===============
-figure              commit 77a4655   commit 5e786e6
+figure              commit 77a4655   commit 891ef01
 ==================  ===============  ===============
-lane 0 cells        33,985           35,320
-lane 1 cells        33,958           35,416
-lane 2 cells        34,154           35,015
+lane 0 cells        33,985           35,010
+lane 1 cells        33,958           35,414
+lane 2 cells        34,154           35,154
 size unit cells     18,086           18,427
-block cells         146,219          150,370
-block area (um2)    25,918.8         26,361.6
+block cells         146,219          150,197
+block area (um2)    25,918.8         26,358.1
 ==================  ===============  ===============
 
-A lane grows by about 1,200 cells (3.6%): the store's pointers and the
+A lane grows by about 1,160 cells (3.4%): the store's pointers and the
 symbol buffer's write-data and address multiplexers. A first version with a
 two-word drain queue in the store added 2,750 cells a lane. The synthesized
 area fills 52.4% of the L core, within the floorplan check's 1% of the 52%
-target. The size unit's four copies of the MSB bin select stand in the netlist
+target.
+
+Timing was read on the synthesized netlists with OpenSTA (ideal clocks, no
+wires, the flow's SDC at SS). Commit 5e786e6 had a new path from the lane
+output's state through the drain's room check, the port grant and the packer's
+advance into the second pass's code queue: 1,126 ps, -64.5 ps of slack, where
+the same endpoint read 648 ps before the change. Commit 891ef01 gives packed
+writes the port ahead of drain reads and takes the push out of the room check,
+and the path reads 737 ps (+325 ps). Outside the table builders no lane
+endpoint has less than 168 ps of slack, as before the change (177 ps); the
+table builders' worst, -165 ps against -173 ps, is the synthesis's own
+variation, since they did not change. The size unit's four copies of the MSB bin select stand in the netlist
 as 20 flops (``u_msb_bins.read_select_0`` to ``_3``, five bits each), so the
 keep attribute holds through synthesis. No layout was built with this RTL, so
 the transition of those nets is not measured.
@@ -119,5 +131,5 @@ the transition of those nets is not measured.
 Not checked: the packer never reaches the reader in any run, so the wait there
 is not exercised (the longest lead found, four words on the worst-case bins
 with the longest codes first, is covered by the lane's unit bench and does not
-reach it). The gate-level simulation, equivalence and timing of the new netlist
-were not run.
+reach it). The gate-level simulation and equivalence of the new netlist, and its
+timing with placement and wires, were not run.

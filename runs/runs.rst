@@ -99,12 +99,12 @@ routed layout).
      - not yet routed
      - not routed
      - die 316.656 x 197.910
-   * - synth-5e786e6
+   * - synth-891ef01
      - Rate change: packing ahead of the grant
      - synthesis (``make synth``), with the bench, coverage and mutants
+     - -165.0 (synthesis, ideal clocks and no wires; -173.0 at commit 77a4655)
      - 
      - 
      - 
      - 
-     - 
-     - 26,362 synthesized (25,919 at commit 77a4655)
+     - 26,358 synthesized (25,919 at commit 77a4655)

@@ -9,7 +9,7 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The trial synthesis set `LANES` to 3 (17 macros). The RTL is frozen at commit cb95555, and the outline that 52%
 utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Two
 RTL changes came after the freeze: at commit 786339f the table builder's length counts read zero outside their
-index range, because sign-off's `rtl` check failed on the layout of run full-pass-b, and at commit 5e786e6 the lanes
+index range, because sign-off's `rtl` check failed on the layout of run full-pass-b, and at commit 891ef01 the lanes
 pack ahead of the grant, for the throughput goal (see Closed and open). The layout runs below are of the RTL
 before the second change.
 
@@ -42,7 +42,7 @@ extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput | 2.99 coefficients a cycle (three lanes) | 3.000 (2.975 before packing ahead) | testbench, workload run, commit 5e786e6 |
+| throughput | 2.99 coefficients a cycle (three lanes) | 3.000 (2.975 before packing ahead) | testbench, workload run, commit 891ef01 |
 | table build | 4,000 cycles after the last coefficient | 2,409 | testbench, table_build run |
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
@@ -104,20 +104,20 @@ Closed:
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
 
-- Packing ahead of the grant (commits f579b3a, 11b80c8 and 5e786e6, for the failing throughput goal and the second
+- Packing ahead of the grant (commits f579b3a to 891ef01, for the failing throughput goal and the second
   review's case R2-1). The workload lost 1,144 cycles on lane 2 because one chunk's bank was not free in time for
   the chunk after an edge tile: build 850, wait for the grant 2,839, hold 1,421 and clear 129 cycles against 4,096.
   The hold also carried 178 cycles of table beats that the specification had counted as 24. A lane now packs its
   head Huffman chunk as soon as its tables are built, writing each packed word back over a symbol word already
   read (`packed_store`), the arbiter drains the stored words at one a cycle, and the bank is cleared once the chunk
   is packed and its table sent. The workload run reads 3.000 coefficients a cycle, edge_dense 2.643 (2.438), and
-  the other runs are unchanged. A lane grows by about 1,200 cells (3.6%, 150,370 synthesized in all). The size
+  the other runs are unchanged. A lane grows by about 1,160 cells (3.4%, 150,197 synthesized in all). The size
   unit's MSB bin select is kept in four flop copies, since its net was over the transition limit on the routed
   layout. Record: `runs/rate_change.rst`.
 
 Open:
 - Size. The block has about three times the planned cells. The five table builders are 40% of them. The trial
-  synthesis therefore set `LANES` to 3. The synthesized count (150,370 after packing ahead) is within the sign-off
+  synthesis therefore set `LANES` to 3. The synthesized count (150,197 after packing ahead) is within the sign-off
   ceiling of 300,000.
 - Mixed layers (second review, case R2-1). Packing ahead does not raise them: each RLE-only chunk must wait for the
   Huffman chunk before it in chunk order, which leaves only its build, table and packing time after its own last

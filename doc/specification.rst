@@ -347,11 +347,11 @@ over a symbol word that has been read. When its next word would reach the
 reader, the packer waits, and the second pass waits with it. Before the grant
 the chunk then waits for its grant, and after it the words go straight to the
 output once the stored words have been sent. No word is lost, and the payload
-is the same. The second pass holds up to two words and has one more in
-flight, and a code reaches the packer a few cycles after its symbol, so the
+is the same. The second pass reads up to two words ahead of the symbol it
+codes, and a code reaches the packer a few cycles after its symbol, so the
 packer waits only where the packed stream leads the symbol words consumed by
-about five words. A length-limited code of at most 2,048 symbols leaves little
-room for that. The reference model's worst-case bins, with the coefficients of
+more than those words and the codes in flight. A length-limited code of at
+most 2,048 symbols leaves little room for that. The reference model's worst-case bins, with the coefficients of
 the longest codes first, lead by four words, and neither that chunk in the
 lane's unit bench nor any run of the testbench makes the packer wait. The wait
 is kept because no bound on the lead is proved.

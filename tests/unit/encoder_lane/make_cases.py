@@ -326,6 +326,7 @@ def main():
     describe("all zero", out.chunk([0] * full, out.tile_tag(0)))
 
     # Long arbiter wait, so that an RLE-only chunk fills the whole ring
+    out.marker("R 256")
     out.settings(100, 0, 0, 6000)
     describe("sparse, long wait", out.chunk(sparse_coefficients(rng, full, 0.08), out.tile_tag(0)))
     describe("2 symbols a coefficient, long wait", out.chunk(dense_coefficients(rng, full, 1.0), out.tile_tag(0)))

@@ -207,6 +207,7 @@ module tb_encoder_lane;
     int grant_delay_max = 0;
     int grant_delay_min = 0;
     int gap_percent = 0;
+    int ring_expected = 0;
 
     // Measurement state
     logic    measuring = 1'b0;
@@ -381,6 +382,8 @@ module tb_encoder_lane;
                             window_beats.push_back(measure_beats);
                             window_cycles.push_back(measure_last - measure_first + 1);
                         end
+                    end else if (event_kind[event_index] == "R") begin
+                        ring_expected = values[0];
                     end else if (event_kind[event_index] == "L") begin
                         latency_build = values[0];
                         latency_armed = 1'b1;
@@ -664,6 +667,10 @@ module tb_encoder_lane;
         end
         $display("ring: peak %0d words, %0d stall cycles, %0d RLE-only chunks granted before their end",
                  ring_peak, stall_cycles, early_rle);
+        if (ring_expected != 0 && ring_peak != ring_expected) begin
+            $display("ERROR: the ring filled to %0d words, not %0d, before the lane stalled", ring_peak, ring_expected);
+            errors++;
+        end
         $display("histogram: peak queue %0d of 4 entries", queue_peak);
         $display("packer: %0d words stored ahead of the grant, %0d sent straight, %0d cycles waiting at the reader",
                  stored_words, direct_words, reach_cycles);

@@ -128,6 +128,15 @@ as 20 flops (``u_msb_bins.read_select_0`` to ``_3``, five bits each), so the
 keep attribute holds through synthesis. No layout was built with this RTL, so
 the transition of those nets is not measured.
 
+Tests on commit 891ef01: ``make model-test`` and ``make unit-test`` pass, the
+testbench passes 13 of 13 items, coverage (``make coverage``) reads 99.38% of
+lines and 97.62% of branches, and mutants 27 of 30 (all) and 19 of 20
+(control), from the sign-off run above. Of the four survivors, three are the
+ones listed before this change under other numbers. The new one, the symbol
+writer's held-word count reset to 4, lets the lane stall with 252 ring words
+instead of 256. The lane's unit bench now checks that the ring fills to 256
+words, and it fails with that change made by hand.
+
 Not checked: the packer never reaches the reader in any run, so the wait there
 is not exercised (the longest lead found, four words on the worst-case bins
 with the longest codes first, is covered by the lane's unit bench and does not

@@ -45,8 +45,8 @@ extracted parasitics, in `func`.
 | throughput | 2.99 coefficients a cycle (three lanes) | 3.000 (2.975 before packing ahead) | testbench, workload run, commit 891ef01 |
 | table build | 4,000 cycles after the last coefficient | 2,409 | testbench, table_build run |
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.1% of branches | signoff coverage |
-| mutants | 85% caught (all), 70% (control) | 93% (28 of 30), 95% (19 of 20) | signoff mutants |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.6% of branches | signoff coverage, commit 891ef01 |
+| mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 95% (19 of 20) | signoff mutants, commit 891ef01 |
 | size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 165,269 routed (standard cells, without fill and taps); 17 macros | full-pass-d |
 | setup at SS, OCV and aging | met | +15.7 ps in `func` at SS, +74.1 ps in `func_unaged` | full-pass-d, signoff slack |
 | hold at SS and FF | met | +0.8 ps in `func` and `shift` at FF (a size unit flop into the size memory) | full-pass-d, signoff slack |
@@ -166,14 +166,17 @@ Open:
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
-- Three mutants survive that no legal input reveals (an equal state compare, idle register-file reads, a clock gate
-  held open); for each the reason is:
-  - Mutant 9 (`lane_output`, `state == TABLE`): the large-table turn is always set in the payload state, so the extra
+- Four mutants survive on commit 891ef01. Three of them no legal input reveals (an equal state compare, idle
+  register-file reads, a clock gate held open); for each the reason is:
+  - Mutant 10 (`lane_output`, `state == TABLE`): the large-table turn is always set in the payload state, so the extra
     state never raises the small take.
-  - Mutant 21 (a histogram register file's read enable held at 1): every reader uses read data only in the cycle after
+  - Mutant 22 (a histogram register file's read enable held at 1): every reader uses read data only in the cycle after
     an enabled read.
-  - Mutant 97 (a lane clock gate held open): the gate closes only while the lane is disabled, idle and not ready, when
+  - Mutant 100 (a lane clock gate held open): the gate closes only while the lane is disabled, idle and not ready, when
     no control register changes with a running clock.
+  - Mutant 9 (the symbol writer's held-word count reset to 4 instead of 0) makes the lane stall with 252 words in the
+    ring instead of 256, which costs rate and loses nothing. The top-level testbench does not check the ring's size;
+    the lane's unit bench now does and fails on it.
 
 ## Layout of the repository
 

@@ -354,7 +354,8 @@ more than those words and the codes in flight. A length-limited code of at
 most 2,048 symbols leaves little room for that. The reference model's worst-case bins, with the coefficients of
 the longest codes first, lead by four words, and neither that chunk in the
 lane's unit bench nor any run of the testbench makes the packer wait. The wait
-is kept because no bound on the lead is proved.
+is kept because no bound on the lead is proved, and the lane's unit bench
+exercises it by holding the packer's count of words read at three.
 
 Symbol buffer port
 ~~~~~~~~~~~~~~~~~~

@@ -48,7 +48,7 @@ module packed_store (
     assign ring_write_request = word_valid && !direct && (stored < words_read);
     assign ring_write_address = chunk_base + stored[7:0];
     assign ring_write_data = word;
-    assign word_ready = direct ? out_ready : ring_write_grant;
+    assign word_ready = direct ? out_ready : ((stored < words_read) && ring_write_grant);
     assign word_taken = word_valid && word_ready;
 
     // Drain stored words in order

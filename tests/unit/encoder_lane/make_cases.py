@@ -298,6 +298,14 @@ def main():
     out.settings(60, 0, 0)
     describe("longest codes first, slow sink", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
 
+    # The packer's view of the words read held to three, so that it waits at the reader before a late grant
+    out.marker("F 3")
+    out.settings(100, 0, 0, 6000)
+    describe("reader held to three words", out.chunk(sparse_coefficients(rng, full, 0.2), out.tile_tag(0)))
+    out.settings(70, 20, 0, 3000)
+    describe("reader held, slow sink", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+    out.marker("F 0")
+
     # Back-to-back full sparse chunks for the rate
     out.settings(100, 0, 0)
     out.marker("M 1")

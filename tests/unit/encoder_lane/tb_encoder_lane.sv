@@ -208,6 +208,8 @@ module tb_encoder_lane;
     int grant_delay_min = 0;
     int gap_percent = 0;
     int ring_expected = 0;
+    int read_cap = 0;
+    logic read_capped = 1'b0;
 
     // Measurement state
     logic    measuring = 1'b0;
@@ -381,6 +383,15 @@ module tb_encoder_lane;
                             window_delays.push_back(window_delay);
                             window_beats.push_back(measure_beats);
                             window_cycles.push_back(measure_last - measure_first + 1);
+                        end
+                    end else if (event_kind[event_index] == "F") begin
+                        // Hold the packer's view of the words read to a few, so that it reaches the reader
+                        read_cap = values[0];
+                        if (read_cap != 0) begin
+                            read_capped = 1'b1;
+                            force dut.u_store.words_read = (dut.ring_words_read < 11'(read_cap)) ? dut.ring_words_read : 11'(read_cap);
+                        end else begin
+                            release dut.u_store.words_read;
                         end
                     end else if (event_kind[event_index] == "R") begin
                         ring_expected = values[0];
@@ -674,6 +685,10 @@ module tb_encoder_lane;
         $display("histogram: peak queue %0d of 4 entries", queue_peak);
         $display("packer: %0d words stored ahead of the grant, %0d sent straight, %0d cycles waiting at the reader",
                  stored_words, direct_words, reach_cycles);
+        if (read_capped && reach_cycles == 0) begin
+            $display("ERROR: the packer never waited at the reader");
+            errors++;
+        end
 
         if (queue_peak > 4) begin
             $display("ERROR: histogram queue overflowed");

@@ -85,7 +85,7 @@ The testbench figures before come from ``make bench`` on commit 77a4655 (its
 report in ``build/signoff_bench``), and those after from the bench items of
 ``signoff run signoff/entropy_encoder.toml --only lock,design,bench,mutants -j
 2 --out build/signoff_mutants`` on commit 891ef01 (the same figures as on
-commit 5e786e6). density_mix is eight chunks
+commit 5e786e6 and on commit 26bad0d). density_mix is eight chunks
 fed in step, so its figure is a start-up figure, above the steady state. The
 mixed_layer run is being added to the testbench and is not in this commit: its
 figure before is the testbench's own record, and the figure after comes from
@@ -98,17 +98,17 @@ Synthesis (``make synth NUM_CORES=2``, cells per unit from
 ``synth_units.txt``):
 
 ==================  ===============  ===============
-figure              commit 77a4655   commit 891ef01
+figure              commit 77a4655   commit 26bad0d
 ==================  ===============  ===============
-lane 0 cells        33,985           35,010
-lane 1 cells        33,958           35,414
-lane 2 cells        34,154           35,154
+lane 0 cells        33,985           35,039
+lane 1 cells        33,958           35,190
+lane 2 cells        34,154           35,168
 size unit cells     18,086           18,427
-block cells         146,219          150,197
-block area (um2)    25,918.8         26,358.1
+block cells         146,219          150,016
+block area (um2)    25,918.8         26,350.9
 ==================  ===============  ===============
 
-A lane grows by about 1,160 cells (3.4%): the store's pointers and the
+A lane grows by about 1,100 cells (3.2%): the store's pointers and the
 symbol buffer's write-data and address multiplexers. A first version with a
 two-word drain queue in the store added 2,750 cells a lane. The synthesized
 area fills 52.4% of the L core, within the floorplan check's 1% of the 52%
@@ -120,25 +120,50 @@ output's state through the drain's room check, the port grant and the packer's
 advance into the second pass's code queue: 1,126 ps, -64.5 ps of slack, where
 the same endpoint read 648 ps before the change. Commit 891ef01 gives packed
 writes the port ahead of drain reads and takes the push out of the room check,
-and the path reads 737 ps (+325 ps). Outside the table builders no lane
-endpoint has less than 168 ps of slack, as before the change (177 ps); the
-table builders' worst, -165 ps against -173 ps, is the synthesis's own
-variation, since they did not change. The size unit's four copies of the MSB bin select stand in the netlist
+and the path reads 737 ps (+325 ps). On commit 26bad0d the packer's ready also
+waits on the store's compare of words stored and read, and the worst path into
+the second pass's code queue starts there and reads 811 ps (+251 ps). Outside
+the table builders no lane endpoint has less than 148 ps of slack (177 ps
+before the change, on a histogram path that did not change); the table
+builders' worst, -127.5 ps against -173.0 ps, is the synthesis's own
+variation, since they did not change either. The size unit's four copies of the MSB bin select stand in the netlist
 as 20 flops (``u_msb_bins.read_select_0`` to ``_3``, five bits each), so the
 keep attribute holds through synthesis. No layout was built with this RTL, so
 the transition of those nets is not measured.
 
-Tests on commit 891ef01: ``make model-test`` and ``make unit-test`` pass, the
-testbench passes 13 of 13 items, coverage (``make coverage``) reads 99.38% of
-lines and 97.62% of branches, and mutants 27 of 30 (all) and 19 of 20
-(control), from the sign-off run above. Of the four survivors, three are the
-ones listed before this change under other numbers. The new one, the symbol
-writer's held-word count reset to 4, lets the lane stall with 252 ring words
-instead of 256. The lane's unit bench now checks that the ring fills to 256
-words, and it fails with that change made by hand.
+A fault was found after commit 891ef01. The store took the packer's word
+whenever the port was free, also when the word could not be written because it
+had reached the reader, so that word was dropped and counted as stored. No run
+of the testbench reaches the reader, so none saw it. The lane's unit bench now
+holds the store's count of words read at three for two chunks (a ``force`` on
+that input, capped by the real count), so that the packer waits at the reader
+before a late grant, drains its stored words and sends the rest straight.
+Without the fix those chunks fail on their payload beats; with it (commit
+26bad0d) the bench passes, and the packer waits 6,122 cycles at the reader.
 
-Not checked: the packer never reaches the reader in any run, so the wait there
-is not exercised (the longest lead found, four words on the worst-case bins
-with the longest codes first, is covered by the lane's unit bench and does not
-reach it). The gate-level simulation and equivalence of the new netlist, and its
-timing with placement and wires, were not run.
+Tests on commit 26bad0d: ``make model-test`` and ``make unit-test`` pass, and
+the sign-off run ``signoff run signoff/entropy_encoder.toml --only
+lock,design,bench,coverage,mutants -j 2 --out build/signoff_verify`` gives:
+
+==========  ================================================
+item        result
+==========  ================================================
+bench       13 of 13 items pass, the figures of the table
+            above
+coverage    99.38% of lines (1,922 of 1,934), 97.62% of
+            branches (942 of 965)
+mutants     27 of 30 caught (all), 19 of 20 (control)
+==========  ================================================
+
+Of the four survivors, three are the ones listed before this change under other
+numbers (an equal state compare, idle register-file reads, a clock gate held
+open). The new one, mutant 9, resets the symbol writer's held-word count to 4,
+which makes the lane stall with 252 ring words instead of 256 and loses
+nothing. The testbench does not check the ring's size. The lane's unit bench
+now checks that the ring fills to 256 words, and it fails with that change made
+by hand.
+
+Not checked: the packer reaches the reader only in the lane's unit bench with
+the forced count, and in no run of the testbench. The gate-level simulation and
+equivalence of the new netlist, and its timing with placement and wires, were
+not run.

@@ -99,12 +99,12 @@ routed layout).
      - not yet routed
      - not routed
      - die 316.656 x 197.910
-   * - synth-891ef01
+   * - synth-26bad0d
      - Rate change: packing ahead of the grant
      - synthesis (``make synth``), with the bench, coverage and mutants
-     - -165.0 (synthesis, ideal clocks and no wires; -173.0 at commit 77a4655)
+     - -127.5 (synthesis, ideal clocks and no wires; -173.0 at commit 77a4655)
      - 
      - 
      - 
      - 
-     - 26,358 synthesized (25,919 at commit 77a4655)
+     - 26,351 synthesized (25,919 at commit 77a4655)

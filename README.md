@@ -9,7 +9,7 @@ with OpenROAD-flow-scripts and the project's own Tcl hooks.
 The trial synthesis set `LANES` to 3 (17 macros). The RTL is frozen at commit cb95555, and the outline that 52%
 utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Two
 RTL changes came after the freeze: at commit 786339f the table builder's length counts read zero outside their
-index range, because sign-off's `rtl` check failed on the layout of run full-pass-b, and at commit 891ef01 the lanes
+index range, because sign-off's `rtl` check failed on the layout of run full-pass-b, and at commit 26bad0d the lanes
 pack ahead of the grant, for the throughput goal (see Closed and open). The layout runs below are of the RTL
 before the second change.
 
@@ -42,11 +42,11 @@ extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput | 2.99 coefficients a cycle (three lanes) | 3.000 (2.975 before packing ahead) | testbench, workload run, commit 891ef01 |
+| throughput | 2.99 coefficients a cycle (three lanes) | 3.000 (2.975 before packing ahead) | testbench, workload run, commit 26bad0d |
 | table build | 4,000 cycles after the last coefficient | 2,409 | testbench, table_build run |
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.6% of branches | signoff coverage, commit 891ef01 |
-| mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 95% (19 of 20) | signoff mutants, commit 891ef01 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.6% of branches | signoff coverage, commit 26bad0d |
+| mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 95% (19 of 20) | signoff mutants, commit 26bad0d |
 | size | about 50,000 placed cells, 22 macros | 146,155 synthesized, 165,269 routed (standard cells, without fill and taps); 17 macros | full-pass-d |
 | setup at SS, OCV and aging | met | +15.7 ps in `func` at SS, +74.1 ps in `func_unaged` | full-pass-d, signoff slack |
 | hold at SS and FF | met | +0.8 ps in `func` and `shift` at FF (a size unit flop into the size memory) | full-pass-d, signoff slack |
@@ -104,25 +104,26 @@ Closed:
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
 
-- Packing ahead of the grant (commits f579b3a to 891ef01, for the failing throughput goal and the second
+- Packing ahead of the grant (commits f579b3a to 26bad0d, for the failing throughput goal and the second
   review's case R2-1). The workload lost 1,144 cycles on lane 2 because one chunk's bank was not free in time for
   the chunk after an edge tile: build 850, wait for the grant 2,839, hold 1,421 and clear 129 cycles against 4,096.
   The hold also carried 178 cycles of table beats that the specification had counted as 24. A lane now packs its
   head Huffman chunk as soon as its tables are built, writing each packed word back over a symbol word already
   read (`packed_store`), the arbiter drains the stored words at one a cycle, and the bank is cleared once the chunk
   is packed and its table sent. The workload run reads 3.000 coefficients a cycle, edge_dense 2.643 (2.438), and
-  the other runs are unchanged. A lane grows by about 1,160 cells (3.4%, 150,197 synthesized in all). The size
+  the other runs are unchanged. A lane grows by about 1,100 cells (3.2%, 150,016 synthesized in all). The size
   unit's MSB bin select is kept in four flop copies, since its net was over the transition limit on the routed
   layout. Record: `runs/rate_change.rst`.
 
 Open:
 - Size. The block has about three times the planned cells. The five table builders are 40% of them. The trial
-  synthesis therefore set `LANES` to 3. The synthesized count (150,197 after packing ahead) is within the sign-off
+  synthesis therefore set `LANES` to 3. The synthesized count (150,016 after packing ahead) is within the sign-off
   ceiling of 300,000.
 - Mixed layers (second review, case R2-1). Packing ahead does not raise them: each RLE-only chunk must wait for the
   Huffman chunk before it in chunk order, which leaves only its build, table and packing time after its own last
   coefficient, while the RLE-only chunk can take in 4,096 symbols. At one symbol a coefficient with Huffman chunks
-  of 2,000 symbols three lanes carry 2.14 coefficients a cycle (mixed_layer run 2.140, density_mix 2.266), and no
+  of 2,000 symbols three lanes carry 2.14 coefficients a cycle (the testbench's new mixed_layer run reads 2.140 on
+  this RTL, density_mix 2.266), and no
   hold can lift that above 2.67. Such layers keep 2.5 G/s only below about 0.53 symbols a coefficient, as the
   integration notes tell rate control.
 - The power grid departs from the architecture's rule of straps on M8 and M9 only (the specification's section Power
@@ -166,7 +167,7 @@ Open:
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
 - A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
-- Four mutants survive on commit 891ef01. Three of them no legal input reveals (an equal state compare, idle
+- Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle
   register-file reads, a clock gate held open); for each the reason is:
   - Mutant 10 (`lane_output`, `state == TABLE`): the large-table turn is always set in the payload state, so the extra
     state never raises the small take.

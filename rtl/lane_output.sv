@@ -14,7 +14,9 @@ module lane_output (
     input  logic [3:0]   head_limit,
     output logic         chunk_start,
     output logic         chunk_end,
-    output logic         table_finished,
+    output logic         table_reading,
+    output logic         draining,
+    output logic         table_sent,
     output logic         table_large_enable,
     output logic [6:0]   table_large_address,
     output logic         table_small_enable,
@@ -23,6 +25,7 @@ module lane_output (
     input  logic [63:0]  small_data,
     input  logic         word_valid,
     output logic         word_ready,
+    output logic         word_room_next,
     input  logic [127:0] word,
     input  logic [15:0]  word_keep,
     input  logic         word_last,
@@ -83,8 +86,6 @@ module lane_output (
     logic         small_available;
     logic [127:0] large_beat;
     logic [127:0] small_beat;
-    logic         large_finished;
-    logic         small_finished;
 
     assign large_take = (state == TABLE) && room && large_turn && large_available;
     assign small_take = (state == TABLE) && room && !large_turn && small_available;
@@ -101,7 +102,7 @@ module lane_output (
         .read_enable (table_large_enable),
         .read_address(table_large_address),
         .read_data   (large_data),
-        .finished    (large_finished)
+        .finished    ()
     );
 
     table_assembler #(
@@ -116,10 +117,13 @@ module lane_output (
         .read_enable (table_small_enable),
         .read_address(table_small_address),
         .read_data   (small_data),
-        .finished    (small_finished)
+        .finished    ()
     );
 
-    assign table_finished = large_finished && small_finished;
+    // Hold the second pass's look-ups off the banks while the table is read
+    assign table_reading = !rle && ((state == HEADER) || (state == TABLE));
+    assign draining = !rle && (state == PAYLOAD);
+    assign table_sent = !rle && ((state == PAYLOAD) || (state == DRAIN));
 
     // Select the beat to send
     assign word_ready = (state == PAYLOAD) && room;
@@ -217,6 +221,10 @@ module lane_output (
 
     assign room = !spare_valid;
     assign take = beat_valid && beat_ready;
+
+    // Tell the drain whether a word pushed in the next cycle will find room
+    // This assumes a push in this cycle too, which keeps the push out of the drain's read path.
+    assign word_room_next = !spare_valid && (!beat_valid || take);
 
     always_ff @(posedge clk) begin
         if (rst) begin

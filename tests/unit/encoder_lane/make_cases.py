@@ -292,6 +292,20 @@ def main():
     describe("every bin occupied (%dx%d)" % (width, height), out.chunk(worst, out.tile_tag(1, True, True)))
     out.config(12, GEOMETRY_LOQ0, GEOMETRY_LOQ1)
 
+    # Longest codes first, with the packed words four words ahead of the symbol words consumed
+    out.settings(100, 0, 0, 6000)
+    describe("longest codes first, late grant", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+    out.settings(60, 0, 0)
+    describe("longest codes first, slow sink", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+
+    # The packer's view of the words read held to three, so that it waits at the reader before a late grant
+    out.marker("F 3")
+    out.settings(100, 0, 0, 6000)
+    describe("reader held to three words", out.chunk(sparse_coefficients(rng, full, 0.2), out.tile_tag(0)))
+    out.settings(70, 20, 0, 3000)
+    describe("reader held, slow sink", out.chunk(model.early_rare_coefficients(), out.tile_tag(0)))
+    out.marker("F 0")
+
     # Back-to-back full sparse chunks for the rate
     out.settings(100, 0, 0)
     out.marker("M 1")
@@ -320,6 +334,7 @@ def main():
     describe("all zero", out.chunk([0] * full, out.tile_tag(0)))
 
     # Long arbiter wait, so that an RLE-only chunk fills the whole ring
+    out.marker("R 256")
     out.settings(100, 0, 0, 6000)
     describe("sparse, long wait", out.chunk(sparse_coefficients(rng, full, 0.08), out.tile_tag(0)))
     describe("2 symbols a coefficient, long wait", out.chunk(dense_coefficients(rng, full, 1.0), out.tile_tag(0)))

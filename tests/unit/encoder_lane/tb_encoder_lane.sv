@@ -207,6 +207,9 @@ module tb_encoder_lane;
     int grant_delay_max = 0;
     int grant_delay_min = 0;
     int gap_percent = 0;
+    int ring_expected = 0;
+    int read_cap = 0;
+    logic read_capped = 1'b0;
 
     // Measurement state
     logic    measuring = 1'b0;
@@ -381,6 +384,17 @@ module tb_encoder_lane;
                             window_beats.push_back(measure_beats);
                             window_cycles.push_back(measure_last - measure_first + 1);
                         end
+                    end else if (event_kind[event_index] == "F") begin
+                        // Hold the packer's view of the words read to a few, so that it reaches the reader
+                        read_cap = values[0];
+                        if (read_cap != 0) begin
+                            read_capped = 1'b1;
+                            force dut.u_store.words_read = (dut.ring_words_read < 11'(read_cap)) ? dut.ring_words_read : 11'(read_cap);
+                        end else begin
+                            release dut.u_store.words_read;
+                        end
+                    end else if (event_kind[event_index] == "R") begin
+                        ring_expected = values[0];
                     end else if (event_kind[event_index] == "L") begin
                         latency_build = values[0];
                         latency_armed = 1'b1;
@@ -557,6 +571,23 @@ module tb_encoder_lane;
         end
     end
 
+    // Count the cycles in which the packer waits at the reader, and the words that go straight out
+    longint reach_cycles = 0;
+    longint direct_words = 0;
+    longint stored_words = 0;
+
+    always @(posedge clk) begin
+        if (started) begin
+            if (dut.u_store.word_valid && !dut.u_store.direct && dut.u_store.stored >= dut.u_store.words_read) begin
+                reach_cycles++;
+            end
+            if (dut.u_store.word_valid && dut.u_store.word_ready) begin
+                if (dut.u_store.direct) direct_words++;
+                else stored_words++;
+            end
+        end
+    end
+
     // Check that no control output is unknown after reset
     always @(posedge clk) begin
         if (!rst) begin
@@ -647,7 +678,18 @@ module tb_encoder_lane;
         end
         $display("ring: peak %0d words, %0d stall cycles, %0d RLE-only chunks granted before their end",
                  ring_peak, stall_cycles, early_rle);
+        if (ring_expected != 0 && ring_peak != ring_expected) begin
+            $display("ERROR: the ring filled to %0d words, not %0d, before the lane stalled", ring_peak, ring_expected);
+            errors++;
+        end
         $display("histogram: peak queue %0d of 4 entries", queue_peak);
+        $display("packer: %0d words stored ahead of the grant, %0d sent straight, %0d cycles waiting at the reader",
+                 stored_words, direct_words, reach_cycles);
+        if (read_capped && reach_cycles == 0) begin
+            $display("ERROR: the packer never waited at the reader");
+            errors++;
+        end
+
         if (queue_peak > 4) begin
             $display("ERROR: histogram queue overflowed");
             errors++;

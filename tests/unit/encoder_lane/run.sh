@@ -42,8 +42,8 @@ echo "encoder_lane: running"
 grep -q "^PASS" "$build/run.log"
 
 # Repeat small tiles in four states, where unknown outputs show
-echo "encoder_lane: four-state run with Icarus"
-python3 "$here/make_cases.py" "$build/cases_short" --seed "$seed" --short > "$build/cases_short.log"
+# Seed 12 also runs, since its cases made Icarus 13 loop without advancing time
+# on a bench construct that Verilator runs clean.
 iverilog -g2012 -o "$build/tb_encoder_lane.vvp" -s tb_encoder_lane \
     "$here/models/ICGx2_ASAP7_75t_L.v" \
     "$here/models/fakeram_256x128.v" \
@@ -65,5 +65,10 @@ iverilog -g2012 -o "$build/tb_encoder_lane.vvp" -s tb_encoder_lane \
     "$root/rtl/lane_output.sv" \
     "$root/rtl/encoder_lane.sv" \
     "$here/tb_encoder_lane.sv" > "$build/iverilog.log" 2>&1 || { grep -v sorry "$build/iverilog.log" | tail -n 20; exit 1; }
-vvp -n "$build/tb_encoder_lane.vvp" +cases="$build/cases_short" | tee "$build/run_four_state.log" | grep -E "ERROR|PASS|FAIL"
-grep -q "^PASS" "$build/run_four_state.log"
+for short_seed in $(echo "$seed 12" | tr ' ' '\n' | sort -un); do
+    echo "encoder_lane: four-state run with Icarus (seed $short_seed)"
+    python3 "$here/make_cases.py" "$build/cases_short_$short_seed" --seed "$short_seed" --short > "$build/cases_short.log"
+    timeout 600 vvp -n "$build/tb_encoder_lane.vvp" +cases="$build/cases_short_$short_seed" \
+        | tee "$build/run_four_state_$short_seed.log" | grep -E "ERROR|PASS|FAIL" || true
+    grep -q "^PASS" "$build/run_four_state_$short_seed.log"
+done

@@ -293,6 +293,9 @@ module tb_encoder_lane;
         if (started) begin
             int index;
             logic events_done;
+            // Declared here, not in the loop below: Icarus 13 jumps back into a loop
+            // body that declares its own variable after a break, without advancing time.
+            logic [31:0] values [4];
 
             index = beat_index;
             if (coef_tvalid && coef_tready) begin
@@ -321,7 +324,6 @@ module tb_encoder_lane;
                 // Apply the events placed before this beat
                 events_done = 1'b1;
                 while (event_index < event_beat.size() && event_beat[event_index] <= index) begin
-                    logic [31:0] values [4];
                     values = '{event_first[event_index], event_second[event_index], event_third[event_index],
                                event_fourth[event_index]};
                     if (event_kind[event_index] == "X") begin

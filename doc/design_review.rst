@@ -5,8 +5,13 @@ The architecture of the block was reviewed before design work started. Each
 case below was worked step by step through the plan, with its budgets
 recomputed, and shows a fault. The plan was then fixed, and the fixes are part
 of the Residual entropy encoder specification. Findings DR-1 to DR-13 come from
-the first review and R2-1 to R2-6 from a second reading of the plan. The
-covering runs are runs of the testbench unless a flow step is named.
+the first review, R2-1 to R2-6 from a second reading of the plan, and R3-1 to
+R3-3 from a review of the change that packs Huffman chunks ahead of their grant,
+made after RTL freeze. That review took the requirements and the change's
+plan, worked port contention, the ring's wrap, resets, enable changes,
+backpressure and chunk sizes through the plan and the RTL, and showed each
+fault below by simulation. The covering runs are runs of the testbench unless
+a unit bench or a flow step is named.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +157,7 @@ covering runs are runs of the testbench unless a flow step is named.
        its own last coefficient, and meanwhile takes in only 4,096 symbols.
        The rate is :math:`2N / (N - 2048/d + \Lambda/2)`, 2.14 coefficients
        a cycle at one symbol a coefficient and never above 2.67. Such a layer keeps
-       2.5 G/s only below about 0.53 symbols a coefficient, as the
+       2.5 G/s only below about 0.52 symbols a coefficient, as the
        integration notes tell rate control. Open above that.
      - density (density_mix), mixed_layer
    * - R2-2
@@ -193,6 +198,38 @@ covering runs are runs of the testbench unless a flow step is named.
      - The codable range is -8,192 to 8,192. The run-length coder saturates
        other values and ``SATURATED_COEFFICIENTS`` counts them.
      - framing
+
+   * - R3-1
+     - The packer takes its word on the port's grant alone, while it asks
+       for the port only below the reader. A chunk whose longest codes come
+       first (code-length limit 9 to 12) and that waits about 250 cycles or
+       more for its grant reaches the reader, and its words are counted as
+       stored but never written. The drain then sends the chunk's own symbol
+       words as payload, with the right beat count and size.
+     - corrupts the payload without error
+     - The packer's word is taken only when its ring write is granted, and the
+       packer waits at the reader as specified.
+     - lane unit bench, cases that hold the count of words read at three (fail
+       without the fix); packed_reader
+   * - R3-2
+     - A chunk granted before it is packed stops packing while its table is
+       read. The bank-free deadline left this pause out, so a 2,048-symbol
+       chunk with a long build ahead of an edge tile stalls its lane by 91
+       cycles where the formula promised none.
+     - costs rate where none was stated
+     - The deadline counts the table time once whether the grant comes early
+       or late: :math:`B + \max(S + 6, W) + 1 + T + 128 \le N_{next}`.
+     - early_grant
+   * - R3-3
+     - The mixed-layer formula gives 2.80 coefficients a cycle at 0.53 symbols
+       a coefficient, and the layer was said to keep 2.78 up to there. A
+       steady mix of 48 tiles at that density reads 2.767.
+     - states a rate the RTL does not reach
+     - The specification marks the figure as the formula's and gives about
+       0.52 as the density up to which 2.5 G/s holds. No run of the testbench
+       measures a mix at that density; mixed_layer measures it at one symbol
+       a coefficient.
+     - none (mixed_layer at *d* = 1 only)
 
 Later work that changes the architecture gets the same review before it is
 built, and its findings are added to this table.

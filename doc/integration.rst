@@ -66,7 +66,7 @@ runs, with one more for each magnitude code of 64 or more and for each run of
 * A layer of RLE-only chunks keeps the rate up to 0.78 symbols a coefficient.
 * A layer that mixes RLE-only chunks with Huffman chunks is limited by chunk
   order. With Huffman chunks of 2,000 symbols it keeps the rate only while its
-  RLE-only chunks stay below about 0.53 symbols a coefficient, and at one
+  RLE-only chunks stay below about 0.52 symbols a coefficient, and at one
   symbol a coefficient it falls to about 1.9 G coefficients/s on three lanes.
   Avoid such layers or keep their dense chunks sparse.
 

@@ -359,12 +359,12 @@ output once the stored words have been sent. No word is lost, and the payload
 is the same. The second pass reads up to two words ahead of the symbol it
 codes, and a code reaches the packer a few cycles after its symbol, so the
 packer waits only where the packed stream leads the symbol words consumed by
-more than those words and the codes in flight. A length-limited code of at
-most 2,048 symbols leaves little room for that. The reference model's worst-case bins, with the coefficients of
-the longest codes first, lead by four words, and neither that chunk in the
-lane's unit bench nor any run of the testbench makes the packer wait. The wait
-is kept because no bound on the lead is proved, and the lane's unit bench
-exercises it by holding the packer's count of words read at three.
+more than those words and the codes in flight. The reference model's
+worst-case bins at a code-length limit of 12, with the coefficients of the
+longest codes first, reach the reader when the chunk waits some hundreds of
+cycles for its grant (design review, R3-1), and a lead of three words already
+does. No bound on the lead is proved, so the wait must stay. The lane's unit
+bench exercises it by holding the packer's count of words read at three.
 
 Symbol buffer port
 ~~~~~~~~~~~~~~~~~~
@@ -451,10 +451,13 @@ chunk followed by a chunk of :math:`N_{next}` coefficients
 
 .. math::
 
-   B + \max\left(S + 6,\ W + 1 + T\right) + 128 \le N_{next}
+   B + \max\left(S + 6,\ W\right) + 1 + T + 128 \le N_{next}
 
-where *W* is the wait for the grant after the tables are built. The grant
-wait and the payload's hold count only where they exceed the packing, and the
+where *W* is the wait for the grant after the tables are built. The table
+time counts whether the grant comes before or after the packing ends, because
+a chunk granted early stops packing while its table is read (design review,
+R3-2). The grant wait and the payload's hold count only where they exceed the
+packing, and the
 chunk's ring words, which are held until its last beat, count against the ring
 and not against the deadline. When the sum is larger, the lane holds
 ``tready`` low for the difference. This costs rate but loses nothing. Note
@@ -472,11 +475,12 @@ tables are ready together. The last lane in the rotation waits for the other
 
 .. math::
 
-   B + \max\left(S + 6,\ (L - 1)(1 + T + P + g) + 1 + T\right) + 128 \le N
+   B + \max\left(S + 6,\ (L - 1)(1 + T + P + g)\right) + 1 + T + 128 \le N
 
-With *P* at most 192 (12 bits a symbol) the second term is at most 1,316
-cycles for four lanes. A full tile therefore meets the bound for every Huffman
-chunk, since *B* is at most 4,000 and *S* at most 2,048. Once the lanes have drifted apart, *W* is small, and the limit is the
+With *P* at most 192 (12 bits a symbol) the second term of the maximum is at
+most 1,137 cycles for four lanes. A full tile therefore meets the bound for
+every Huffman chunk, since *B* is at most 4,000 and *S* at most 2,048, which
+gives at most 6,361 cycles. Once the lanes have drifted apart, *W* is small, and the limit is the
 arbiter itself, which must carry *L* chunks in the time one lane takes for one:
 
 .. math::
@@ -543,7 +547,10 @@ and *d* = 1, :math:`\Lambda` = 3,047 and :math:`R_M` = 2.14 coefficients a cycle
 already waiting when the tables are built. Even with :math:`\Lambda` = 0 the
 bound is :math:`2N / (N - 2048 / d)` = 2.67 at *d* = 1, so a mixed layer at one
 symbol a coefficient stays below 2.78 whatever the Huffman chunks cost. With
-:math:`\Lambda` = 3,047 the layer keeps 2.78 up to *d* = 0.53.
+:math:`\Lambda` = 3,047 the formula keeps 2.78 up to *d* = 0.53. It is
+about 1% optimistic there: a steady mix of 48 tiles at *d* = 0.53 read 2.767
+coefficients a cycle in the design review's own simulation (R3-3), so such a
+layer keeps 2.5 G/s only below about 0.52.
 
 =============================  ================  ===================
 layer                          coefficients a    G coefficients/s
@@ -554,7 +561,7 @@ RLE-only, *d* = 0.5            3.00              2.70
 RLE-only, *d* = 0.78           2.78              2.50
 RLE-only, *d* = 1              2.00              1.80
 RLE-only, *d* = 2              1.33              1.20
-mixed, *d* = 0.53 and 2,000    2.80              2.52
+mixed, *d* = 0.53 and 2,000    2.80 (formula)    2.52
 mixed, *d* = 1 and 2,000       2.14              1.92
 =============================  ================  ===================
 

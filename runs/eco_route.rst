@@ -233,6 +233,38 @@ still take about an hour and tens of GB on 10 threads. This is an estimate from
 the two small blocks and was not measured, and the error above would stop it
 first. The buffers therefore stay off in ``eco.mk``.
 
+Full-size trial
+---------------
+
+The repaired stage then ran once on run full-pass-d's timing-ECO database
+(``5_4_eco.odb`` and ``5_4_eco.spef`` of that run, commit c6c0100,
+``ECO_SLEW_BUFFERS=1``, 8 threads, with a global route and other runs on the
+machine). It split the same three nets as before and sent six nets to the
+router::
+
+    eco_slew: 3 data nets over 76.0 ps on the extracted wires, test_mode free
+    eco_slew: g_lane\[1\].g_used.u_lane/u_histogram/net71352: BUFx5_ASAP7_75t_SL eco_slew_buf_1 takes 19 of 39 loads at 95.514 149.587
+    eco_slew: guides of 165737 routed nets cleared
+    eco_slew: 6 nets without wires go to the detailed router
+    eco_slew: non-default rules taken off 18 routed nets
+
+Pin access took 30 min 44 s. The first pass then read::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:52, memory = 29816.96 (MB).
+    [ERROR DRT-1231] Pin g_lane\[2\].g_used.u_lane/u_input/row\[1\]$_SDFFE_PP0P_/SE does not have access point
+    Completing 20% with 0 violations.
+    elapsed time = 00:09:10, memory = 39125.77 (MB).
+
+At 20% the router held 41.8 GB with 24 GB of the machine in swap, and the
+other runs had stopped advancing, so the trial was stopped there. It gives two
+results. The ECO's detailed route takes the memory of the flow's own first pass
+(39.1 GB at 20% here, 33.6 GB in run full-pass-d's full route), so it cannot
+run beside anything else on a 48 GB machine. And the router reports the same
+DRT-1231 that it gave on the 9,059-instance block when routing that block's
+routed database a second time. Whether the route would have ended routed was
+not seen.
+
 Not checked
 -----------
 

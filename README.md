@@ -124,7 +124,7 @@ Open:
   coefficient, while the RLE-only chunk can take in 4,096 symbols. At one symbol a coefficient with Huffman chunks
   of 2,000 symbols three lanes carry 2.14 coefficients a cycle (the testbench's new mixed_layer run reads 2.140 on
   this RTL, density_mix 2.266), and no
-  hold can lift that above 2.67. Such layers keep 2.5 G/s only below about 0.53 symbols a coefficient, as the
+  hold can lift that above 2.67. Such layers keep 2.5 G/s only below about 0.52 symbols a coefficient, as the
   integration notes tell rate control.
 - The power grid departs from the architecture's rule of straps on M8 and M9 only (the specification's section Power
   grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over

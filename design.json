@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=backpressure",
       "+test=size_field",
-      "+test=edge_tiles"
+      "+test=edge_tiles",
+      "+test=packing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -210,7 +210,7 @@ a unit bench or a flow step is named.
      - The packer's word is taken only when its ring write is granted, and the
        packer waits at the reader as specified.
      - lane unit bench, cases that hold the count of words read at three (fail
-       without the fix); packed_reader
+       without the fix); packing (packing_in_step, which fails without the fix)
    * - R3-2
      - A chunk granted before it is packed stops packing while its table is
        read. The bank-free deadline left this pause out, so a 2,048-symbol
@@ -219,7 +219,8 @@ a unit bench or a flow step is named.
      - costs rate where none was stated
      - The deadline counts the table time once whether the grant comes early
        or late: :math:`B + \max(S + 6, W) + 1 + T + 128 \le N_{next}`.
-     - early_grant
+     - packing (packing_edge prints the lane's stall, 89 cycles, beside the
+       deadline, 94)
    * - R3-3
      - The mixed-layer formula gives 2.80 coefficients a cycle at 0.53 symbols
        a coefficient, and the layer was said to keep 2.78 up to there. A

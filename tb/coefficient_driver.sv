@@ -39,6 +39,11 @@ module coefficient_driver #(
     longint      last_accept_cycle;
     bit          finished;
 
+    // cycles of each chunk, by its index in the case
+    longint      chunk_last_cycle [MOST_CHUNKS];
+    longint      chunk_first_stalls [MOST_CHUNKS];
+    longint      chunk_last_stalls [MOST_CHUNKS];
+
     real         drive_delay;
     bit          fire;
     bit          waiting;
@@ -118,6 +123,7 @@ module coefficient_driver #(
             first_accept_cycle = cycle;
         last_accept_cycle = cycle;
         if (beat == 0) begin
+            chunk_first_stalls[own_chunks[position]] = stall_cycles;
             chunks_started++;
             next_index = position + 1 < own_count ? own_chunks[position + 1] : 1 << 30;
         end
@@ -129,6 +135,8 @@ module coefficient_driver #(
         end
         beat++;
         if (beat == int'(chunk[87:72])) begin
+            chunk_last_cycle[own_chunks[position]] = cycle;
+            chunk_last_stalls[own_chunks[position]] = stall_cycles;
             beat = 0;
             position++;
             finished = position >= own_count;

@@ -32,6 +32,14 @@ module entropy_encoder_tb;
 
     localparam int CLEAR_CYCLES = 128;
 
+    // Lane and arbiter cycles of the specification's budgets
+    localparam int TABLE_CYCLES = 178;
+    localparam int PACK_LATENCY = 6;
+    localparam int ARBITER_GAP = 8;
+
+    // Table build time that the specification gives for Huffman chunks of about 2,000 symbols
+    localparam int MIXED_BUILD = 860;
+
     // 2.5 G coefficients/s at 900 MHz
     localparam real REQUIRED_RATE = 2.78;
 
@@ -393,6 +401,32 @@ module entropy_encoder_tb;
     longint      progress_mark;
     longint      max_cycles;
     longint      saturated_history [256];
+
+    // Cycles of each chunk at its lane's input, copied from the drivers
+    longint      chunk_last_cycle [1024];
+    longint      chunk_first_stalls [1024];
+    longint      chunk_last_stalls [1024];
+    int          lanes_collected;
+    event        collect_request;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_collect
+        always @(collect_request) begin
+            for (int index = 0; index < chunk_count; index++) begin
+                if (int'(chunk_table[index][35:32]) == lane) begin
+                    chunk_last_cycle[index] = g_lane[lane].u_driver.chunk_last_cycle[index];
+                    chunk_first_stalls[index] = g_lane[lane].u_driver.chunk_first_stalls[index];
+                    chunk_last_stalls[index] = g_lane[lane].u_driver.chunk_last_stalls[index];
+                end
+            end
+            lanes_collected++;
+        end
+    end
+
+    task automatic collect_cycles();
+        lanes_collected = 0;
+        -> collect_request;
+        wait (lanes_collected == LANES);
+    endtask
 
     initial begin
         case_active = 1'b0;
@@ -874,7 +908,14 @@ module entropy_encoder_tb;
         longint start_cycle;
         longint end_cycle;
         longint coefficients;
-        real    arbiter_cycles;
+        longint rle_coefficients;
+        longint rle_symbols;
+        int     huffman_chunks;
+        longint huffman_symbols;
+        real    tile;
+        real    density;
+        real    mean_symbols;
+        real    latency;
         real    rate;
         real    formula;
 
@@ -893,18 +934,18 @@ module entropy_encoder_tb;
         finish_case();
         report_rate("");
 
-        // Add up the arbiter holds that the specification gives for the measured chunks
-        // An RLE-only chunk waits with 4,096 symbols coded, so it holds the arbiter for the rest of its coefficients.
+        // Put the measured chunks into the specification's mixed-layer rate
         coefficients = 0;
-        arbiter_cycles = 0.0;
+        rle_coefficients = 0;
+        rle_symbols = 0;
+        huffman_chunks = 0;
+        huffman_symbols = 0;
         for (int index = MIXED_FIRST; index <= MIXED_LAST; index++) begin
             logic [127:0] chunk;
             logic [147:0] header;
             logic [147:0] last_beat;
             int           beats;
             int           count;
-            int           symbols;
-            real          rest;
             chunk = u_scoreboard.lane_chunks[index];
             beats = int'(chunk[63:48]);
             header = u_scoreboard.lane_beats[int'(chunk[87:64])];
@@ -912,23 +953,28 @@ module entropy_encoder_tb;
             count = int'(chunk_table[index][87:72]);
             coefficients += count;
             if (chunk[89:88] == 2'd1) begin
-                symbols = 16 * (beats - 2) + $countones(last_beat[143:128]);
-                rest = real'(count) - 4096.0 * real'(count) / real'(symbols);
-                arbiter_cycles += 1.0 + (rest > real'(beats - 1) ? rest : real'(beats - 1));
+                rle_coefficients += count;
+                rle_symbols += 16 * (beats - 2) + $countones(last_beat[143:128]);
             end else begin
-                symbols = int'(header[55:40]);
-                arbiter_cycles += 25.0 + real'(symbols);
+                huffman_chunks++;
+                huffman_symbols += int'(header[55:40]);
             end
         end
-        formula = real'(coefficients) / arbiter_cycles;
-        if (formula > real'(LANES))
-            formula = real'(LANES);
+        tile = real'(coefficients) / real'(MIXED_LAST - MIXED_FIRST + 1);
+        density = real'(rle_symbols) / real'(rle_coefficients);
+        mean_symbols = real'(huffman_symbols) / real'(huffman_chunks);
+        latency = real'(MIXED_BUILD + 1 + TABLE_CYCLES + ARBITER_GAP) + mean_symbols;
+        formula = 2.0 * tile / (tile - 2048.0 / density + latency / 2.0);
+        if (formula > 3.0)
+            formula = 3.0;
 
         rate = real'(coefficients) / real'(end_cycle - start_cycle);
         $display("case mixed_layer: %0.3f coefficients a cycle over chunks %0d to %0d, %0d coefficients in %0d cycles",
                  rate, MIXED_FIRST, MIXED_LAST, coefficients, end_cycle - start_cycle);
-        $display("case mixed_layer: the specification's arbiter holds 1 + max(N - 4096 / d, S / 16) and 25 + S give %0.3f, the 8K60 target is %0.2f",
+        $display("case mixed_layer: the specification's R_M(d) = min(3, 2N / (N - 2048 / d + Lambda / 2)) gives %0.3f, the 8K60 target is %0.2f",
                  formula, REQUIRED_RATE);
+        $display("case mixed_layer: N %0.0f (tiles), d %0.3f (RLE-only chunks), Lambda = B + 1 + T + S_H + g = %0.0f with B %0d (the specification's build time for such chunks), T %0d, S_H %0.1f (Huffman headers), g %0d",
+                 tile, density, latency, MIXED_BUILD, TABLE_CYCLES, mean_symbols, ARBITER_GAP);
         if (rate < REQUIRED_RATE)
             $display("case mixed_layer: %0.3f coefficients a cycle below the target", REQUIRED_RATE - rate);
         $display("FIGURE mixed_layer_coefficients_per_cycle %0.3f", rate);
@@ -1259,6 +1305,116 @@ module entropy_encoder_tb;
         play_case("edge_enables");
     endtask
 
+    // Packing ahead of the grant: packers held at the reader before a late grant, and a grant ahead of the packing (R3-1, R3-2)
+    task automatic run_packing();
+        $display("packing: chunks with their longest codes first on every lane, lanes fed in step, limit 12");
+        play_case("packing_in_step");
+        report_rate("");
+        collect_cycles();
+        report_packing();
+
+        $display("packing: lane 0 alone, a chunk of 2,048 symbols granted before it is packed, then an edge tile");
+        play_case("packing_edge");
+        collect_cycles();
+        report_bank_free(0);
+    endtask
+
+    // Input chunk of a lane chunk, by its tag
+    function automatic int input_index(input int lane_chunk);
+        for (int index = 0; index < chunk_count; index++)
+            if (chunk_table[index][31:0] == u_scoreboard.lane_chunks[lane_chunk][31:0])
+                return index;
+        return -1;
+    endfunction
+
+    // Next input chunk on the same lane
+    function automatic int next_on_lane(input int index);
+        for (int later = index + 1; later < chunk_count; later++)
+            if (chunk_table[later][35:32] == chunk_table[index][35:32])
+                return later;
+        return -1;
+    endfunction
+
+    // Show how the payload words of each Huffman chunk left after the table
+    // Stored words leave at one a cycle, with a cycle's gap where a packed write takes the port. Words that
+    // the packer finishes after its grant leave one every few cycles, so a longer gap ends the stored words.
+    task automatic report_packing();
+        int waiting;
+        waiting = 0;
+        for (int lane_chunk = 0; lane_chunk < int'(summary[1]); lane_chunk++) begin
+            logic [127:0] chunk;
+            int           index;
+            int           base;
+            int           words;
+            int           stored;
+            longint       first;
+            longint       last;
+            chunk = u_scoreboard.lane_chunks[lane_chunk];
+            index = input_index(lane_chunk);
+            if (chunk[89:88] != 2'd0 || index < 0)
+                continue;
+            base = int'(chunk[87:64]) + 25;
+            words = int'(chunk[63:48]) - 25;
+            stored = 1;
+            while (stored < words && u_scoreboard.beat_cycles[base + stored] - u_scoreboard.beat_cycles[base + stored - 1] <= 2)
+                stored++;
+            first = u_scoreboard.beat_cycles[base];
+            last = u_scoreboard.beat_cycles[base + words - 1];
+            $display("case %s: lane %0d chunk %0d: header %0d cycles after its last coefficient, %0d of %0d payload words at one a cycle from cycle %0d, the other %0d over %0d cycles",
+                     case_name, chunk_table[index][35:32], lane_chunk, u_scoreboard.header_cycles[lane_chunk] - chunk_last_cycle[index],
+                     stored, words, first, words - stored, last - u_scoreboard.beat_cycles[base + stored - 1]);
+            if (lane_chunk >= 1 && lane_chunk < LANES && stored < words)
+                waiting++;
+        end
+
+        // Lanes 1 and 2 must have stopped at the reader with words stored, else the case no longer covers the wait
+        if (waiting < LANES - 1)
+            fail($sformatf("case %s: only %0d of the first chunks of lanes 1 to %0d kept their packer stopped at the reader until the grant, so the case misses the wait",
+                           case_name, waiting, LANES - 1));
+        else
+            $display("case %s: the first chunks of lanes 1 to %0d waited for their grant with the packer stopped at the reader",
+                     case_name, LANES - 1);
+    endtask
+
+    // Bank-free time of a Huffman chunk against the chunk behind it on its lane, and the stall before the one after
+    // The arbiter is idle when the chunk is built, so W is 0, and the cycles from the last coefficient to the
+    // header, which are B and a few cycles of arbitration, stand for B.
+    task automatic report_bank_free(input int lane_chunk);
+        int     index;
+        int     next;
+        int     after;
+        int     symbols;
+        int     next_count;
+        longint build;
+        longint pack;
+        longint past_packing;
+        longint table_counted;
+        index = input_index(lane_chunk);
+        next = index < 0 ? -1 : next_on_lane(index);
+        after = next < 0 ? -1 : next_on_lane(next);
+        if (after < 0) begin
+            fail($sformatf("case %s: no chunk after next on the lane of lane chunk %0d", case_name, lane_chunk));
+            return;
+        end
+        symbols = int'(u_scoreboard.lane_beats[int'(u_scoreboard.lane_chunks[lane_chunk][87:64])][55:40]);
+        next_count = int'(chunk_table[next][87:72]);
+        build = u_scoreboard.header_cycles[lane_chunk] - chunk_last_cycle[index];
+        pack = symbols + PACK_LATENCY;
+        past_packing = build + (pack > 1 + TABLE_CYCLES ? pack : 1 + TABLE_CYCLES) + CLEAR_CYCLES;
+        table_counted = build + pack + 1 + TABLE_CYCLES + CLEAR_CYCLES;
+        $display("case %s: lane %0d chunk %0d: %0d symbols, header %0d cycles after its last coefficient (B, W = 0), next chunk %0d coefficients",
+                 case_name, chunk_table[index][35:32], lane_chunk, symbols, build, next_count);
+        $display("case %s: bank free by B + max(S + 6, W + 1 + T) + 128, the table counted only past the packing: %0d cycles, a stall of %0d",
+                 case_name, past_packing, past_packing > next_count ? past_packing - next_count : 0);
+        $display("case %s: bank free by B + max(S + 6, W) + 1 + T + 128, the table always counted (Bank-free deadline): %0d cycles, a stall of %0d",
+                 case_name, table_counted, table_counted > next_count ? table_counted - next_count : 0);
+        $display("case %s: lane %0d held tready low for %0d cycles from the chunk's last coefficient to the last of chunk %0d: %0d before and %0d in chunk %0d, %0d before and %0d in chunk %0d (%0d in the case)",
+                 case_name, chunk_table[index][35:32], chunk_last_stalls[after] - chunk_last_stalls[index], after,
+                 chunk_first_stalls[next] - chunk_last_stalls[index], chunk_last_stalls[next] - chunk_first_stalls[next], next,
+                 chunk_first_stalls[after] - chunk_last_stalls[next], chunk_last_stalls[after] - chunk_first_stalls[after], after,
+                 lane_stalls[chunk_table[index][35:32]]);
+    endtask
+
     // Play one case named by +case=NAME, for debugging
     task automatic run_one_case();
         string name;
@@ -1290,6 +1446,7 @@ module entropy_encoder_tb;
             "backpressure": run_backpressure();
             "size_field": run_size_field();
             "edge_tiles": run_edge_tiles();
+            "packing": run_packing();
             "case": run_one_case();
             default: fail({"unknown test ", test});
         endcase

@@ -37,6 +37,10 @@ module payload_scoreboard (
     longint       last_beat_cycle;
     longint       first_header_cycle;
 
+    // cycles of the lane chunks' headers and beats, by their place in the expected tables
+    longint       header_cycles [MOST_CHUNKS];
+    longint       beat_cycles [MOST_BEATS];
+
     // payload ready pattern
     int           ready_percent;
     int           stall_permille;
@@ -198,6 +202,7 @@ module payload_scoreboard (
                 return;
             end
             chunk_index = lane_received;
+            header_cycles[chunk_index] = header_valid_cycle;
         end
         in_chunk = 1'b1;
         if (first_header_cycle < 0)
@@ -224,6 +229,8 @@ module payload_scoreboard (
         if (!in_chunk)
             return;
         expected = expected_beat();
+        if (!in_field)
+            beat_cycles[int'(lane_chunks[chunk_index][87:64]) + beat] = cycle;
         what = in_field ? $sformatf("size field %0d (tag %h)", chunk_index, shifted(field_chunks[chunk_index][31:0]))
                         : $sformatf("lane chunk %0d (tag %h)", chunk_index, shifted(lane_chunks[chunk_index][31:0]));
         if (tdata != expected[127:0] || tkeep != expected[143:128] || tlast != expected[144]) begin

@@ -820,12 +820,45 @@ def edge_tiles(rng):
     finish(case)
 
 
+def partial_table_chunk(kept):
+    # the worst-case chunk with only its first kept long codes, the rest of them code 64
+    # Fewer occupied bins give a build time that puts the chunk's bank-free time just past a 4,096-coefficient tile.
+    values = model.worst_case_table_coefficients()
+    long_codes = [high * 128 + (high + 64) % 128 for high in range(128)]
+    replaced = {model.coefficient_value(code) for code in long_codes[kept:]}
+    return [model.coefficient_value(64) if value in replaced else value for value in values]
+
+
+def packing(rng):
+    run = Run()
+
+    # the longest codes first on every lane, lanes fed in step, so that lanes 1 and 2 reach the reader before their grant
+    case = Case(run, "packing_in_step", loq0=geometry(6, 1, 128, 64))
+    early = model.early_rare_coefficients()
+    case.layer(lambda count: list(early), 0, 0, 0)
+    finish(case)
+    print("    packed lead %d words of the model's measure, %d symbols" % (
+        model.packed_lead(early, 12), symbol_count(early)))
+
+    # lane 0 alone: a chunk granted before it is packed, then an edge tile of 4,096 coefficients
+    case = Case(run, "packing_edge", loq1=geometry(2, 2, 64, 64), enables=0x1)
+    tiles = [partial_table_chunk(64)] + [None] * 3
+    case.layer(lambda count: tiles[len(case.chunks)] or sparse(rng, count), 0, 1, 0)
+    finish(case)
+    values = case.chunks[0].values
+    symbols = model.coefficient_symbols(values)[0]
+    print("    first chunk: %d symbols, %d occupied bins, then %d coefficients on lane %d" % (
+        len(symbols), len(set(symbols)), tile_size(case.chunks[1]), case.chunks[1].lane))
+
+
 def main():
-    if CASES.exists():
-        shutil.rmtree(CASES)
-    CASES.mkdir(parents=True)
+    # Remove the testbench's own case folders only; other test inputs share tests/cases
+    CASES.mkdir(parents=True, exist_ok=True)
+    for folder in CASES.iterdir():
+        if (folder / "case.hex").exists():
+            shutil.rmtree(folder)
     for generate in (workload, table_build, dense_in_step, density, mixed_layer, resets, registers, framing,
-                     backpressure, size_field, edge_tiles):
+                     backpressure, size_field, edge_tiles, packing):
         print(generate.__name__)
         generate(random.Random(generate.__name__))
     total = sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file())

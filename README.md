@@ -100,6 +100,11 @@ Closed:
   on the platform's clock wire estimate, output port buffers at their ports and design repair before global routing,
   and threshold-voltage swaps for transition in the ECO. DRC passes (M5.W.3 is gone), sign-off's clock pin slew at TT
   passes, and data transition fell from 342 pins over 80 ps to 24; setup, hold, LVS, `rtl`, `ir` and the rest pass.
+- The lane unit bench's four-state Icarus run, which stopped advancing on some seeds: the bench declared a variable
+  inside a loop left by `break`, and Icarus 13 jumped back into the loop body without advancing time (a 20-line
+  reproduction runs clean in Verilator). The declaration moved out of the loop, and the four-state run takes seed
+  12, which hung before, under a time-out.
+- Hand-off views (`make handoff`, `runs/handoff_trial.rst`) and the integration notes as a placement guide.
 - The project's own checks: clock tree by corner and mode (`flow/checks/clock_check.tcl`), Vt mix and utilization
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
@@ -150,23 +155,34 @@ Open:
   worst 87.46 ps, on two nets whose drivers are already SLVT: a lane 1 histogram net (14 pins) and a size unit net of
   32 pins on one BUFx6f (10 pins). The global-route preparation (commit bc9cb30) mended the kinds traced on run
   full-pass-c (output ports judged at their drivers, nets held constant by `test_mode`'s case analysis or by tie
-  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. The transition
-  ECO stage (commit 787f652) split the three nets over 76 ps (31 to 39 loads each) with buffers, but the detailed
-  router, asked to route only the six new and split nets, counted 1,921,646 violations from 30% of its first pass
-  on, as run full-pass-b's full ECO route had, and was stopped; the stage's buffers are off (`ECO_SLEW_BUFFERS`).
-  The global-route preparation now repairs with a fanout limit of 28 (commit 8512b22, run full-pass-e).
+  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. Nets of more
+  than 28 loads are now split in the placement repair (`flow/scripts/place_fanout.tcl`): on run full-pass-f it
+  repaired 194 fanout violations with 492 buffers, and setup after placement ended at +0.306 ps as run full-pass-d's
+  did (+0.261 ps); the global-route preparation then found 6 (195 on run full-pass-e, where the limit applied only
+  there). Run full-pass-f is not yet routed (`runs/full_pass_f.rst`).
 - Hold at FF is met by 0.8 ps only on run full-pass-d, in `func` and `shift` alike: a size unit flop into the size
   memory's input. The ECO swapped for hold only below zero; it now swaps below its 5 ps margin (commit fd8fad4),
   which on run full-pass-d's routed database took hold from +0.77 to +3.55 ps on the flow's extraction with 14
   swaps (one endpoint left under 5 ps). That database did not go on to the final stage and sign-off.
 - The timing ECO mends setup and hold only by threshold-voltage swaps on the routed wires. On run full-pass-c they
   took hold from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to
-  +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. A repair that adds cells needs a
-  detailed route that keeps the untouched wires, which the flow's router does not do (runs full-pass-b and
-  full-pass-d), so that repair is off (`ECO_REROUTE`, `ECO_SLEW_BUFFERS`).
+  +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. The 1.9 million router
+  violations of the ECOs that add cells (runs full-pass-b and full-pass-d) came from the stage's own extraction
+  ahead of its detailed route, which rewrites every wire in a form that the router misreads; the transition ECO
+  now reads the timing ECO's SPEF instead, and on ORFS's `gcd` it adds and routes a buffer with zero violations
+  and every other wire unchanged (commit c6c0100, `runs/eco_route.rst`). Its full-size trial on run full-pass-d's
+  database took 39.1 GB at 20% of the first pass and reported `DRT-1231` (a scan flop pin without an access
+  point), which the router also gives on a 9,059-instance block routed a second time with nothing changed, so the
+  buffers stay off (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
-- A four-state Icarus run of the lane stops advancing at about cycle 2,535 on some cases, which Verilator runs clean.
+- Shift-mode timing. With `scan_en` held at 1 by case analysis, OpenSTA disables clock arcs of all nine integrated
+  clock gates, so on run full-pass-d's final layout the `shift` mode has 28,989 unconstrained endpoints against 3 in
+  `func`, and the scan paths behind the histogram banks' gated clocks are not timed there. Sign-off's shift timing
+  passes without them; the scan shift simulation of the final netlist passes. Listed in `signoff/pending`; the
+  constraints are not yet changed.
+- The design review of the packing change (R3-1 to R3-3): R3-1 is fixed in the RTL; R3-2 and R3-3 are fixed in the
+  specification, and no run of the testbench measures a mixed layer at 0.52 symbols a coefficient.
 - Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle
   register-file reads, a clock gate held open); for each the reason is:
   - Mutant 10 (`lane_output`, `state == TABLE`): the large-table turn is always set in the payload state, so the extra

@@ -103,6 +103,7 @@ set tree_pins {}
 set sinks {core_clk {} cfg_clk {}}
 set stray_loads {}
 set forwarded {}
+set net_loads {}
 proc walk {net domain} {
     global tree_nets tree_pins sinks stray_loads forwarded
     set name [get_full_name $net]
@@ -142,6 +143,7 @@ proc walk {net domain} {
         }
     }
     dict set tree_nets $name [list $net $domain [expr {$tree_loads > 0 || $sink_count == 0}]]
+    dict set ::net_loads $name [list $tree_loads $sink_count]
 }
 set root_port [get_ports core_clk]
 set root_net [get_nets [[[$block findBTerm core_clk] getNet] getName]]
@@ -297,6 +299,7 @@ foreach name [lsort [dict keys $tree_nets]] {
     }
     set lengths {}
     set longest 0.0
+    set longest_at ""
     set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
     set iterator [odb::dbWirePathItr]
@@ -313,11 +316,15 @@ foreach name [lsort [dict keys $tree_nets]] {
             dict set lengths $layer [expr {$previous + $length}]
             if {$layer ni $grade_trunk_layers && $length > $longest} {
                 set longest $length
+                set longest_at [format "%s at (%.2f %.2f)" $layer [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
             }
         }
     }
     set summary [lmap {layer length} $lengths {format "%s %.2f" $layer $length}]
-    lappend trunk_report "$name longest_off_trunk [format %.3f $longest] um, limit [format %.3f $access_limit] um: [join $summary {, }]"
+    lassign [dict get $net_loads $name] tree_loads sink_count
+    lappend trunk_report "$name longest_off_trunk [format %.3f $longest] um, limit [format %.3f $access_limit] um: [join $summary {, }];\
+ longest piece [expr {$longest_at eq "" ? "none" : $longest_at}], $tree_loads tree cells, $sink_count other loads"
     if {$longest > $access_limit} {
         lappend off_layer "$name [format %.2f $longest] um"
     }
@@ -335,6 +342,23 @@ foreach item $slews {
 }
 puts $channel "# domain arrival_ps sink"
 puts $channel [join $sink_report "\n"]
+puts $channel "# worst_load_slew_ps net driver tree_cells other_loads"
+foreach name [lsort [dict keys $tree_nets]] {
+    set net [lindex [dict get $tree_nets $name] 0]
+    set worst 0.0
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew]} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        } else {
+            set driver [get_full_name $pin]
+        }
+    }
+    puts $channel "[format %8.1f $worst] $name [expr {$driver eq "" ? "port" : $driver}] [join [dict get $net_loads $name]]"
+}
 close $channel
 set channel [open $output/clock_trunks.txt w]
 puts $channel "# Trunk nets of $database, wire length per layer in um"

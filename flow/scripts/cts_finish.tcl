@@ -9,7 +9,7 @@ set ::clock_cell_count 0
 
 # Return to the design's own clocks and limits
 # No fanout limit can be removed, so the tree's one is raised out of reach.
-delete_clock [get_clocks lane_tree_*]
+delete_clock [get_clocks {lane_tree_* region_tree_*}]
 set_max_fanout 10000 [current_design]
 
 proc add_cell {master_name point} {
@@ -62,23 +62,24 @@ proc clear_of_macros {point} {
     return [list $x $y]
 }
 
-# Spread buffer sites along a path that runs north or south first, then east or west
-# The first site is at the start, the last one spacing or less short of the end.
+# Buffer sites along a path around the memories
+# The first site is at the start. Another is added where the path has run the
+# spacing since the last one, or where a memory would come between the last one
+# and the path, so that no trunk net crosses a memory.
 proc trunk_points {from to spacing} {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set rise [expr {abs($y1 - $y0)}]
-    set length [expr {$rise + abs($x1 - $x0)}]
-    set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
-    set points {}
-    for {set index 0} {$index < $count} {incr index} {
-        set reach [expr {double($length) * $index / $count}]
-        if {$reach <= $rise} {
-            set point [list $x0 [expr {int($y0 + ($y1 > $y0 ? $reach : -$reach))}]]
-        } else {
-            set point [list [expr {int($x0 + ($x1 > $x0 ? 1 : -1) * ($reach - $rise))}] $y1]
+    set points [list $from]
+    set last $from
+    set previous $from
+    set run 0
+    foreach point [lrange [grid_path $from $to] 1 end] {
+        set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        incr run $step
+        if {$previous ne $last && ($run > $spacing || [memory_between $last $point])} {
+            lappend points $previous
+            set last $previous
+            set run $step
         }
-        lappend points [clear_of_macros $point]
+        set previous $point
     }
     return $points
 }
@@ -189,12 +190,16 @@ proc time_tree {} {
 }
 
 # Hang a pin on the net whose clock arrival is nearest the target
-# The arrivals are those last timed plus the offset. A net beyond 25 um of the
-# pin costs 1.5 ps for each further micron, for the slew of the longer wire.
-proc hang_by_arrival {iterm nets target offset} {
+# The candidates are nets with the offset to add to their arrival as last timed.
+# A net beyond 25 um of the pin costs 1.5 ps for each further micron, for the
+# slew of the longer wire. Nets that clock registers, and nets whose driver
+# would have a memory between it and the pin, are taken only when nothing else
+# is left: the first would become trunk nets with registers on them, the second
+# cross a memory.
+proc hang_by_arrival {iterm candidates target} {
     lassign [center [$iterm getBBox]] x y
     set best ""
-    foreach net $nets {
+    foreach {net offset} $candidates {
         set driver [net_driver $net]
         if {$driver eq "NULL" || [$driver getInst] eq [$iterm getInst]} {
             continue
@@ -209,6 +214,9 @@ proc hang_by_arrival {iterm nets target offset} {
         }
         set arrival [expr {[clock_arrival [pin_name $driver]] + $offset}]
         set cost [expr {abs($arrival - $target) + 1.5 * max(0.0, $reach - 25.0)}]
+        if {[drives_registers $net] || [memory_between [center [[$driver getInst] getBBox]] [list $x $y]]} {
+            set cost [expr {$cost + 1000.0}]
+        }
         if {$best eq "" || $cost < $best_cost} {
             set best $net
             set best_cost $cost
@@ -216,7 +224,7 @@ proc hang_by_arrival {iterm nets target offset} {
         }
     }
     move_pin $iterm $best
-    puts "cts_finish: [pin_name $iterm] on [$best getName], [format %.1f $best_arrival] ps for [format %.1f $target] ps"
+    puts "cts_finish: [pin_name $iterm] on [$best getName], [format %.1f $best_arrival] ps for [format %.1f $target] ps[expr {$best_cost >= 1000.0 ? ", NOTE on a register or crossing net" : ""}]"
 }
 
 # Site just off the memory edge nearest a point
@@ -228,6 +236,71 @@ proc beside_macro {inst point gap} {
         [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
         [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
     return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
+# Cells that carry the clock on
+proc tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master] || \
+        [$inst getName] eq "u_clock_reset/u_clock_mux/u_mux"}]
+}
+
+# A dummy load of the tree builder drives nothing and carries no clock on
+proc drives_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![tree_cell [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Give the other pins on nets that drive tree cells a buffer of their own
+# The global router takes a clock net with a register on it for a leaf net and
+# routes it on the signal layers, so a net that drives tree cells must drive
+# nothing else (on run full-pass-d the port net with the divider flop and a lane
+# 2 net with one input flop left M6 and M7).
+proc isolate_registers {nets} {
+    set count 0
+    foreach net $nets {
+        set tree_loads 0
+        set others {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![tree_cell $inst]} {
+                lappend others $iterm
+            } elseif {[drives_net $inst]} {
+                incr tree_loads
+            }
+        }
+        if {!$tree_loads || ![llength $others]} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $others {
+            lassign [center [[$iterm getInst] getBBox]] other_x other_y
+            incr x $other_x
+            incr y $other_y
+        }
+        set site [clear_of_macros [list [expr {$x / [llength $others]}] [expr {$y / [llength $others]}]]]
+        buffer_chain $net $others [list $site] $::env(CTS_LEAF_CELL)
+        puts "cts_finish: [$net getName] drives $tree_loads tree cells and [llength $others] other pins ([join [lmap iterm [lrange $others 0 2] {pin_name $iterm}] {, }]), leaf buffer at [microns $site]"
+        incr count
+    }
+    return $count
 }
 
 # Clock nets whose slew is over the target
@@ -260,30 +333,13 @@ proc worst_load_slew {net} {
 
 # A buffer net whose driver and some load have a memory between them
 # On run full-pass-d all 20 tree buffer inputs over the limit after routing sat
-# on such nets: 18 at 1.1 to 2.1 times the M6 estimate (the four H-tree buffers
-# clkbuf_6_0 to 6_3 at 1.54, clknet_6_4__leaf_core_clk at 2.1 with a 32 um
-# detour around a symbol buffer), two on a net already over the limit at this
-# stage, while the median pin of the tree read 1.0. M6 over a memory is shared
-# with its supply stacks and the buses that cross it. A memory lies between two
-# points when it spans the gap between them in one direction and overlaps their
-# range in the other.
+# on such nets, at 1.1 to 2.1 times the M6 estimate, while the median pin of
+# the tree read 1.0.
 proc crosses_memory {net} {
-    lassign [center [[[net_driver $net] getInst] getBBox]] x0 y0
+    set driver [center [[[net_driver $net] getInst] getBBox]]
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [center [[$iterm getInst] getBBox]] x1 y1
-        set low_x [expr {min($x0, $x1)}]
-        set high_x [expr {max($x0, $x1)}]
-        set low_y [expr {min($y0, $y1)}]
-        set high_y [expr {max($y0, $y1)}]
-        foreach box $::macro_boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {($bx0 >= $low_x && $bx1 <= $high_x && $by1 >= $low_y && $by0 <= $high_y) ||
-                ($by0 >= $low_y && $by1 <= $high_y && $bx1 >= $low_x && $bx0 <= $high_x)} {
-                return 1
-            }
+        if {[$iterm isInputSignal] && [memory_between $driver [center [[$iterm getInst] getBBox]]]} {
+            return 1
         }
     }
     return 0
@@ -300,14 +356,7 @@ proc slow_nets {nets target} {
             lappend leaves $net
             continue
         }
-        # Only the tree builder's nets (clknet_*) take the lower target. On
-        # the trunks and on the copies that this stage places, moving or
-        # copying a driver for it lengthened the net above, which nothing then
-        # split again: the first tree of run full-pass-e left the clock mux
-        # output at 76.0 ps and a trunk buffer input at 77.3 ps on the estimate.
-        set crossing [expr {[string match clknet_* [$net getName]] && [crosses_memory $net]}]
-        set net_target [expr {$crossing ? $target / $::env(CTS_CROSSING_FACTOR) : $target}]
-        if {[set worst [worst_load_slew $net]] > $net_target} {
+        if {[set worst [worst_load_slew $net]] > $target} {
             lappend slow [list $net $worst]
         }
     }
@@ -358,14 +407,39 @@ proc repair_slew {nets target master_name} {
                 incr far_y $load_y
             }
         }
-        set site [clear_of_macros [list [expr {($x + $far_x / [llength $far]) / 2}] [expr {($y + $far_y / [llength $far]) / 2}]]]
+        # Take the far loads' middle instead where a memory would come between
+        # the new driver and its own driver or loads
+        set parent_point [list $x $y]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set parent [net_driver [[$driver findITerm A] getNet]]
+            if {$parent ne "NULL"} {
+                set parent_point [center [[$parent getInst] getBBox]]
+            }
+        }
+        set middle [clear_of_macros [list [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]]]
+        # Where neither is clear the new driver stays at the old one's site.
+        set clear 0
+        foreach site [list [clear_of_macros [list [expr {($x + $far_x / [llength $far]) / 2}] [expr {($y + $far_y / [llength $far]) / 2}]]] $middle] {
+            set clear [expr {![memory_between $parent_point $site]}]
+            foreach iterm $far {
+                if {[memory_between $site [center [[$iterm getInst] getBBox]]]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                break
+            }
+        }
+        if {!$clear} {
+            set site [$driver getLocation]
+        }
         set master [$driver getMaster]
         if {![string match BUF* [$master getName]]} {
             buffer_chain $net $far [list $site] $master_name
             set action "buffered"
         } elseif {[llength $far] == [llength $loads]} {
             $driver setLocation {*}$site
-            set action "driver moved"
+            set action [expr {$clear ? "driver moved" : "driver kept"}]
         } else {
             set copy [add_cell [$master getName] $site]
             [$copy findITerm A] connect [[$driver findITerm A] getNet]
@@ -412,15 +486,6 @@ proc clock_nets {net} {
     return $nets
 }
 
-# Record the memories' outlines for the trunk buffer sites
-set ::macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
 # Sort the detached pins
 set lane_gate_pins {}
 set bank_gate_pins {}
@@ -444,21 +509,17 @@ foreach detached $::detached_clock_pins {
     }
 }
 
-# Put the clock mux back beside the divider
+# Put the clock mux, the lane gates and the group buffers back
 # The tree builder moves the driver of each clock net to its tree's root.
 set mux [$block findInst u_clock_reset/u_clock_mux/u_mux]
 $mux setLocation {*}$::mux_location
+dict for {name site} $::clock_sites {
+    [$block findInst $name] setLocation {*}$site
+}
 
 # Buffer the port at its pin
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
-set core_loads {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend core_loads $iterm
-    }
-}
-set core_sinks [tree_sinks $port_net]
 lassign [center [$port getBBox]] port_x port_y
 set root_point [list $port_x [expr {$port_y + [ord::microns_to_dbu 2.0]}]]
 set root [add_cell $::env(CTS_TRUNK_CELL) $root_point]
@@ -467,12 +528,13 @@ set root_net [add_clock_net]
 [$root findITerm Y] connect $root_net
 puts "cts_finish: root buffer [$root getName] at the core_clk pin [microns $root_point]"
 
-# Run a trunk from the root to the register tree, each lane gate and the divider
+# Run a trunk from the root to each core group, each lane gate and the divider
 # Each branch is listed with the input that takes its delay buffers, the nets
 # that may clock its memories, bank gates or forwarded clock, its sinks and the
 # net that it starts from. Below a lane gate those nets are the gated ones. A
 # load beside the root goes straight on that net. The divider starts from the
-# port net, ahead of the root buffer, which takes 25 ps off cfg_clk.
+# port net, ahead of the root buffer, which takes 25 ps off cfg_clk. A lane
+# gate drives its groups' buffers itself.
 set spacing [ord::microns_to_dbu $::env(CTS_TRUNK_SPACING)]
 set branches {}
 proc add_branch {name source loads target tree_net sinks} {
@@ -484,6 +546,9 @@ proc add_branch {name source loads target tree_net sinks} {
         }
         set input [lindex $loads 0]
         set count 0
+        if {$tree_net eq ""} {
+            set tree_net [[[$input getInst] findITerm Y] getNet]
+        }
     } else {
         set cells [buffer_chain $source $loads [trunk_points $root_point $target $spacing] $::env(CTS_TRUNK_CELL)]
         set input [[lindex $cells 0] findITerm A]
@@ -491,11 +556,41 @@ proc add_branch {name source loads target tree_net sinks} {
         if {$tree_net eq ""} {
             set tree_net [[[lindex $cells 0] findITerm Y] getNet]
         }
+        # Let a last trunk buffer that stands beside a group's buffer drive the
+        # group itself. A trunk takes a site where a memory would come between
+        # it and the path, which can fall just short of the group's buffer (the
+        # core's eastern group, under the size unit's memories: 23 ps less).
+        set last [lindex $cells end]
+        set group [[lindex $loads 0] getInst]
+        lassign [center [$last getBBox]] last_x last_y
+        lassign [center [$group getBBox]] group_x group_y
+        if {[llength $loads] == 1 && [string match clock_region_* [$group getName]] &&
+            abs($last_x - $group_x) + abs($last_y - $group_y) < $spacing / 5} {
+            set group_net [[$group findITerm Y] getNet]
+            set trunk_net [[$last findITerm Y] getNet]
+            foreach iterm [$group_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    move_pin $iterm $trunk_net
+                }
+            }
+            puts "cts_finish: [$last getName] drives the group of [$group getName], which is removed"
+            odb::dbInst_destroy $group
+            odb::dbNet_destroy $group_net
+        }
     }
     lappend branches [list $name $input [tree_nets $tree_net] $sinks $source]
     puts "cts_finish: branch $name, trunk of $count buffers to [microns $target], [llength $sinks] sinks"
 }
-add_branch core $root_net $core_loads [center [[lindex $core_loads 0] getBBox]] "" $core_sinks
+foreach region $::clock_regions {
+    lassign $region name parent parent_net
+    set buffer [$block findInst $name]
+    set region_net [[$buffer findITerm Y] getNet]
+    if {$parent eq "core"} {
+        add_branch core/$name $root_net [list [$buffer findITerm A]] [center [$buffer getBBox]] "" [tree_sinks $region_net]
+    } else {
+        [$buffer findITerm A] connect [$block findNet $parent_net]
+    }
+}
 foreach iterm $lane_gate_pins {
     set gate [$iterm getInst]
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -558,18 +653,54 @@ set slew_target [expr {$grade_clock_transition - 3.0}]
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
 
-# Delay the early branches to the latest one
-# The delay buffers sit beside the root, ahead of the branch's trunk.
+# Time again before the arrivals are read
+# The slew check estimates the parasitics anew, after which every arrival read
+# 0 ps and no branch took a delay buffer (run full-pass-e).
+time_tree
+
+# Delay the early groups below each lane gate to its latest one
+# The delay buffers sit beside the group's buffer. A small group has a shallow
+# tree of its own, and reads up to three buffer stages early.
+set delay_step $::env(CTS_DELAY_STEP)
+foreach gate_name $::lane_gates {
+    set group_means {}
+    set latest 0.0
+    foreach region $::clock_regions {
+        lassign $region name parent
+        if {$parent eq $gate_name} {
+            set mean [mean_arrival [tree_sinks [[[$block findInst $name] findITerm Y] getNet]]]
+            dict set group_means $name $mean
+            set latest [expr {max($latest, $mean)}]
+        }
+    }
+    dict for {name mean} $group_means {
+        set buffer [$block findInst $name]
+        set count [expr {int(round(($latest - $mean) / $delay_step))}]
+        puts "cts_finish: group $name at [format %.1f $mean] ps, $count delay buffers"
+        if {$count > 0} {
+            buffer_chain [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] \
+                [lrepeat $count [center [$buffer getBBox]]] $::env(CTS_DELAY_CELL)
+        }
+    }
+}
+time_tree
+
+# Delay the early branches to the latest core_clk branch
+# The delay buffers sit beside the root, ahead of the branch's trunk. The
+# divider's branch is delayed when it is early but does not set the mark: its
+# trunk runs from the root around lane 2's symbol buffer to the register slave,
+# and delaying core_clk to it would put the latest flop past 350 ps.
 set latest 0.0
 foreach branch $branches {
     lassign $branch name input nets sinks
     dict set branch_means $name [mean_arrival $sinks]
-    set latest [expr {max($latest, [dict get $branch_means $name])}]
+    if {$name ne "divider"} {
+        set latest [expr {max($latest, [dict get $branch_means $name])}]
+    }
 }
-set delay_step $::env(CTS_DELAY_STEP)
 foreach branch $branches {
     lassign $branch name input nets sinks source
-    set count [expr {int(round(($latest - [dict get $branch_means $name]) / $delay_step))}]
+    set count [expr {max(0, int(round(($latest - [dict get $branch_means $name]) / $delay_step)))}]
     dict set branch_shifts $name [expr {$count * $delay_step}]
     puts "cts_finish: branch $name at [format %.1f [dict get $branch_means $name]] ps, $count delay buffers"
     if {$count > 0} {
@@ -580,15 +711,23 @@ foreach branch $branches {
 # Hang the bank gates, the other memory buffers and the forwarded clock by arrival
 # A bank gate is aimed at the latest branch less its own delay and that of a
 # memory buffer, the other buffers at it less their own delay.
-proc hang_on_branch {iterm branch_name target offset} {
-    global branches
+# The core's branches are its groups, core/NAME, and each takes its own shift.
+proc hang_on_branch {iterm branch_name target shifted} {
+    global branches branch_shifts
+    set candidates {}
     foreach branch $branches {
-        if {[lindex $branch 0] eq $branch_name} {
-            hang_by_arrival $iterm [lindex $branch 2] $target $offset
-            return
+        set name [lindex $branch 0]
+        if {$name eq $branch_name || [string match $branch_name/* $name]} {
+            set offset [expr {$shifted ? [dict get $branch_shifts $name] : 0.0}]
+            foreach net [lindex $branch 2] {
+                lappend candidates $net $offset
+            }
         }
     }
-    error "cts_finish: no branch $branch_name"
+    if {![llength $candidates]} {
+        error "cts_finish: no branch $branch_name"
+    }
+    hang_by_arrival $iterm $candidates $target
 }
 set memory_delay $::env(CTS_MEMORY_DELAY)
 set gate_delay $::env(CTS_GATE_DELAY)
@@ -611,12 +750,12 @@ foreach iterm $bank_gate_pins {
         }
     }
     lappend memory_buffers [list $iterm $lane_gate $pins]
-    hang_on_branch $iterm $lane_gate [expr {$latest - $gate_delay - $memory_delay}] [dict get $branch_shifts $lane_gate]
+    hang_on_branch $iterm $lane_gate [expr {$latest - $gate_delay - $memory_delay}] 1
 }
 foreach item $memory_buffers {
     lassign $item iterm branch_name pins
     if {[[$iterm getInst] getName] ni $::bank_gates} {
-        hang_on_branch $iterm $branch_name [expr {$latest - $memory_delay}] [dict get $branch_shifts $branch_name]
+        hang_on_branch $iterm $branch_name [expr {$latest - $memory_delay}] 1
     }
 }
 # The forwarded clock's buffer moves halfway from its port to the root of cfg_clk's tree,
@@ -627,30 +766,34 @@ lassign [center [$forwarded_port getBBox]] x y
 lassign [center [$cfg_root getBBox]] root_x root_y
 $port_buffer setLocation {*}[clear_of_macros [list [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]]]
 lappend memory_buffers [list $port_buffer_pin divider [list [$forwarded_port getName]]]
-hang_on_branch $port_buffer_pin divider [expr {$latest - $memory_delay}] [dict get $branch_shifts divider]
+hang_on_branch $port_buffer_pin divider [expr {$latest - $memory_delay}] 1
 
 # Hang the mux's test input where the divider's clock reaches the other input
 # In scan shift it passes core_clk as cfg_clk, which then keeps its balance.
-set core_nets [lindex $branches 0 2]
-hang_by_arrival $mux_test_pin $core_nets \
-    [expr {[clock_arrival [pin_name [$mux findITerm B1]]] + [dict get $branch_shifts divider]}] \
-    [dict get $branch_shifts core]
+hang_on_branch $mux_test_pin core \
+    [expr {[clock_arrival [pin_name [$mux findITerm B1]]] + [dict get $branch_shifts divider]}] 1
 time_tree
 
 # Measure the branches
+# The mark is the latest branch that took no delay buffer. A delayed branch that
+# came out late by part of a step would otherwise raise every other branch by a
+# whole one (run clock-tree-f's second tree: lane 1 at 330.1 ps against 319.1 ps).
 set latest 0.0
 foreach branch $branches {
     lassign $branch name input nets sinks
     dict set branch_means $name [mean_arrival $sinks]
-    set latest [expr {max($latest, [dict get $branch_means $name])}]
+    if {$name ne "divider" && [dict get $branch_shifts $name] == 0} {
+        set latest [expr {max($latest, [dict get $branch_means $name])}]
+    }
     puts "cts_finish: branch $name at [format %.1f [dict get $branch_means $name]] ps"
 }
 
 # Give a branch that still runs early one more delay buffer
+# It goes between the branch's input and the delay buffers already ahead of it.
 foreach branch $branches {
     lassign $branch name input nets sinks source
     if {$latest - [dict get $branch_means $name] > 0.6 * $delay_step} {
-        buffer_chain $source [list $input] [list $root_point] $::env(CTS_DELAY_CELL)
+        buffer_chain [$input getNet] [list $input] [list $root_point] $::env(CTS_DELAY_CELL)
         puts "cts_finish: branch $name, one more delay buffer"
     }
 }
@@ -665,7 +808,9 @@ time_tree
 # port, a memory buffer by its pin.
 set latest 0.0
 foreach branch $branches {
-    set latest [expr {max($latest, [mean_arrival [lindex $branch 3]])}]
+    if {[lindex $branch 0] ne "divider"} {
+        set latest [expr {max($latest, [mean_arrival [lindex $branch 3]])}]
+    }
 }
 foreach item $memory_buffers {
     lassign $item iterm branch_name pins
@@ -673,7 +818,7 @@ foreach item $memory_buffers {
     set tap [clock_arrival [pin_name $driver]]
     set error [expr {[mean_arrival $pins] - $latest}]
     if {abs($error) > $delay_step / 3.0} {
-        hang_on_branch $iterm $branch_name [expr {$tap - $error}] 0.0
+        hang_on_branch $iterm $branch_name [expr {$tap - $error}] 0
     }
 }
 time_tree
@@ -683,6 +828,8 @@ set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL)] buffers upsized for slew"
 time_tree
 puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)] nets split for slew"
+set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
+puts "cts_finish: [isolate_registers $tree] nets that drive tree cells had other pins on them"
 detailed_placement
 time_tree
 
@@ -696,7 +843,15 @@ foreach item $memory_buffers {
     puts "cts_finish: [pin_name $iterm] on [[$iterm getNet] getName], [format %+.1f [expr {[mean_arrival $pins] - $latest}]] ps from the branches"
 }
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
-puts "cts_finish: [llength [slow_nets $tree $grade_clock_transition]] nets over $grade_clock_transition ps of slew left (over [format %.1f [expr {$grade_clock_transition / $::env(CTS_CROSSING_FACTOR)}]] ps where a memory lies between driver and load)"
+puts "cts_finish: [llength [slow_nets $tree $grade_clock_transition]] nets over $grade_clock_transition ps of slew left"
+set crossing {}
+foreach net $tree {
+    if {[net_driver $net] ne "NULL" && [crosses_memory $net]} {
+        lappend crossing $net
+        puts "cts_finish: [$net getName], driven by [[[net_driver $net] getInst] getName] at [microns [center [[[net_driver $net] getInst] getBBox]]], has a memory between driver and load"
+    }
+}
+puts "cts_finish: [llength $crossing] buffer nets with a memory between driver and load"
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min

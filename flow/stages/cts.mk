@@ -1,9 +1,11 @@
 # Clock tree
-# The tree builder makes the register trees alone. The PRE_CTS hook takes the
-# clock gates, memories and divider off the clock nets, and the POST_CTS hook
-# joins the trees to a trunk from the port, balances them and hangs the rest
-# by arrival. It then reads the constraints again with the built tree and
-# repairs setup and hold at both corners.
+# The tree builder makes the register trees alone, one for each group of sinks
+# with no memory between any two of them. The PRE_CTS hook takes the clock
+# gates, memories and divider off the clock nets and splits the sinks into
+# those groups, and the POST_CTS hook joins the groups to their lane gate or to
+# a trunk from the port, balances them and hangs the rest by arrival. It then
+# reads the constraints again with the built tree and repairs setup and hold at
+# both corners.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -16,8 +18,6 @@ export CTS_DELAY_STEP = 26
 export CTS_MEMORY_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_MEMORY_DELAY = 30
 export CTS_GATE_DELAY = 30
-# Buffer nets with a memory between driver and load are held to the slew target
-# divided by this factor on M6 estimates (cts_finish.tcl, crosses_memory).
-export CTS_CROSSING_FACTOR = 1.55
+export CTS_LEAF_CELL = BUFx16f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

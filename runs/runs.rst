@@ -108,3 +108,30 @@ routed layout).
      - 
      - 
      - 26,351 synthesized (25,919 at commit 77a4655)
+   * - clock-tree-f
+     - Run clock-tree-f
+     - clock tree, four tries on run full-pass-d's placement; the fourth kept (commit 54b0672)
+     - +1.08 (flow, after the tree's repair)
+     - 
+     - +6.97 (flow, after the tree's repair)
+     - none (a global route alone)
+     - not routed
+     - die 316.656 x 197.910
+   * - eco-route
+     - Run eco-route
+     - the transition ECO on ORFS's ``gcd`` (routed to zero violations) and on run full-pass-d's database (stopped at 20% of the first pass, DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - gcd: 0 after the ECO route
+     - 
+   * - handoff-trial
+     - Hand-off trial on run full-pass-d
+     - hand-off views of run full-pass-d's final layout, 38 view checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 316.656 x 197.910

@@ -13,19 +13,24 @@ index range, because sign-off's `rtl` check failed on the layout of run full-pas
 pack ahead of the grant, for the throughput goal (see Closed and open). The layout runs below are of the RTL
 before the second change.
 
-The block is **not signed off**. Run full-pass-d, built by `make route` and `make signoff` from run full-pass-c's
-build folder (synthesis unchanged, floorplan on), is routed to zero router violations, streamed to GDS and put
-through the whole sign-off run. Its latest sign-off run, with the pending list of commit 35e3a51, reads **SIGNOFF
-OPEN**: 26 checks pass and everything that fails is on the pending list, namely data transition (24 pins over 80 ps
-at SS, worst 87.46 ps, on two nets with SLVT drivers) and the throughput goal (three lanes). Setup and hold are met
-in every mode and corner, DRC and LVS pass, static IR drop reads 1.66% on VDD and 1.55% on VSS, and `rtl`,
-equivalence, gate-level simulation, crossings, power, macros and clocks pass; scan shift, the reset simulation and
-the design check pass. The project's clock check fails on clock slew (26 tree pins over 45 ps at SS, worst 63.1 ps,
-all tree cell inputs among them on buffer nets that cross a memory) and trunk layers (46 of 400 trunk nets leave M6
-and M7). Each miss stands in `signoff/pending` with its figure, and `runs/full_pass_d.rst` is the run's record. Run
-full-pass-e, which carries the tree stage's and the global-route preparation's answers to these misses, has its
-clock tree built; its global route has no overflow, and its setup repair there ended at -2.88 ps with 37 endpoints
-under its 10 ps margin (run full-pass-d: +7.86 ps), before the stage was stopped (`runs/full_pass_e.rst`).
+The block is **not signed off**, and no layout of the current RTL has been routed yet. Run full-pass-d, of the RTL
+before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
+Its latest sign-off run, with the pending list of commit 35e3a51, reads **SIGNOFF OPEN**: 26 checks pass, and what
+fails is on the pending list, namely data transition (24 pins over 80 ps at SS, worst 87.46 ps) and the throughput
+goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and static IR drop reads 1.66% on VDD and
+1.55% on VSS. The project's clock check fails on clock slew (26 tree pins over 45 ps at SS) and trunk layers (46 of
+400 trunk nets leave M6 and M7). Since then:
+
+- The lanes pack Huffman chunks ahead of their grant (commits f579b3a to 26bad0d, reviewed as R3-1 to R3-3): the
+  workload run reads 3.000 coefficients a cycle against the goal of 2.99. Mixed layers stay at 2.14 at one symbol a
+  coefficient, below the 2.78 that 8K60 needs (the mixed_layer run, a listed miss).
+- Data nets of more than 28 loads are split in the placement repair (run full-pass-f, `runs/full_pass_f.rst`).
+- The tree stage cuts each register tree at the memories (run clock-tree-f, `runs/clock_tree_f.rst`).
+- The transition ECO no longer extracts ahead of its detailed route (run eco-route, `runs/eco_route.rst`); its
+  buffers stay off, since the router reports DRT-1231 at full size.
+- The shift mode leaves the scan paths behind the histogram banks' clock gates untimed (listed in `signoff/pending`).
+
+Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 
 ![run full-pass-d routed](runs/full_pass_d_routed.png)
 

@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline of the L
 
 source $::env(FLOW_DIR)/scripts/footprint.tcl
 
@@ -32,6 +32,15 @@ set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row) * $row}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site) * $site}]
 set die_width [expr {$core_width + 2.0 * $margin}]
+puts "outline: the synthesized area alone gives a die of [format %.3f $die_width] x [format %.3f $die_height] um"
+
+# Keep the outline fixed at RTL freeze
+# The frozen netlist (commit cb95555) gave this die. Later netlists keep it, so
+# the figures above only show how far their own area would move it.
+set die_width 316.656
+set die_height 197.910
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set die [list 0 0 $die_width $die_height]
 lassign [notch_box $die] notch_x notch_y
 set l_core [expr {$core_width * $core_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]

@@ -79,7 +79,7 @@ $(HANDOFF_OUT)/checks/spef.done: $(HANDOFF_OUT)/inputs.hash flow/handoff/extract
 # database timed without derates, which the writer leaves out, then given the
 # derates and checked against the database as the mode times it. A slow model
 # writes its mode's SDC view.
-$(HANDOFF_OUT)/checks/model_%.done: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/handoff/check_views.py $(GRADE) \
+$(HANDOFF_OUT)/checks/model_%.done: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/scripts/corner_libraries.tcl flow/handoff/check_views.py $(GRADE) \
     $(wildcard flow/constraints/*.sdc)
 	$(call handoff_session,model_$*,flow/handoff/model.tcl,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
 	    HANDOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
@@ -95,7 +95,7 @@ $(HANDOFF_OUT)/checks/model_%.done: $(HANDOFF_OUT)/checks/spef.done flow/handoff
 	@touch $@
 
 # Constraints of the unaged shift mode, which has no model
-$(HANDOFF_OUT)/sdc/shift_unaged.sdc: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl $(GRADE) \
+$(HANDOFF_OUT)/sdc/shift_unaged.sdc: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/scripts/corner_libraries.tcl $(GRADE) \
     $(wildcard flow/constraints/*.sdc)
 	$(call handoff_session,sdc_shift_unaged,flow/handoff/model.tcl,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
 	    HANDOFF_MODE=shift_unaged HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_OUT)/spef/entropy_encoder_SS.spef HANDOFF_SDC_ONLY=1)
@@ -110,7 +110,7 @@ $(HANDOFF_OUT)/checks/grade.done: $(HANDOFF_OUT)/inputs.hash flow/grade/long_lif
 # Clock report from the project's clock check at each corner and mode
 # The check exits with 1 when one of its items fails, which the report shows.
 # A check that did not finish leaves no report line, and the report then fails.
-$(HANDOFF_OUT)/clock/%/clock_check.log: $(HANDOFF_OUT)/checks/spef.done flow/checks/clock_check.tcl $(GRADE)
+$(HANDOFF_OUT)/clock/%/clock_check.log: $(HANDOFF_OUT)/checks/spef.done flow/checks/clock_check.tcl flow/scripts/corner_libraries.tcl $(GRADE)
 	@mkdir -p $(HANDOFF_OUT)/clock/$*
 	@echo "handoff: clock check $* ($$(date +%H:%M:%S))"
 	@CHECK_ODB=$(HANDOFF_ODB) CHECK_CORNER=$(firstword $(subst _, ,$*)) CHECK_MODE=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \

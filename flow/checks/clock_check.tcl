@@ -41,24 +41,8 @@ switch $corner {
     fast {set list BC_NLDM_LIB_FILES_T}
     default {error "clock_check: CHECK_CORNER is slow or fast, not '$corner'"}
 }
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set channel [open $platform_dir/config.mk]
-set text [read $channel]
-close $channel
-if {![regexp [format {export %s\s*=\s*((?:[^\n]*\\\n)*[^\n]*)} $list] $text -> files]} {
-    error "clock_check: $list not found in $platform_dir/config.mk"
-}
-set library_dir $platform_dir/lib/NLDM
-sta::redirect_string_begin
-foreach vt {L R SL} {
-    foreach path [string map [list \\ "" {$(LIB_DIR)} $library_dir PLACEHOLDER $vt] $files] {
-        read_liberty $path
-    }
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-    read_liberty $library_dir/$macro.lib
-}
-sta::redirect_string_end
+source [file dirname [info script]]/../scripts/corner_libraries.tcl
+read_corner_libraries $list
 read_db $database
 puts "clock_check: $database, $corner corner, mode $mode"
 set block [ord::get_db_block]

@@ -14,24 +14,8 @@ switch $corner {
     TT {set list TC_NLDM_LIB_FILES_T}
     default {error "model: HANDOFF_CORNER is SS, TT or FF, not '$corner'"}
 }
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set channel [open $platform_dir/config.mk]
-set text [read $channel]
-close $channel
-if {![regexp [format {export %s\s*=\s*((?:[^\n]*\\\n)*[^\n]*)} $list] $text -> files]} {
-    error "model: $list not found in $platform_dir/config.mk"
-}
-set library_dir $platform_dir/lib/NLDM
-sta::redirect_string_begin
-foreach vt {L R SL} {
-    foreach path [string map [list \\ "" {$(LIB_DIR)} $library_dir PLACEHOLDER $vt] $files] {
-        read_liberty $path
-    }
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-    read_liberty $library_dir/$macro.lib
-}
-sta::redirect_string_end
+source [file dirname [info script]]/../scripts/corner_libraries.tcl
+read_corner_libraries $list
 puts "model: $mode at $corner ($list)"
 
 # Read the layout, its parasitics and the mode

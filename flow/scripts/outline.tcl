@@ -32,6 +32,7 @@ set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row) * $row}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site) * $site}]
 set die_width [expr {$core_width + 2.0 * $margin}]
+set area_height $die_height
 puts "outline: the synthesized area alone gives a die of [format %.3f $die_width] x [format %.3f $die_height] um"
 
 # Keep the outline fixed at RTL freeze
@@ -47,7 +48,7 @@ set l_core [expr {$core_width * $core_height - ($die_width - $notch_x) * ($die_h
 
 puts "outline: standard cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 puts "outline: L core = ([format %.1f $cell_area] + [format %.1f $macro_area]) / $::footprint_utilization = [format %.1f $l_area] um2"
-puts "outline: 1.312 H^2 - 5.2 m H + 4 m^2 = L core, m = $margin um, gives H = [format %.2f $die_height] um"
+puts "outline: 1.312 H^2 - 5.2 m H + 4 m^2 = L core, m = $margin um, gives H = [format %.2f $area_height] um"
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 puts "outline: notch from x [format %.3f $notch_x] y [format %.3f $notch_y], L core [format %.1f $l_core] um2, utilization [format %.1f%% [expr {100.0 * ($cell_area + $macro_area) / $l_core}]]"
 

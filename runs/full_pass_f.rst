@@ -105,3 +105,21 @@ followed them, the 1,400 iterations here against 2,400 there) costs the last
 20 ps was not traced. The stage was not taken further in this run: the closure
 run is made on the netlist of the packing change (run full-pass-g), with the
 tree stage of run clock-tree-f.
+
+Run full-pass-g: the netlist of the packing change
+--------------------------------------------------
+
+The netlist of the packing change (150,016 synthesized cells, 26,351 um2 with
+the macros) went through floorplan and placement in its own build folder
+(``/var/cache/araratin-g``). Its first floorplan recomputed the die from the
+synthesized area, 319.302 x 199.530 um, and the floorplan check failed on the
+frozen outline::
+
+    floorplan_check: FAIL frozen_outline: die 319.302 x 199.530 um, frozen 316.656 x 197.910 um
+
+The outline script now keeps the die of RTL freeze and reports the one that the
+area alone would give (commit e8800f0); the L core is then 50,275 um2 at 52.7%
+utilization. That first placement, on the wrong die, read +0.066 ps after its
+setup repair (from -221.0 ps, 511 endpoints), with 172 fanout violations
+repaired by 467 buffers. It is not taken further. The placement on the frozen
+die, its tree and its routes are the closure run, and were not run here.

@@ -135,3 +135,21 @@ routed layout).
      - 
      - 
      - die 316.656 x 197.910
+   * - full-pass-f
+     - Run full-pass-f
+     - global route of run full-pass-d's netlist with the fanout limit in the placement repair; setup repair ended at -12.15 ps with 66 endpoints under its 10 ps margin; not taken further
+     - +0.306 (flow, after placement); -12.15 (flow, global-route parasitics)
+     - 
+     - +10.0 (flow, after the tree's repair)
+     - none (22.61%)
+     - not routed
+     - die 316.656 x 197.910
+   * - full-pass-g
+     - Run full-pass-f (last section)
+     - pins placed for the netlist of the packing change (commit ee1a1eb's flow), pin check
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - die 316.656 x 197.910 (the synthesized area alone would give 319.302 x 199.530)

@@ -177,8 +177,9 @@ Open:
   now reads the timing ECO's SPEF instead, and on ORFS's `gcd` it adds and routes a buffer with zero violations
   and every other wire unchanged (commit c6c0100, `runs/eco_route.rst`). Its full-size trial on run full-pass-d's
   database took 39.1 GB at 20% of the first pass and reported `DRT-1231` (a scan flop pin without an access
-  point), which the router also gives on a 9,059-instance block routed a second time with nothing changed, so the
-  buffers stay off (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`).
+  point), which the router also gives on a 9,059-instance block routed a second time with nothing changed
+  (`tests/cases/drt_reroute`, a minimal reproduction listed as a `tool:` row), so the buffers stay off
+  (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
 - Shift-mode timing. With `scan_en` held at 1 by case analysis, OpenSTA disables clock arcs of all nine integrated

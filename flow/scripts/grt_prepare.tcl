@@ -12,6 +12,12 @@ set ::env(SETUP_SLACK_MARGIN) 10
 # routing aims 20% below the limit.
 set ::env(SLEW_MARGIN) 20
 
+# Give M6 and M7 their full capacity
+# The clock trunks route on M6 and M7 alone, and with the platform's 0.25 the
+# global router took 7 of 462 trunk nets off them beside the memories, against
+# 2 at full capacity (run clock-tree-f, global route alone).
+set_global_routing_layer_adjustment M6-M7 0
+
 set block [ord::get_db_block]
 set database [ord::get_db]
 

@@ -182,11 +182,12 @@ Open:
   (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`).
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
-- Shift-mode timing. With `scan_en` held at 1 by case analysis, OpenSTA disables clock arcs of all nine integrated
-  clock gates, so on run full-pass-d's final layout the `shift` mode has 28,989 unconstrained endpoints against 3 in
-  `func`, and the scan paths behind the histogram banks' gated clocks are not timed there. Sign-off's shift timing
-  passes without them; the scan shift simulation of the final netlist passes. Listed in `signoff/pending`; the
-  constraints are not yet changed.
+- Shift-mode timing. With `scan_en` held at 1 by case analysis, OpenSTA passes no clock edge through the nine
+  integrated clock gates, so a plain OpenSTA session of the `shift` mode leaves 28,989 endpoints unconstrained on run
+  full-pass-d's final layout. Sign-off times them: its `shift` timing of run full-pass-d at SS lists 46,688 setup
+  endpoints against 24,827 in `func`, 22,245 of them scan inputs, the lane registers behind the clock gates among
+  them. The flow reads its constraints with `scan_en` free, and the project's clock check and the hand-off models lift
+  the case analysis in shift, so no check of the project depends on it.
 - The design review of the packing change (R3-1 to R3-3): R3-1 is fixed in the RTL; R3-2 and R3-3 are fixed in the
   specification, and no run of the testbench measures a mixed layer at 0.52 symbols a coefficient.
 - Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle

@@ -153,3 +153,12 @@ routed layout).
      - not routed
      - not routed
      - die 316.656 x 197.910 (the synthesized area alone would give 319.302 x 199.530)
+   * - full-pass-h
+     - Run full-pass-h
+     - clock tree of the packing change's netlist on the frozen die (commit ca2f9b1); not yet routed
+     - +0.17 (flow, after placement); -1.92 (flow, after the tree's repair)
+     - 
+     - +6.10 (flow, after the tree's repair)
+     - not routed
+     - not routed
+     - die 316.656 x 197.910

@@ -1,0 +1,61 @@
+Run full-pass-h
+===============
+
+Run full-pass-h is the closure run on the netlist of the packing change (150,016
+synthesized cells), with the die of RTL freeze (316.656 x 197.910 um), the
+fanout limit of 28 in the placement repair and the tree stage of run
+clock-tree-f. It was made from commit ca2f9b1 in the build folder
+``/var/cache/araratin-g``, whose synthesis and pin placement came from run
+full-pass-g, with ``make place NUM_CORES=4`` and ``make cts NUM_CORES=6``. It
+has reached the clock tree. Global and detailed routing were not run.
+
+Placement
+---------
+
+The floorplan was made again, since the outline script had changed since run
+full-pass-g. Its report gives the frozen die and the L core of 50,275 um2 at
+52.7% utilization::
+
+    outline: die 316.656 x 197.910 um, core 314.496 x 195.750 um
+    outline: notch from x 189.972 y 108.810, L core 50275.0 um2, utilization 52.7%
+
+The placement repair found 185 fanout violations and 121 slew violations and
+inserted 474 buffers in 306 nets, and its setup repair ended at +0.17 ps.
+Global placement took 22 min 41 s of the 30 min of the stage (2.95 GB peak).
+
+Clock tree
+----------
+
+The tree stage grouped the sinks at the memories as in run clock-tree-f (four
+core groups, six groups below each lane's clock gate) and ended with no tree
+net over 45 ps of slew on the M6 estimate and one buffer net across a memory
+(``clock_region_net_10`` in lane 1). The branches' latest arrivals on the
+estimate, after balancing::
+
+    cts_finish: branch core/clock_region_2 at 333.5 ps
+    cts_finish: branch g_lane\[1\].g_used.u_lane/u_lane_clock_gate.u_icg at 338.0 ps
+    cts_finish: branch divider at 359.2 ps
+
+The timing repair after the tree started at -95.45 ps of setup and -130.05 ps
+of hold. Setup repair reached +0.23 ps with 51 buffers and 242 resized cells
+(223 of them threshold-voltage swaps). Hold repair inserted 4,439 buffers
+(+1.1% area), and after legalization setup read -1.92 ps (TNS -3.37 ps), hold
++6.10 ps. The stage took 41 min at 3.6 GB peak.
+
+=================================  ===============  ================  ===============
+figure                             full-pass-f      clock-tree-f      full-pass-h
+=================================  ===============  ================  ===============
+netlist                            run full-pass-d  run full-pass-d   packing change
+fanout violations at placement     194              n/a               185
+placement buffers                  492              n/a               474
+setup after placement              +0.306 ps        n/a               +0.17 ps
+setup after the tree's repair      n/a              +1.08 ps          -1.92 ps
+hold after the tree's repair       +10.0 ps         +6.97 ps          +6.10 ps
+hold buffers                       n/a              5,113             4,439
+=================================  ===============  ================  ===============
+
+Still to run
+------------
+
+Global route with M6 and M7 at full capacity (commit 35d5eb3), detailed route
+with swap, the ECO, the final stage, sign-off and the project's own checks.

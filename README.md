@@ -28,7 +28,8 @@ goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and sta
 - The tree stage cuts each register tree at the memories (run clock-tree-f, `runs/clock_tree_f.rst`).
 - The transition ECO no longer extracts ahead of its detailed route (run eco-route, `runs/eco_route.rst`); its
   buffers stay off, since the router reports DRT-1231 at full size.
-- The shift mode leaves the scan paths behind the histogram banks' clock gates untimed (listed in `signoff/pending`).
+- The closure run on the packing change's netlist (run full-pass-h, `runs/full_pass_h.rst`) has reached the clock
+  tree on the frozen die: setup -1.92 ps and hold +6.10 ps after the tree's repair, on the flow's estimate.
 
 Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 

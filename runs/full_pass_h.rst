@@ -54,8 +54,44 @@ hold after the tree's repair       +10.0 ps         +6.97 ps          +6.10 ps
 hold buffers                       n/a              5,113             4,439
 =================================  ===============  ================  ===============
 
+Global route alone
+------------------
+
+Before the long stages, the tree database was routed globally alone (the
+scratch method of run clock-tree-f, with M6 and M7 at adjustment 0 as the route
+stage now sets them; 56 s), and the project's clock check read it in the
+``func`` mode at both corners, once on the tree stage's estimate and once on
+the global route's parasitics. Trunk layers need detailed wires and read
+"unrouted" here.
+
+=============================  ==================  ==================
+figure, SS                     estimate            global route
+=============================  ==================  ==================
+core_clk latest, mean          352.1, 321.9 ps     355.1, 325.1 ps
+core_clk skew                  58.7 ps             58.7 ps
+cfg_clk latest                 363.2 ps            368.0 ps
+tree pins over 45 ps           0 (worst 41.7)      9 (worst 50.4)
+tree pins over 45 ps, FF       0                   4 (worst 47.1)
+=============================  ==================  ==================
+
+Two findings stop the run at the tree:
+
+- ``core_clk`` insertion exceeds the specification's 350 ps at SS by 2.1 ps on
+  the estimate and 5.1 ps on the global route (clock check, ``FAIL
+  slow/func/core_clk/insertion``). The latest sinks are in lane 1's large
+  group under its clock gate. The lanes' branches set the balancing target:
+  the root reaches lane 1's gate through four trunk buffers (141 ps at the
+  gate's output on the estimate without derates), and the other branches are
+  delayed to match, the size unit's group by five delay buffers (125 ps).
+  Shortening the lanes' branches (their trunks and their largest groups of
+  2,680 to 3,508 sinks) lowers the whole tree.
+- Six of the nine pins over 45 ps on the global route are the inputs of the
+  ``cfg_clk`` tree's third level (``clkbuf_3_*_0_net228``, 45.8 to 50.4 ps), the
+  other three lane 2 flops at 45.2 to 45.3 ps.
+
 Still to run
 ------------
 
-Global route with M6 and M7 at full capacity (commit 35d5eb3), detailed route
-with swap, the ECO, the final stage, sign-off and the project's own checks.
+The tree stage again with a shorter lane branch, then global route with M6 and
+M7 at full capacity (commit 35d5eb3), detailed route with swap, the ECO, the
+final stage, sign-off and the project's own checks.

@@ -125,7 +125,9 @@ layers. The figures below come from that run, from its sign-off run and from
 one as it is written. It reads the layout that ``make final`` left in the
 build folder and never builds it. ``FLOW_RESULTS`` names another results folder
 and ``HANDOFF_OUT`` another output folder. On run full-pass-d it took about
-30 minutes with three jobs and 8 GB.
+30 minutes with three jobs and 8 GB. That run wrote three of the four SDC
+views from the model sessions. Each view now has a session of its own, which
+adds three sessions of 150 to 240 s and at most 2.6 GB.
 
 ============================================  ========================================================================
 file                                          contents
@@ -151,7 +153,7 @@ The checks compare each view with the database it came from:
 * each timing model's setup and hold at every input and its clock-to-output at
   every output with a timing of the database at the same corner and mode
   (within 5 ps), once as the writer wrote it and once with the derates added
-  (see Timing models);
+  (see Timing models), and that the model's session set no driving cell;
 * each netlist's instance count with the database's;
 * each SPEF's net count with the database's routed signal nets.
 
@@ -165,10 +167,11 @@ files hold the same extraction. On run full-pass-d it matched sign-off's own
 extraction line for line, apart from the hierarchy divider.
 
 The SDC files are written from a timing session of each mode at SS, so every
-value of the grade is written in and they read without the build folder. The
-port budgets count from the mean ``core_clk`` arrival at the registers, and the
-written SDC keeps that reference as ``-reference_pin`` on the register chosen
-at SS.
+value of the grade is written in and they read without the build folder. They
+keep the ``BUFx4_ASAP7_75t_L`` driving cell on every input, which the timing
+models leave out. The port budgets count from the mean ``core_clk`` arrival at
+the registers, and the written SDC keeps that reference as ``-reference_pin``
+on the register chosen at SS.
 
 Outline and keep-outs
 ---------------------
@@ -399,6 +402,27 @@ aging derate on cells and memories. It carries none of the SDC's clock
 uncertainty, which you add at your level. Its times count from the clock edge
 at the ``core_clk`` pin.
 
+The models contain no driving cell on any input, the clock input included.
+The mode's SDC puts a ``BUFx4_ASAP7_75t_L`` ahead of every input, and the
+model writer counts that cell into every arc of its port, the clock port's
+into every arc of the model. On the chip your own driver stands ahead of the
+pin and is timed at your level. The model sessions therefore read the SDC
+without its ``set_driving_cell``, and the port timing that each model is
+checked against is taken without it as well.
+
+The models of the hand-off trial on run full-pass-d still counted the driving
+cells. Leaving them out moved the ``func`` model at SS as follows (at FF
+about half as much):
+
+* every clock-to-output arc 11.1 ps earlier, and the ``core_clk`` pin's latest
+  clock tree arc 9.9 ps earlier;
+* each input's setup and hold by the clock port's driver less the input's own:
+  hold from 6.7 ps lower to 2.7 ps higher, half of the inputs 6 to 7 ps lower,
+  and setup from 7.6 ps lower to 3.9 ps higher.
+
+The record Hand-off trial on run full-pass-d, section Driving cells, gives the
+port figures before and after.
+
 OpenROAD's model writer leaves the SDC's derates out. ``make handoff``
 therefore times every port on the database twice, with the derates and
 without them, and checks the written model against the second timing. It then
@@ -409,8 +433,8 @@ keep the writer's values, without the derates.
 
 * Inputs timed against ``core_clk`` have a setup and a hold constraint.
 * Outputs timed against ``core_clk`` have one clock-to-output arc, with tables
-  over the load. It is the late delay. The early delay lies 45 to 164 ps
-  below it at FF in ``func`` (79 to 265 ps at SS), so a hold check at your
+  over the load. It is the late delay. The early delay lies 44 to 162 ps
+  below it at FF in ``func`` (76 to 263 ps at SS), so a hold check at your
   level on the FF model is optimistic by that much. Time the block's outputs
   into your hold paths with the early figures below, or keep that much hold
   margin.
@@ -436,11 +460,11 @@ clock-to-output, then early), is:
 ===============================  ===============  ===============  ===============
 ports, figure (ps)               SS, ``func``     SS, unaged       FF, ``func``
 ===============================  ===============  ===============  ===============
-``coefN_`` inputs, setup, hold   136.4, 192.1     118.7, 178.7     38.2, 148.8
-``payload_tready``, setup, hold  215.3, 184.0     193.9, 171.4     73.4, 147.1
-``coefN_tready``                 802.1, 484.7     763.7, 484.7     483.5, 301.3
-``payload_`` outputs             607.8, 334.7     578.1, 334.7     358.3, 218.5
-``size_report_``                 626.4, 354.7     595.9, 354.7     374.0, 230.6
+``coefN_`` inputs, setup, hold   138.5, 191.4     121.1, 178.3     39.3, 145.9
+``payload_tready``, setup, hold  218.2, 177.3     197.0, 165.0     75.1, 143.7
+``coefN_tready``                 791.0, 476.4     752.8, 476.4     478.0, 297.0
+``payload_`` outputs             596.6, 326.4     567.2, 326.4     352.8, 214.3
+``size_report_``                 615.3, 346.3     585.0, 346.3     368.5, 226.4
 ===============================  ===============  ===============  ===============
 
 A setup figure is the time before the ``core_clk`` edge at the pin by which

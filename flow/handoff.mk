@@ -6,6 +6,7 @@ HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS = $(FLOW_RESULTS)/6_final.gds
 HANDOFF_SPEF_CORNERS = SS TT FF
 HANDOFF_MODELS = func_SS func_unaged_SS func_FF shift_SS shift_FF
+HANDOFF_SDC_MODES = func func_unaged shift shift_unaged
 HANDOFF_CLOCK_RUNS = $(foreach corner,slow fast,$(foreach mode,func func_unaged shift shift_unaged,$(corner)_$(mode)))
 HANDOFF_CHECK = $(PYTHON) flow/handoff/check_views.py
 
@@ -24,7 +25,8 @@ endef
 .PHONY: handoff
 
 handoff: $(HANDOFF_OUT)/checks/database.done $(HANDOFF_OUT)/checks/views.done $(HANDOFF_OUT)/checks/spef.done \
-    $(addprefix $(HANDOFF_OUT)/checks/model_,$(addsuffix .done,$(HANDOFF_MODELS))) $(HANDOFF_OUT)/sdc/shift_unaged.sdc \
+    $(addprefix $(HANDOFF_OUT)/checks/model_,$(addsuffix .done,$(HANDOFF_MODELS))) \
+    $(addprefix $(HANDOFF_OUT)/sdc/,$(addsuffix .sdc,$(HANDOFF_SDC_MODES))) \
     $(HANDOFF_OUT)/checks/grade.done $(HANDOFF_OUT)/clock/clock_report.txt
 	@cat $(HANDOFF_OUT)/checks/*.log | grep -h "^handoff_check: " > $(HANDOFF_OUT)/checks.txt
 	@cd $(HANDOFF_OUT) && find . -type f ! -path "./logs/*" ! -path "./facts/*" ! -path "./checks/*" \
@@ -75,10 +77,10 @@ $(HANDOFF_OUT)/checks/spef.done: $(HANDOFF_OUT)/inputs.hash flow/handoff/extract
 	@touch $@
 
 # Timing model of each mode and corner, checked against a timing of the database
-# Each model runs in its own session. The written model is checked against the
-# database timed without derates, which the writer leaves out, then given the
-# derates and checked against the database as the mode times it. A slow model
-# writes its mode's SDC view.
+# Each model runs in its own session, without the SDC's driving cells. The
+# written model is checked against the database timed without derates, which
+# the writer leaves out, then given the derates and checked against the
+# database as the mode times it.
 $(HANDOFF_OUT)/checks/model_%.done: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/scripts/corner_libraries.tcl flow/handoff/check_views.py $(GRADE) \
     $(wildcard flow/constraints/*.sdc)
 	$(call handoff_session,model_$*,flow/handoff/model.tcl,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
@@ -90,16 +92,15 @@ $(HANDOFF_OUT)/checks/model_%.done: $(HANDOFF_OUT)/checks/spef.done flow/handoff
 	      $(HANDOFF_CHECK) liberty --reference plain $$lib $$ports $$sdc && \
 	      $(HANDOFF_CHECK) derate-model $$lib $$ports && \
 	      $(HANDOFF_CHECK) liberty $$lib $$ports $$sdc; } | tee $(HANDOFF_OUT)/checks/model_$*.log
-	@if [ $(lastword $(subst _, ,$*)) = SS ]; then \
-	    cp $(HANDOFF_OUT)/facts/entropy_encoder_$*.sdc $(HANDOFF_OUT)/sdc/$(patsubst %_SS,%,$*).sdc; fi
 	@touch $@
 
-# Constraints of the unaged shift mode, which has no model
-$(HANDOFF_OUT)/sdc/shift_unaged.sdc: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/scripts/corner_libraries.tcl $(GRADE) \
+# Constraints of each mode at SS, as the flow reads them
+# A model session leaves out the driving cells, which can move the port budgets'
+# reference to another register, so each view comes from a session of its own.
+$(HANDOFF_OUT)/sdc/%.sdc: $(HANDOFF_OUT)/checks/spef.done flow/handoff/model.tcl flow/scripts/corner_libraries.tcl $(GRADE) \
     $(wildcard flow/constraints/*.sdc)
-	$(call handoff_session,sdc_shift_unaged,flow/handoff/model.tcl,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
-	    HANDOFF_MODE=shift_unaged HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_OUT)/spef/entropy_encoder_SS.spef HANDOFF_SDC_ONLY=1)
-	cp $(HANDOFF_OUT)/facts/entropy_encoder_shift_unaged_SS.sdc $@
+	$(call handoff_session,sdc_$*,flow/handoff/model.tcl,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
+	    HANDOFF_MODE=$* HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_OUT)/spef/entropy_encoder_SS.spef HANDOFF_SDC_ONLY=1)
 
 # Grade scripts
 $(HANDOFF_OUT)/checks/grade.done: $(HANDOFF_OUT)/inputs.hash flow/grade/long_life.tcl $(GRADE)

@@ -181,6 +181,105 @@ order of the make target; the trial's listed them by name.
          9.96   1.19    0.00    0.46    0.74   28.10   14.98    0.00  clknet_4_3_0_g_lane[1]...lane_clock
          7.83   1.35   14.13    7.65   17.83    0.00    0.00    0.00  clknet_6_10_0_g_lane[2]...lane_clock
 
+Driving cells
+-------------
+
+The models above were written with the flow's SDC as it stands, which puts a
+``BUFx4_ASAP7_75t_L`` driving cell on every input, the clock input included.
+OpenSTA's model writer counts an input's driving cell into every arc of that
+port, and the clock port's into every arc of the model. At the top the top's
+own driver stands ahead of the block's pin, so the models counted a driver
+twice.
+
+A small case showed it: two flops of the platform's LVT cells at SS behind two
+clock buffers, with twelve more buffers loading each of the two inputs and a
+clock of 500 ps, which is not kept in the repository. Arcs of its model, with
+the driving cell on no port, on both ports, on the clock or the data input
+alone, and on both followed by ``set_input_transition 0`` (slew 0), by
+``set_drive 0`` (drive 0) or held back while the SDC is read (ps):
+
+==============================  ======  ======  ======  ======  =======  =======  =========
+arc                             none    both    clock   data    slew 0   drive 0  held back
+==============================  ======  ======  ======  ======  =======  =======  =========
+clock port, latest tree arc     33.64   52.31   52.31   33.64   52.31    52.31    33.64
+data input, setup               -8.87   -6.69   -23.85  8.29    -6.69    -6.69    -8.87
+data input, hold                32.90   37.94   51.57   19.27   37.94    37.94    32.90
+output, clock-to-output (rise)  101.82  120.49  120.49  101.82  120.49   120.49   101.82
+==============================  ======  ======  ======  ======  =======  =======  =========
+
+``set_input_transition 0`` and ``set_drive 0`` after ``set_driving_cell``
+leave the driving cell in place, and OpenSTA has no command that removes it.
+Setting each port's drive cell to none through OpenSTA's internal
+``set_drive_cell_cmd`` gave the figures without a driver too, but a
+``write_sdc`` after it crashed, so it is not used. The model session now reads
+the SDC with ``set_driving_cell`` held back, so the model and the port timing
+that it is checked against are both taken without a driver. The SDC views come
+from sessions of their own that read the SDC whole. All four came out byte for
+byte equal to this trial's. Without the clock port's driver the port budgets'
+reference, the register nearest the mean clock arrival, is another register
+in the ``func_unaged`` session at SS and the ``func`` session at FF, so a
+model session's constraints are no SDC view. The checks take each port's
+required time and arrival, which do not depend on the budgets' reference. The
+``func`` session at SS kept the register and differs from the view only by
+the 279 ``set_driving_cell`` lines.
+
+The ``func`` models at SS, SS unaged and FF were written again on the same
+database, with three jobs of one thread each. The three sessions took 498 to
+513 s and 2.5 to 2.7 GB each, the SDC sessions 147 to 239 s and 2.2 to 2.6 GB.
+Every check passed. A new item, ``model/driving_cell``, fails when the
+constraints that a model was written with set a driving cell. Lines of the
+``func`` model at SS:
+
+::
+
+    PASS model/driving_cell: 0 set_driving_cell commands in .../facts/entropy_encoder_func_SS.sdc
+    PASS model/setup: 151 ports within 5.0 ps of the database: worst +0.00 ps at coef1_tdata[10]
+         (model -50.1, database -50.1)
+    PASS model/hold: 151 ports within 5.0 ps of the database: worst -0.00 ps at coef2_tuser[5]
+         (model 98.1, database 98.1)
+    PASS model/clock_to_output: 213 ports within 5.0 ps of the database: worst -2.81 ps at
+         size_report_tag[8] (model 502.6, database 505.4)
+    PASS liberty/setup: 151 ports within 5.0 ps of the database: worst +0.00 ps at coef1_tdata[10]
+         (model -16.8, database -16.8)
+    PASS liberty/hold: 151 ports within 5.0 ps of the database: worst -0.00 ps at coef2_tuser[5]
+         (model 133.1, database 133.1)
+    PASS liberty/clock_to_output: 213 ports within 5.0 ps of the database: worst -3.11 ps at
+         size_report_tag[8] (model 554.6, database 557.7)
+
+Delivered models before and after, outputs at 10 fF (ps):
+
+===============================  ==============  ==============  ==============  ==============
+port, figure                     SS before       SS after        FF before       FF after
+===============================  ==============  ==============  ==============  ==============
+``coef0_tready``                 801.3           790.2           482.7           477.3
+``payload_tdata[0]``             514.5           503.4           321.6           316.1
+``size_report_tag[8]``           565.7           554.6           336.0           330.5
+``coef0_tdata[0]``, setup, hold  -44.3, 158.9    -41.6, 152.2    -80.7, 148.0    -79.3, 144.8
+``payload_tready``, setup, hold  215.3, 184.0    218.2, 177.3    73.4, 147.1     75.1, 143.7
+``coef2_tvalid``, setup, hold    127.3, 113.0    119.7, 115.7    37.5, 104.6     34.6, 105.3
+``core_clk``, latest tree arc    314.8           305.0           219.2           213.8
+===============================  ==============  ==============  ==============  ==============
+
+Every clock-to-output arc moved by the same 11.1 ps at SS (5.5 ps at FF). An
+input moves by the clock port's driver less its own, so at SS most inputs' hold
+fell, by up to 6.7 ps, and their setup rose, by up to 3.9 ps. On 51 inputs,
+most of them on lane 2, the input's own driver is the slower one: their setup
+fell, by up to 7.6 ps (``coef2_tvalid``), and on 6 of them the hold rose, by up
+to 2.7 ps.
+
+Checked against the new port timing, this trial's written SS model fails on
+all 213 outputs (worst +9.84 ps at ``scan_out[6]``) and on the hold of 71
+inputs, while its FF model passes within 5 ps (worst +4.64 ps), since the
+driver there is about as large as the tolerance. At FF only ``model/driving_cell``
+tells the two apart. With the ``set_driving_cell`` lines of the ``func`` SDC
+view added to the SS model's constraints, that item fails (279 commands) and
+passes on the built file. The other cases of the bad-input script passed again
+on the new views.
+
+The shift models, the clock checks and a whole ``make handoff`` were not run
+again, so the time that the separate SDC sessions add to the whole run is not
+measured.
+
 Not checked
 -----------
 

@@ -260,6 +260,12 @@ def check_liberty(args):
     print(f"handoff_check: {args.lib} against the {args.reference} timing in {args.ports}, "
           f"period {period} ps, outputs at {load} fF")
 
+    # Check that the model was timed without driving cells
+    if args.reference == "plain":
+        driven = [line for line in open(args.sdc) if line.startswith("set_driving_cell")]
+        report("model/driving_cell", not driven,
+               f"{len(driven)} set_driving_cell commands in {args.sdc}, the constraints the model was written with")
+
     # Turn each port's arrival and slack into the model's terms
     # The required time at a port is its arrival plus its slack. Setup is the
     # period less the latest required time, hold the earliest required time,

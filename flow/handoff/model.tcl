@@ -18,20 +18,39 @@ source [file dirname [info script]]/../scripts/corner_libraries.tcl
 read_corner_libraries $list
 puts "model: $mode at $corner ($list)"
 
-# Read the layout, its parasitics and the mode
+# Read the layout and its parasitics
 # The SPEF goes ahead of the SDC, because the port budgets count from the mean clock arrival.
 read_db $database
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc flow/constraints/$mode.sdc
-puts "model: read $database, $::env(HANDOFF_SPEF), flow/constraints/$mode.sdc"
+puts "model: read $database, $::env(HANDOFF_SPEF)"
 
 # Write the mode's constraints with every value resolved
-write_sdc -no_timestamp -digits 4 $output/facts/$stem.sdc
-puts "model: wrote $output/facts/$stem.sdc"
 if {[info exists ::env(HANDOFF_SDC_ONLY)] && $::env(HANDOFF_SDC_ONLY)} {
+    read_sdc flow/constraints/$mode.sdc
+    write_sdc -no_timestamp -digits 4 $output/sdc/$mode.sdc
+    puts "model: read flow/constraints/$mode.sdc, wrote $output/sdc/$mode.sdc"
     exit 0
 }
+
+# Read the mode without its driving cells
+# The model writer counts an input's driving cell into that port's arcs, the
+# clock port's into every arc, while the top puts its own driver ahead of the
+# port. OpenSTA takes no driving cell off (set_input_transition 0 and set_drive
+# 0 leave it in place), so set_driving_cell is held back while the SDC is read.
+# The SDC views come from sessions of their own and keep it.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    puts "model: left out set_driving_cell [lrange $args 0 end-1] on [llength [lindex $args end]] ports"
+}
+read_sdc flow/constraints/$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+puts "model: read flow/constraints/$mode.sdc"
+
+# Write the constraints that the model is timed with
+write_sdc -no_timestamp -digits 4 $output/facts/$stem.sdc
+puts "model: wrote $output/facts/$stem.sdc"
 
 # Let the clock through the clock gates in the shift modes
 # OpenSTA passes no clock edge through a clock gate whose test enable is held

@@ -64,6 +64,12 @@ for item in model/setup model/hold model/clock_to_output; do
         "liberty --reference plain $views/lib/entropy_encoder_func_SS.lib $ports $sdc"
 done
 
+# Time the slow model with the driving cells of the SDC view
+{ cat "$sdc"; grep "^set_driving_cell" "$views/sdc/func.sdc"; } > "$work/model_driving_cell.sdc"
+run_case model_driving_cell model/driving_cell \
+    "liberty --reference plain $facts/entropy_encoder_func_SS_written.lib $ports $sdc" \
+    "liberty --reference plain $facts/entropy_encoder_func_SS_written.lib $ports $work/model_driving_cell.sdc"
+
 # Add 6 ps to one port's setup in the slow model
 lib=$views/lib/entropy_encoder_func_SS.lib
 python3 - "$lib" "$work/liberty_one_port.lib" <<'EOF'

@@ -268,8 +268,9 @@ building it: the routed database and GDS, a LEF abstract, Liberty models (`func`
 `shift` at SS and FF), netlists with and without physical cells, SPEF at SS, TT and FF, the SDC of each mode, the
 grade scripts and a clock report. Each view is checked against the database as it is written, and the target fails
 on a mismatch. `FLOW_RESULTS=...` takes another results folder. On run full-pass-d's database it took 33 minutes
-with three jobs and at most 8 GB (`runs/handoff_trial.rst`). The integration notes describe the views; they are
-not signed off.
+with three jobs and at most 8 GB (`runs/handoff_trial.rst`), before the models were written without the input
+driving cells. That change adds a session for each SDC view (147 to 239 s each), and a whole `make handoff` has not
+been timed since. The integration notes describe the views; they are not signed off.
 
 Other targets: `make bench`, `make coverage`, `make mutants`, `make synth`, `make floorplan`, `make place`, `make
 cases` (regenerates the testbench cases from the model), `make model-test`, `make unit-test`.

@@ -486,6 +486,47 @@ proc clock_nets {net} {
     return $nets
 }
 
+# Take delay buffers off the branches that ended late
+# The steps after balancing raise some branches, and a branch that took delay
+# buffers then sets the mark for the others: on run full-pass-h lane 1's branch
+# rose from 298 ps over its one delay buffer to 338 ps, and core_clk's latest
+# flop passed 350 ps. The mark is the latest branch that took no delay buffer.
+proc trim_late_branches {} {
+    global branches branch_shifts
+    set step $::env(CTS_DELAY_STEP)
+    set mark 0.0
+    foreach branch $branches {
+        lassign $branch name input nets sinks
+        if {$name ne "divider" && [dict get $branch_shifts $name] == 0} {
+            set mark [expr {max($mark, [mean_arrival $sinks])}]
+        }
+    }
+    set removed 0
+    foreach branch $branches {
+        lassign $branch name input nets sinks
+        set mean [mean_arrival $sinks]
+        set count [expr {int(round(($mean - $mark) / $step))}]
+        while {$count > 0} {
+            set net [$input getNet]
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] ne $::env(CTS_DELAY_CELL) || ![string match clock_trunk_* [$inst getName]]} {
+                break
+            }
+            move_pin $input [[$inst findITerm A] getNet]
+            puts "cts_finish: branch $name at [format %.1f $mean] ps, [format %.1f [expr {$mean - $mark}]] ps late, [$inst getName] taken off"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr count -1
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # Sort the detached pins
 set lane_gate_pins {}
 set bank_gate_pins {}
@@ -802,6 +843,9 @@ foreach branch $branches {
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)] nets split for slew"
 time_tree
+if {[trim_late_branches]} {
+    time_tree
+}
 
 # Correct the hung pins by their measured error
 # A bank gate is judged by its memory pins, the forwarded clock's buffer by the
@@ -832,6 +876,9 @@ set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [isolate_registers $tree] nets that drive tree cells had other pins on them"
 detailed_placement
 time_tree
+if {[trim_late_branches]} {
+    time_tree
+}
 
 # Check the tree
 foreach branch $branches {

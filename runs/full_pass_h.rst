@@ -89,9 +89,38 @@ Two findings stop the run at the tree:
   ``cfg_clk`` tree's third level (``clkbuf_3_*_0_net228``, 45.8 to 50.4 ps), the
   other three lane 2 flops at 45.2 to 45.3 ps.
 
+Second tree: late branches trimmed
+----------------------------------
+
+The tree stage now takes delay buffers off a branch that ends late after the
+slew splits, against the latest branch that took none (commit 7f39611). The
+stage was run again on the same placement (``make cts NUM_CORES=8``)::
+
+    cts_finish: branch core/clock_region_2 at 328.3 ps, 13.5 ps late, clock_trunk_167 taken off
+    cts_finish: branch g_lane\[1\].g_used.u_lane/u_lane_clock_gate.u_icg at 331.7 ps, 16.9 ps late, clock_trunk_171 taken off
+
+The branches then ended between 309.2 and 320.7 ps (315.2 to 338.0 ps before).
+The same global route alone and clock check, on the tree before its timing
+repair (``4_1_tree.odb``), read:
+
+=============================  ==============  ==============  ==============  ==============
+figure, SS                     first tree,     first tree,     second tree,    second tree,
+                               estimate        global route    estimate        global route
+=============================  ==============  ==============  ==============  ==============
+core_clk latest                352.1 ps        355.1 ps        341.6 ps        346.3 ps
+core_clk mean                  321.9 ps        325.1 ps        316.0 ps        319.1 ps
+core_clk skew                  58.7 ps         58.7 ps         47.6 ps         50.3 ps
+tree pins over 45 ps           0               9 (50.4)        0               9 (50.4)
+=============================  ==============  ==============  ==============  ==============
+
+Insertion and skew now pass the clock check with 3.7 ps to spare on the global
+route. The nine pins over 45 ps are unchanged: six inputs of the ``cfg_clk``
+tree's third level and three lane 2 flops. The second tree's timing repair had
+not ended when this record was written.
+
 Still to run
 ------------
 
-The tree stage again with a shorter lane branch, then global route with M6 and
+The cfg_clk tree's slew on the global route, then global route with M6 and
 M7 at full capacity (commit 35d5eb3), detailed route with swap, the ECO, the
 final stage, sign-off and the project's own checks.

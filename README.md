@@ -29,9 +29,10 @@ goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and sta
 - The transition ECO no longer extracts ahead of its detailed route (run eco-route, `runs/eco_route.rst`); its
   buffers stay off, since the router reports DRT-1231 at full size.
 - The closure run on the packing change's netlist (run full-pass-h, `runs/full_pass_h.rst`) has reached the clock
-  tree on the frozen die: setup -1.92 ps and hold +6.10 ps after the tree's repair, on the flow's estimate. Its
-  `core_clk` insertion reads 352.1 ps on the estimate and 355.1 ps on a global route alone, over the 350 ps limit, so
-  the tree stage is to be made again before routing.
+  tree on the frozen die: setup -1.92 ps and hold +6.10 ps after the first tree's repair, on the flow's estimate. The
+  first tree's `core_clk` insertion read 355.1 ps on a global route alone, over the 350 ps limit. The tree stage now
+  takes delay buffers off branches that end late (commit 7f39611), and the second tree reads 346.3 ps there, with nine
+  tree pins still over 45 ps (six in the `cfg_clk` tree, worst 50.4 ps).
 
 Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 

@@ -115,8 +115,9 @@ tree pins over 45 ps           0               9 (50.4)        0               9
 
 Insertion and skew now pass the clock check with 3.7 ps to spare on the global
 route. The nine pins over 45 ps are unchanged: six inputs of the ``cfg_clk``
-tree's third level and three lane 2 flops. The second tree's timing repair had
-not ended when this record was written.
+tree's third level and three lane 2 flops. After the second tree's timing
+repair (4,408 hold buffers, 48 min for the stage at 8 threads) setup read
+-1.92 ps (TNS -3.29 ps) and hold +5.99 ps, as after the first.
 
 Still to run
 ------------

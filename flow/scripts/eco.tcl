@@ -348,7 +348,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+detailed_route_with_retries 3 {*}$route_args
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the repair"
 }

@@ -106,3 +106,99 @@ proc nets_over_slew {target report} {
     close $channel
     return $nets
 }
+
+# Give a net without guides a guide on each layer of its wire
+# The guide covers the wire's points on that layer, widened to whole gcells and
+# by one gcell on every side, so that the router has room to leave its old path.
+proc guides_from_wire {net} {
+    set block [$net getBlock]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+
+    # Collect the points of the wire on each layer
+    set points [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set is_point [expr {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT}]
+        set is_via [expr {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA}]
+        if {$is_point} {
+            set last [lrange [$decoder getPoint] 0 1]
+        }
+        # After a via the decoder stands on its far layer, which takes the via's point too.
+        if {($is_point || $is_via) && $last ne {}} {
+            dict lappend points [$decoder getLayer] $last
+        }
+    }
+
+    # Widen each layer's box to the gcells around it
+    dict for {layer layer_points} $points {
+        set xs [lsort -integer [lmap point $layer_points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $layer_points {lindex $point 1}]]
+        set low_x [lsearch -integer -bisect $grid_x [lindex $xs 0]]
+        set high_x [lsearch -integer -bisect $grid_x [lindex $xs end]]
+        set low_y [lsearch -integer -bisect $grid_y [lindex $ys 0]]
+        set high_y [lsearch -integer -bisect $grid_y [lindex $ys end]]
+        set box [odb::new_Rect \
+            [lindex $grid_x [expr {max($low_x - 1, 0)}]] \
+            [lindex $grid_y [expr {max($low_y - 1, 0)}]] \
+            [expr {$high_x + 2 < [llength $grid_x] ? [lindex $grid_x [expr {$high_x + 2}]] : [$die xMax]}] \
+            [expr {$high_y + 2 < [llength $grid_y] ? [lindex $grid_y [expr {$high_y + 2}]] : [$die yMax]}]]
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+}
+
+# Detailed route, routing again the nets on pins that lost their access points
+# On a routed database the detailed router can stop with DRT-1231 (a pin without
+# access point) on nets that were not changed. The wires of the nets on the pins
+# that it names are destroyed and the route runs again, at most rounds times. A
+# net without guides gets guides from its wire first, since the router leaves a
+# net without guides unrouted. Violations left by a finished route are only
+# reported: after a finished route the router keeps its own copy of the wires in
+# the session, so destroying them there changes nothing.
+proc detailed_route_with_retries {rounds args} {
+    set block [ord::get_db_block]
+    for {set round 0} {1} {incr round} {
+        if {![catch {tee -variable log [list detailed_route {*}$args]} message]} {
+            puts "eco: detailed route finished after $round rounds of destroyed wires, [detailed_route_num_drvs] violations"
+            return $round
+        }
+
+        # Name the nets on the pins without access point
+        set nets {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is no connected pin of the block"
+            }
+            lappend nets [$iterm getNet]
+        }
+        if {![llength $nets]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set nets [lsort -unique $nets]
+        if {$round >= $rounds} {
+            error "eco: detailed route still stops with DRT-1231 after $round rounds of destroyed wires, on [lmap net $nets {$net getName}]"
+        }
+
+        # Destroy their wires
+        set destroyed {}
+        foreach net $nets {
+            if {[$net getWire] eq "NULL"} {
+                continue
+            }
+            if {![llength [$net getGuides]]} {
+                guides_from_wire $net
+            }
+            odb::dbWire_destroy [$net getWire]
+            lappend destroyed [$net getName]
+        }
+        if {![llength $destroyed]} {
+            error "eco: DRT-1231 again on [lmap net $nets {$net getName}], whose wires are already destroyed"
+        }
+        puts "eco: round [expr {$round + 1}]: DRT-1231, wires of [llength $destroyed] nets destroyed: $destroyed"
+    }
+}

@@ -170,9 +170,12 @@ puts "eco_slew: non-default rules taken off $released routed nets"
 
 # The same arguments as the flow's detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_slew_drc.rpt -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
+set route_failed [catch {detailed_route_with_retries 3 {*}$route_args} route_message]
 # The database is written before the checks, so that a failing check leaves it to be read.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if {$route_failed} {
+    error $route_message
+}
 if {![design_is_routed]} {
     error "eco_slew: the design has unrouted nets after the repair"
 }

@@ -157,8 +157,8 @@ proc guides_from_wire {net} {
 # that it names are destroyed and the route runs again, at most rounds times. A
 # net without guides gets guides from its wire first, since the router leaves a
 # net without guides unrouted. Violations left by a finished route are only
-# reported: after a finished route the router keeps its own copy of the wires in
-# the session, so destroying them there changes nothing.
+# reported, because the router then keeps its own copy of the wires for the rest
+# of the session and destroying them changes nothing.
 proc detailed_route_with_retries {rounds args} {
     set block [ord::get_db_block]
     for {set round 0} {1} {incr round} {

@@ -44,6 +44,8 @@ The figures come from `./run.sh --reuse /tmp/drt_reroute /tmp/drt_fix/case`, on 
 
 In kept and buffers the first route stopped on the same pin as the plain route, and the second one finished. `_00659_` is the net that `_16965_/CON` drives. In kept the second route had no violation after its first pass, and in buffers it had 14 after the first pass and none after the second. The all case did not stop on DRT-1231 and took the same passes as the flow's own route (1,038, 125, 119, 8, 4, 4 and 0 violations). So the timing ECO's repair, which destroys every signal wire before its route, should not meet the fault at this size, while the transition ECO's route, which keeps the wires, does meet it and needs the retries.
 
+A run from scratch (`./run.sh /tmp/drt_fix/scratch`) built the block in 1,102 s, reproduced DRT-1231 on the same pin, routed the three cases clean in 408 s, 592 s and 504 s with the same rounds, and exited with 0 after 2,850 s.
+
 With `--rounds 0` the retries must fail on the first DRT-1231. A run with `--rounds 0` (/tmp/drt_fix/case0) failed kept and buffers that way, routed all clean, and exited with 1:
 
     drt_reroute: workaround FAILED after 235 s: eco: detailed route still stops with DRT-1231 after 0 rounds of destroyed wires, on _00659_

@@ -7,7 +7,7 @@ fanout limit of 28 in the placement repair and the tree stage of run
 clock-tree-f. It was made from commit ca2f9b1 in the build folder
 ``/var/cache/araratin-g``, whose synthesis and pin placement came from run
 full-pass-g, with ``make place NUM_CORES=4`` and ``make cts NUM_CORES=6``. It
-has reached the clock tree. Global and detailed routing were not run.
+has reached the global route.
 
 Placement
 ---------
@@ -119,9 +119,36 @@ tree's third level and three lane 2 flops. After the second tree's timing
 repair (4,408 hold buffers, 48 min for the stage at 8 threads) setup read
 -1.92 ps (TNS -3.29 ps) and hold +5.99 ps, as after the first.
 
+Global route
+------------
+
+The global route stage ran from the second tree on main's head (commit
+6b56f90, M6 and M7 at adjustment 0) with ``make grt NUM_CORES=8`` and took
+1 h 18 min. Only its own inputs had changed (``flow: grt inputs changed``).
+Its preparation split and resized data nets on placement parasitics (1,454
+slew and 7 fanout violations, 1,288 buffers), pin access took 18 min 48 s, and
+the global route itself 43 s with no overflow::
+
+    M6             1354195        113120            8.35%             0 /  0 /  0
+    M7             1159787         21816            1.88%             0 /  0 /  0
+    Total          7334728       1500684           20.46%             0 /  0 /  0
+
+On the global route's parasitics the stock repair then inserted 1,773 buffers
+for 1,072 slew violations (23 min). The setup repair started at -13.56 ps
+against its 10 ps margin on 2,432 endpoints and ended at +10.06 ps with 104
+buffers and 863 resized cells (733 threshold-voltage swaps), and the hold
+repair inserted 341 buffers. The stage ended at +6.55 ps of setup and
++10.00 ps of hold, with 17.99% of the 169,153 cells in SLVT::
+
+    worst slack max 6.55
+    worst slack min 10.00
+
+Run full-pass-d's global route stage, whose setup repair started at
+-157.2 ps, took 1 h 31 min on 14 threads.
+
 Still to run
 ------------
 
-The cfg_clk tree's slew on the global route, then global route with M6 and
-M7 at full capacity (commit 35d5eb3), detailed route with swap, the ECO, the
-final stage, sign-off and the project's own checks.
+Detailed route with swap, the ECO, the final stage, sign-off and the
+project's own checks. The cfg_clk tree's slew on the global route is taken up
+in the tree stage (run clock-slew-grt).

@@ -155,10 +155,10 @@ routed layout).
      - die 316.656 x 197.910 (the synthesized area alone would give 319.302 x 199.530)
    * - full-pass-h
      - Run full-pass-h
-     - clock tree of the packing change's netlist on the frozen die (commit ca2f9b1); not yet routed
-     - +0.17 (flow, after placement); -1.92 (flow, after the tree's repair)
+     - global route of the packing change's netlist on the frozen die (second tree of commit 7f39611, global route at 6b56f90)
+     - +0.17 (flow, after placement); -1.92 (flow, after the tree's repair); +6.55 (flow, global route parasitics)
      - 
-     - +6.10 (flow, after the tree's repair)
-     - not routed
-     - not routed
+     - +5.99 (flow, after the tree's repair); +10.00 (flow, global route)
+     - none
+     - not routed in detail
      - die 316.656 x 197.910

@@ -179,11 +179,13 @@ proc pin_name {iterm} {
 
 # Time the tree with the design's constraints
 # The constraints time the design once they are read, with the mean clock
-# arrival for the port budgets, so the parasitics are estimated first.
-proc time_tree {} {
+# arrival for the port budgets, so the parasitics are estimated first. Those
+# of a global route need the same: on the first try of run clock-slew-grt the
+# buffers added since the constraints were last read showed no slew at all.
+proc time_tree {{parasitics -placement}} {
     puts "cts_finish: timing the tree ([clock format [clock seconds] -format %H:%M:%S])"
     set ::clock_tree_built 1
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     source $::env(FLOW_SDC)
     sta::worst_slack_cmd max
     array unset ::arrival_cache
@@ -309,7 +311,10 @@ proc isolate_registers {nets} {
 # most pins. Leaf nets, which reach registers on the lower layers, are judged on
 # the platform's clock wire estimate of 51 ohm/um with 4 ps less: there the size
 # unit's leaf nets read 40 ps and the extraction 45 to 49.7 ps at SS (sign-off
-# clocks at TT up to 48.1 ps).
+# clocks at TT up to 48.1 ps). Given a limit, every net is judged on the
+# parasitics in place, which are a global route's, and a net with one load
+# against the limit itself: on run full-pass-d the 5 trunk buffer inputs at 38 ps
+# or more on the global route read 2.3 to 4.3 ps less after detailed routing.
 proc leaf_net {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -345,20 +350,24 @@ proc crosses_memory {net} {
     return 0
 }
 
-proc slow_nets {nets target} {
+proc slow_nets {nets target {limit ""}} {
     set slow {}
     set leaves {}
     foreach net $nets {
         if {[net_driver $net] eq "NULL"} {
             continue
         }
-        if {[leaf_net $net]} {
+        if {$limit eq "" && [leaf_net $net]} {
             lappend leaves $net
             continue
         }
-        if {[set worst [worst_load_slew $net]] > $target} {
+        set bound [expr {$limit ne "" && [llength [$net getITerms]] == 2 ? $limit : $target}]
+        if {[set worst [worst_load_slew $net]] > $bound} {
             lappend slow [list $net $worst]
         }
+    }
+    if {$limit ne ""} {
+        return $slow
     }
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
@@ -377,9 +386,9 @@ proc slow_nets {nets target} {
 # of a net with more than eight. A copy of the driving buffer halfway to them
 # takes them over, so that they keep their number of buffers. A buffer that only
 # has far loads moves there itself, and a gate gets a buffer of its own.
-proc repair_slew {nets target master_name} {
+proc repair_slew {nets target master_name {limit ""}} {
     set count 0
-    foreach item [slow_nets $nets $target] {
+    foreach item [slow_nets $nets $target $limit] {
         lassign $item net worst
         set driver [[net_driver $net] getInst]
         set loads {}
@@ -457,9 +466,9 @@ proc repair_slew {nets target master_name} {
 }
 
 # Give the slow nets' buffers the trunk cell, which drives twice the load
-proc upsize_slow {nets target master_name} {
+proc upsize_slow {nets target master_name {limit ""}} {
     set count 0
-    foreach item [slow_nets $nets $target] {
+    foreach item [slow_nets $nets $target $limit] {
         set inst [[net_driver [lindex $item 0]] getInst]
         if {[string match BUF* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $master_name} {
             $inst swapMaster [[ord::get_db] findMaster $master_name]
@@ -875,6 +884,44 @@ puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL)] nets s
 set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
 puts "cts_finish: [isolate_registers $tree] nets that drive tree cells had other pins on them"
 detailed_placement
+
+# Upsize, then split, the nets that are slow on a global route
+# The M6 estimate leaves out the via stacks at the pins and the router's
+# detours. On run full-pass-h's second tree a global route alone read the
+# cfg_clk tree's root net at 1.29 times the estimate (50.4 ps against 39.0 ps
+# at clkbuf_3_5_0_net228/A), with no tree pin over 45 ps on the estimate. The
+# same target holds: on run full-pass-d every tree pin over 45 ps after detailed
+# routing read 43.5 ps or more on the flow's global route. The route takes the
+# global route stage's layer settings, the last one only judges, and the guides
+# are cleared after it, since the global route stage routes from scratch.
+set technology [$database getTech]
+set adjustments {}
+foreach name {M6 M7} {
+    lappend adjustments $name [[$technology findLayer $name] getLayerAdjustment]
+}
+set_global_routing_layer_adjustment M6-M7 0
+set routes 4
+for {set route 1} {$route <= $routes} {incr route} {
+    puts "cts_finish: global route $route ([clock format [clock seconds] -format %H:%M:%S])"
+    global_route -congestion_iterations 30
+    time_tree -global_routing
+    set tree [concat [clock_nets $port_net] [clock_nets $mux_net]]
+    lassign [lindex [lsort -real -decreasing -index 1 [slow_nets $tree 0.0 0.0]] 0] worst_net worst
+    set over [llength [slow_nets $tree $slew_target $grade_clock_transition]]
+    puts "cts_finish: global route $route, $over nets over $slew_target ps of slew (one load: $grade_clock_transition ps), worst [format %.1f $worst] ps on [$worst_net getName]"
+    if {!$over || $route == $routes} {
+        break
+    }
+    puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] buffers upsized for slew on the global route"
+    puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] nets split for slew on the global route"
+    detailed_placement
+}
+foreach {name adjustment} $adjustments {
+    set_global_routing_layer_adjustment $name $adjustment
+}
+foreach net [$block getNets] {
+    $net clearGuides
+}
 time_tree
 if {[trim_late_branches]} {
     time_tree

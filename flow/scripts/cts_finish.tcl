@@ -314,7 +314,7 @@ proc isolate_registers {nets} {
 # clocks at TT up to 48.1 ps). Given a limit, every net is judged on the
 # parasitics in place, which are a global route's, and a net with one load
 # against the limit itself: on run full-pass-d the 5 trunk buffer inputs at 38 ps
-# or more on the global route read 2.3 to 4.3 ps less after detailed routing.
+# or more on the global route read 2.3 to 4.7 ps less after detailed routing.
 proc leaf_net {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]

@@ -265,11 +265,31 @@ DRT-1231 that it gave on the 9,059-instance block when routing that block's
 routed database a second time. Whether the route would have ended routed was
 not seen.
 
+Retries at full size, and the block tried again
+-----------------------------------------------
+
+The stage with its retries (``detailed_route_with_retries``, commit 1b7200f)
+ran once on run full-pass-d's timing-ECO database, ``ECO_SLEW_BUFFERS=1`` on 6
+threads, beside run full-pass-h's global route. It split the same three nets
+(``net71352`` of lane 1's histogram, 19 of 39 loads to the new buffer;
+``u_size_unit/net79967``, 15 of 31; ``net80096``, 16 of 33). In the first pass
+the router again printed ``DRT-1231`` for
+``g_lane[2].g_used.u_lane/u_input/row[1]$_SDFFE_PP0P_/SE`` after about 10
+minutes and went on, reading "Completing 20% with 0 violations" at 41.3 GB. It
+was stopped at 43 minutes and 44 GB, since the global route needed the memory,
+before the pass ended and before any retry round. Whether the retries route the
+full block is still not seen.
+
+The 9,059-instance block was run again in the same session
+(``tests/cases/drt_reroute/run.sh --reuse``) on the same OpenROAD 26Q2: the
+plain second route again stopped with ``DRT-1231`` (``_16965_/CON``, 277 s), and
+the stage with its retries routed in one round to 0 violations (781 s).
+
 Not checked
 -----------
 
-- The repaired stage was not run on the full block, and neither was its
-  detailed route.
+- The repaired stage has not finished on the full block: its one trial with
+  retries was stopped in the first pass of its detailed route (above).
 - The cause of ``DRT-1231`` on the second route of the larger block is open.
   It is a fault of the tool, with the minimal reproduction above.
 - The timing ECO's rerouting repair was tried on ``gcd`` (``ECO_REROUTE=1``)

@@ -146,9 +146,12 @@ repair inserted 341 buffers. The stage ended at +6.55 ps of setup and
 Run full-pass-d's global route stage, whose setup repair started at
 -157.2 ps, took 1 h 31 min on 14 threads.
 
-Still to run
-------------
+Where it ended
+--------------
 
-Detailed route with swap, the ECO, the final stage, sign-off and the
-project's own checks. The cfg_clk tree's slew on the global route is taken up
-in the tree stage (run clock-slew-grt).
+The detailed route (``make route NUM_CORES=12``) started at 20:04 and was
+stopped with everything else on the machine at about 20:50, in its first
+pass at 60% with 23,378 violations and 39.8 GB. The build folder did not
+survive the machine. The closure went on as run full-pass-i, from an empty
+build folder and with the tree stage that judges clock slew on a global route
+(``runs/full_pass_i.rst``).

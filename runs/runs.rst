@@ -155,10 +155,28 @@ routed layout).
      - die 316.656 x 197.910 (the synthesized area alone would give 319.302 x 199.530)
    * - full-pass-h
      - Run full-pass-h
-     - global route of the packing change's netlist on the frozen die (second tree of commit 7f39611, global route at 6b56f90)
+     - global route of the packing change's netlist on the frozen die (second tree of commit 7f39611, global route at 6b56f90); its detailed route was stopped in the first pass with the machine, whose build folder was lost
      - +0.17 (flow, after placement); -1.92 (flow, after the tree's repair); +6.55 (flow, global route parasitics)
      - 
      - +5.99 (flow, after the tree's repair); +10.00 (flow, global route)
+     - none
+     - not routed in detail
+     - die 316.656 x 197.910
+   * - clock-slew-grt
+     - Run clock-slew-grt: the tree judged on a global route
+     - tree stage alone on run full-pass-h's second tree (scratch), then in run full-pass-i
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - die 316.656 x 197.910
+   * - full-pass-i
+     - Run full-pass-i
+     - detailed route of the packing change's netlist from an empty build folder (commit add6a31, 12 threads)
+     - +0.02 (flow, after placement); -1.31 (flow, after the tree's repair); +6.62 (flow, global route parasitics)
+     - 
+     - +7.89 (flow, after the tree's repair); +10.01 (flow, global route)
      - none
      - not routed in detail
      - die 316.656 x 197.910

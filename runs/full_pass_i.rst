@@ -81,3 +81,57 @@ cells in SLVT::
 
     worst slack max 6.62
     worst slack min 10.01
+
+Detailed route, ECO, final and sign-off
+---------------------------------------
+
+Detailed routing took 1 h 28 min at 12 threads and ended with 0 violations,
+with a peak of 47.8 GB (48.9 GB for the process, with a 48 GB swap file on).
+The timing ECO swapped 107 cells and ended at +12.47 ps of setup and +3.80 ps
+of hold (its hold margin is 5 ps; three endpoints read 3.80 to 5.05 ps); its
+transition swaps took 6 data nets over 76 ps down to 1 over 80 ps::
+
+    eco: 1 data nets left over the 80.0 ps limit on the extracted wires, test_mode free
+    eco: after slew swaps: setup WNS 12.47 ps, TNS 0.00 ns; hold WNS 3.80 ps, TNS 0.00 ns
+
+The final stage took 9 min. The sign-off run (``signoff run`` at 8 jobs, about
+67 min) read::
+
+    SIGNOFF OPEN entropy_encoder (not signed off): 26 passed; open: electrical, goals
+
+- ``electrical``: 2 pins over the 80 ps data transition at SS in every mode,
+  ``wire89526/A`` at 100.1 ps and ``wire89529/Y`` at 87.8 ps, one net (against
+  24 pins in run full-pass-d). Not yet traced.
+- ``goals``: ``bench_mixed_layer_coefficients_per_cycle`` 2.14 against 2.78
+  (the listed miss).
+- slack, DRC, LVS, routing, ir, rtl, gatesim, clocks, sdc and the rest pass;
+  sign-off's setup slack reads +12.5 ps and hold +3.8 ps.
+
+The project's own checks on the final layout with its extraction:
+
+- clock check: insertion and skew pass at both corners in every mode; clock
+  slew fails on 1 of 26,938 tree pins, ``clock_trunk_13/A`` at 49.7 ps at SS
+  (48.2 ps at FF), against 26 pins in run full-pass-d; trunk layers fail on 69
+  of 489 trunk nets, with pieces off M6 and M7 of 1.75 to 2.24 um among the
+  first listed.
+- design check passes (SLVT 18.0% of 168,920 cells, L utilization 61.0% with
+  the memories).
+- scan shift passes (16 chains, 1,394 to 1,403 flops) and the four-state reset
+  simulation passes.
+
+The whole ``make signoff`` took 4 h 52 min from an empty build folder.
+
+Global route against routed clock slew
+--------------------------------------
+
+A scratch clock check on this run's global route (``5_1_grt.odb`` with
+global-route parasitics) read 19 tree pins over 45 ps at SS, worst 49.8 ps, all
+on the size unit's leaf nets, whose guides ran on M2 and M3 (49.6 um and
+20.5 um for ``clknet_leaf_67_clock_region_net_3``). After detailed routing none
+of those pins is over; the one pin over is a trunk buffer input. The global
+route of leaf nets is therefore pessimistic here, and a repair step that
+judged them on it (tried in scratch on branch work, not merged) split nets
+without lowering their reading, since the timing was not brought up to date
+after each split. It is not part of the flow.
+
+.. image:: full_pass_i_routed.png

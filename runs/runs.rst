@@ -173,10 +173,10 @@ routed layout).
      - die 316.656 x 197.910
    * - full-pass-i
      - Run full-pass-i
-     - detailed route of the packing change's netlist from an empty build folder (commit add6a31, 12 threads)
-     - +0.02 (flow, after placement); -1.31 (flow, after the tree's repair); +6.62 (flow, global route parasitics)
-     - 
-     - +7.89 (flow, after the tree's repair); +10.01 (flow, global route)
+     - make signoff from an empty build folder (commit add6a31, 12 threads): SIGNOFF OPEN on electrical (2 pins, one net) and the mixed-layer goal
+     - +0.02 (flow, after placement); -1.31 (flow, after the tree's repair); +6.62 (flow, global route parasitics); +12.5 (signoff)
+     - 0.00 (signoff)
+     - +7.89 (flow, after the tree's repair); +10.01 (flow, global route); +3.8 (signoff)
      - none
-     - not routed in detail
+     - 0 router violations; signoff drc passes
      - die 316.656 x 197.910

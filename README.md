@@ -13,7 +13,15 @@ index range, because sign-off's `rtl` check failed on the layout of run full-pas
 pack ahead of the grant, for the throughput goal (see Closed and open). The layout runs below are of the RTL
 before the second change.
 
-The block is **not signed off**, and no layout of the current RTL has been routed yet. Run full-pass-d, of the RTL
+The block is **not signed off**. Run full-pass-i, a `make signoff` of commit add6a31 (the current RTL) from an empty
+build folder at 12 threads (4 h 52 min), reads **SIGNOFF OPEN** with 26 checks passing: data transition fails on 2
+pins of one net (worst 100.1 ps against 80 ps) and the mixed-layer rate goal stays at 2.14. Setup reads +12.5 ps and
+hold +3.8 ps at sign-off, DRC, LVS, IR, `rtl` and gate-level simulation pass, and detailed routing ended with 0
+violations at a 47.8 GB peak. The project's clock check passes insertion and skew and fails clock slew on 1 tree pin
+(49.7 ps) and trunk layers on 69 of 489 nets; the design check, scan shift and the reset simulation pass
+(`runs/full_pass_i.rst`). The targets table below still gives run full-pass-d's figures.
+
+Run full-pass-d, of the RTL
 before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
 Its latest sign-off run, with the pending list of commit 35e3a51, reads **SIGNOFF OPEN**: 26 checks pass, and what
 fails is on the pending list, namely data transition (24 pins over 80 ps at SS, worst 87.46 ps) and the throughput
@@ -36,9 +44,9 @@ goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and sta
 
 Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 
-![run full-pass-d routed](runs/full_pass_d_routed.png)
+![run full-pass-i routed](runs/full_pass_i_routed.png)
 
-The routed block of run full-pass-d as the flow's final report draws it (its routing view, scaled down): the L core
+The routed block of run full-pass-i as the flow's final report draws it (its routing view, scaled down): the L core
 with the notch at the top right, which the rate-control block takes.
 
 ## Targets and results

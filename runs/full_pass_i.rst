@@ -130,7 +130,7 @@ on the size unit's leaf nets, whose guides ran on M2 and M3 (49.6 um and
 20.5 um for ``clknet_leaf_67_clock_region_net_3``). After detailed routing none
 of those pins is over; the one pin over is a trunk buffer input. The global
 route of leaf nets is therefore pessimistic here, and a repair step that
-judged them on it (tried in scratch on branch work, not merged) split nets
+judged them on it (a scratch step, not merged) split nets
 without lowering their reading, since the timing was not brought up to date
 after each split. It is not part of the flow.
 

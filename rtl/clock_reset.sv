@@ -5,6 +5,7 @@ module clock_reset (
     input  logic core_rst_n,
     input  logic cfg_rst_n,
     input  logic test_mode,
+    input  logic cfg_response_pending,
     output logic cfg_clk,
     output logic core_rst,
     output logic cfg_rst,
@@ -49,7 +50,11 @@ module clock_reset (
         divider_stop_delay <= {divider_stop_delay[1:0], both_reset};
     end
 
-    assign divider_stop = divider_stop_delay[2];
+    // Keep the divider running until the register port is quiet
+    // At power-up the delay and the cfg_clk flops start at any value, so the stop
+    // also waits for the registered cfg reset and for both responses to be cleared.
+    // The port then shows no ready or response at the first edge after the restart.
+    assign divider_stop = divider_stop_delay[2] & cfg_reset_register & ~cfg_response_pending;
 
     // Divide core_clk by two
     // The register keeps the instance name that the clock constraints look for.

@@ -6,6 +6,7 @@ module config_registers #(
     input  logic             cfg_clk,
     input  logic             cfg_rst,
     input  logic             cfg_port_reset,
+    output logic             response_pending,
     input  logic             core_clk,
     input  logic             core_rst,
     input  logic             divider_phase,
@@ -274,6 +275,8 @@ module config_registers #(
             rvalid <= 1'b0;
         end
     end
+
+    assign response_pending = bvalid | rvalid;
 
     assign lane_enable = lane_enable_register;
     assign code_limit = code_limit_register;

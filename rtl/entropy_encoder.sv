@@ -68,6 +68,7 @@ module entropy_encoder #(
     logic core_rst;
     logic cfg_rst;
     logic cfg_port_reset;
+    logic cfg_response_pending;
     logic divider_phase;
 
     // Configuration
@@ -130,6 +131,7 @@ module entropy_encoder #(
         .core_rst_n   (core_rst_n),
         .cfg_rst_n    (cfg_rst_n),
         .test_mode    (test_mode),
+        .cfg_response_pending (cfg_response_pending),
         .cfg_clk      (cfg_clk),
         .core_rst     (core_rst),
         .cfg_rst      (cfg_rst),
@@ -145,6 +147,7 @@ module entropy_encoder #(
         .cfg_clk             (cfg_clk),
         .cfg_rst             (cfg_rst),
         .cfg_port_reset (cfg_port_reset),
+        .response_pending    (cfg_response_pending),
         .core_clk            (core_clk),
         .core_rst            (core_rst),
         .divider_phase       (divider_phase),

@@ -96,6 +96,7 @@ module payload_arbiter #(
     logic [4:0]                        forward_bytes;
     logic                              forward_last;
     logic [SLICE_WIDTH-1:0]            slice_data;
+    logic                              slice_valid;
     logic [4:0]                        slice_bytes;
 
     // Output side
@@ -251,7 +252,7 @@ module payload_arbiter #(
     // Decide at a chunk boundary
     // A decision waits until the last chunk has left the payload port and the heads
     // and the size unit have settled, because the head pipeline is three stages deep.
-    assign can_decide = (selected == '0) & ~payload_tvalid & (settle == 2'd0);
+    assign can_decide = (selected == '0) & ~slice_valid & (settle == 2'd0);
     assign take_field = can_decide & field_head_valid & field_head_ready;
     assign take_lane = can_decide & ~take_field & size_ready & ((candidate & lane_head_ready) != '0);
 
@@ -351,10 +352,15 @@ module payload_arbiter #(
         .in_valid (forward_valid),
         .in_ready (forward_ready),
         .in_data  ({forward_bytes, forward_last, forward_beat[143:128], forward_data}),
-        .out_valid(payload_tvalid),
+        .out_valid(slice_valid),
         .out_ready(payload_tready),
         .out_data (slice_data)
     );
+
+    // Hold tvalid low from the edge where the reset is asserted
+    // The slice is cleared only at the next edge, and a beat taken there would be
+    // lost together with its size report.
+    assign payload_tvalid = slice_valid & ~rst;
 
     assign payload_tdata = slice_data[127:0];
     assign payload_tkeep = slice_data[143:128];
@@ -389,6 +395,6 @@ module payload_arbiter #(
     assign chunk_out_event = chunk_done;
     assign size_field_event = accepted & payload_tlast & (kind_now == KIND_SIZE_FIELD);
 
-    assign busy = (selected != '0) | payload_tvalid;
+    assign busy = (selected != '0) | slice_valid;
 
 endmodule

@@ -1,10 +1,8 @@
 # Scan shift clocks and interfaces
 
-# Hold the test controls
+# Hold the test mode
 # test_mode 1 steers the clock mux to core_clk, so the register flops shift on the core clock.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en 1 selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 
 # core_clk
 set core_period 10000
@@ -24,6 +22,12 @@ set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is left free, so it is timed into every scan flop's SE and every clock
+# gate's test enable, and the capture edge times the functional D paths.
+set_input_delay {*}$core_reference -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 
 # Functional ports
 # The tester drives and strobes every port at 40% of the shift period.

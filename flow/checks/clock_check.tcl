@@ -255,18 +255,22 @@ report_item slew [expr {![llength $over] && [llength $slews]}] \
     "[llength $over] of [llength $slews] tree pins over $slew_limit ps, worst [format %.1f $worst_slew] ps at $worst_name"
 
 # Check trunk layers on the routed wires
-# A trunk net leaves the trunk layers only to reach a pin. The router reaches an M1 pin on M2
-# to M5 and may run along it, so a piece of wire off the trunk layers may be as long as the
-# widest cell on the net (0.86 um for BUFx12, 1.35 um for a scan flop) and no longer. Nets that
-# drive a tree cell, or no sink at all, are trunk nets: the port net counts too, although it
-# also clocks the divider.
+# No trunk wire may run below the lowest trunk layer. Vias down to the tree cells' pins
+# are allowed, any other shape below it fails, however short. Nets that drive a tree
+# cell, or no sink at all, are trunk nets: the port net counts too, although it also
+# clocks the divider. CHECK_TRUNK_NETS, if set, limits the item to the nets it names.
+set tech [[ord::get_db] getTech]
+set lowest_trunk_level [tcl::mathfunc::min {*}[lmap layer $grade_trunk_layers {[$tech findLayer $layer] getRoutingLevel}]]
+set chosen_trunks [expr {[info exists ::env(CHECK_TRUNK_NETS)] ? $::env(CHECK_TRUNK_NETS) : {}}]
 set trunk_report {}
 set off_layer {}
 set unrouted {}
 set trunk_count 0
+set off_pieces_total 0
+set off_length_total 0.0
 foreach name [lsort [dict keys $tree_nets]] {
     lassign [dict get $tree_nets $name] net domain trunk
-    if {!$trunk} {
+    if {!$trunk || ([llength $chosen_trunks] && $name ni $chosen_trunks)} {
         continue
     }
     incr trunk_count
@@ -277,11 +281,11 @@ foreach name [lsort [dict keys $tree_nets]] {
         lappend trunk_report "$name unrouted"
         continue
     }
-    set access_limit 0.0
-    foreach iterm [$db_net getITerms] {
-        set access_limit [expr {max($access_limit, [ord::dbu_to_microns [[[$iterm getInst] getMaster] getWidth]])}]
-    }
+
+    # Sum the wire per layer and the pieces below the trunk layers
     set lengths {}
+    set off_pieces 0
+    set off_length 0.0
     set longest 0.0
     set longest_at ""
     set path [odb::dbWirePath]
@@ -294,11 +298,17 @@ foreach name [lsort [dict keys $tree_nets]] {
             if {[$box isVia]} {
                 continue
             }
-            set layer [[$box getTechLayer] getName]
+            set tech_layer [$box getTechLayer]
+            set layer [$tech_layer getName]
             set length [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
             set previous [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
             dict set lengths $layer [expr {$previous + $length}]
-            if {$layer ni $grade_trunk_layers && $length > $longest} {
+            if {[$tech_layer getRoutingLevel] >= $lowest_trunk_level} {
+                continue
+            }
+            incr off_pieces
+            set off_length [expr {$off_length + $length}]
+            if {$length > $longest} {
                 set longest $length
                 set longest_at [format "%s at (%.2f %.2f)" $layer [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -307,14 +317,17 @@ foreach name [lsort [dict keys $tree_nets]] {
     }
     set summary [lmap {layer length} $lengths {format "%s %.2f" $layer $length}]
     lassign [dict get $net_loads $name] tree_loads sink_count
-    lappend trunk_report "$name longest_off_trunk [format %.3f $longest] um, limit [format %.3f $access_limit] um: [join $summary {, }];\
- longest piece [expr {$longest_at eq "" ? "none" : $longest_at}], $tree_loads tree cells, $sink_count other loads"
-    if {$longest > $access_limit} {
-        lappend off_layer "$name [format %.2f $longest] um"
+    lappend trunk_report "$name below_trunk $off_pieces pieces [format %.3f $off_length] um, longest [format %.3f $longest] um\
+ [expr {$longest_at eq "" ? "" : "($longest_at)"}]: [join $summary {, }]; $tree_loads tree cells, $sink_count other loads"
+    if {$off_pieces} {
+        lappend off_layer "$name $off_pieces/[format %.2f $off_length]um"
+        incr off_pieces_total $off_pieces
+        set off_length_total [expr {$off_length_total + $off_length}]
     }
 }
 report_item trunk_layers [expr {$trunk_count > 0 && ![llength $off_layer] && ![llength $unrouted]}] \
-    "$trunk_count trunk nets, [llength $unrouted] unrouted [lrange $unrouted 0 2], [llength $off_layer] with a longer piece off $grade_trunk_layers than their widest cell [lrange $off_layer 0 2]"
+    "$trunk_count trunk nets, [llength $unrouted] unrouted [lrange $unrouted 0 2], [llength $off_layer] with wire below\
+ [lindex $grade_trunk_layers 0] ($off_pieces_total pieces, [format %.2f $off_length_total] um) [lrange $off_layer 0 2]"
 
 # Write the per-pin and per-net reports
 file mkdir $output

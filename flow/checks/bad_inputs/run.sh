@@ -26,13 +26,13 @@ run_check() {
 
 # Judge one case
 # A case passes when its item passes on the clean database and fails on the damaged copy.
+# A generator that writes a list of nets next to its database limits the check to them.
 run_case() {
     local name=$1 input=$2 check=$3 item=$4
     local clean_log=$work/clean_${check}_$(basename "$input" .odb).log
     echo "bad_inputs: $name ($(date +%H:%M:%S))"
-    if [ ! -f "$clean_log" ]; then
-        run_check "$check" "$input" "$clean_log"
-    fi
+    rm -f "$work/$name.odb.nets"
+    unset CHECK_TRUNK_NETS
     if ! CASE_IN=$input CASE_OUT=$work/$name.odb openroad -exit -no_init -no_splash \
         flow/checks/bad_inputs/$name.tcl >"$work/$name.make.log" 2>&1; then
         echo "bad_inputs: FAIL $name: the generator failed, see $work/$name.make.log"
@@ -40,6 +40,14 @@ run_case() {
         return
     fi
     grep "^$name:" "$work/$name.make.log"
+    if [ -f "$work/$name.odb.nets" ]; then
+        export CHECK_TRUNK_NETS="$(cat "$work/$name.odb.nets")"
+        clean_log=$work/clean_$name.log
+        rm -f "$clean_log"
+    fi
+    if [ ! -f "$clean_log" ]; then
+        run_check "$check" "$input" "$clean_log"
+    fi
     run_check "$check" "$work/$name.odb" "$work/$name.log"
     local clean bad
     clean=$(grep -E "(PASS|FAIL) ([a-z_]+/)*$item:" "$clean_log")
@@ -57,5 +65,6 @@ run_case() {
 run_case weak_clock_buffer "$cts" clock slew
 run_case sink_on_root "$cts" clock core_clk/skew
 run_case trunk_on_m3 "$routed" clock trunk_layers
+run_case trunk_step_down "$routed" clock trunk_layers
 run_case slvt_heavy "$cts" design vt_mix
 exit $status

@@ -45,5 +45,8 @@ foreach iterm [$chosen getITerms] {
 }
 $encoder end
 puts "trunk_on_m3: [$chosen getName] rerouted on M3"
+set channel [open $::env(CASE_OUT).nets w]
+puts $channel [$chosen getName]
+close $channel
 write_db $::env(CASE_OUT)
 puts "trunk_on_m3: wrote $::env(CASE_OUT)"

@@ -54,12 +54,6 @@ report_item sdc [expr {!$read_error}] [expr {$read_error ? "read failed: $messag
 if {$read_error} {
     finish
 }
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the shift
-# modes lift the case on scan_en to time the gated branches. The tree itself is the same.
-if {[string match shift* $mode]} {
-    unset_case_analysis [get_ports scan_en]
-    puts "clock_check: NOTE case analysis on scan_en lifted, so that the clock gates pass the clock"
-}
 
 # Read or estimate parasitics
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

@@ -52,14 +52,6 @@ puts "model: read flow/constraints/$mode.sdc"
 write_sdc -no_timestamp -digits 4 $output/facts/$stem.sdc
 puts "model: wrote $output/facts/$stem.sdc"
 
-# Let the clock through the clock gates in the shift modes
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, which would leave the lanes' chains untimed. The tree is the same.
-if {[string match shift* $mode]} {
-    unset_case_analysis [get_ports scan_en]
-    puts "model: case analysis on scan_en lifted, so that the clock gates pass the clock"
-}
-
 # Time every port on the database
 # The model leaves clock uncertainty to the level that reads it, so the
 # reference is taken without it. Each port's arrival and slack give the

@@ -149,11 +149,11 @@ a unit bench or a flow step is named.
      - Packing ahead of the grant is built: a lane packs a Huffman chunk once
        its tables are built, into its own symbol words already read, and the
        arbiter drains the packed words at one a cycle. The hold falls to
-       1 + 178 + *P* cycles and the grant wait leaves the bank-free deadline,
+       1 + 180 + *P* cycles and the grant wait leaves the bank-free deadline,
        which lifts the workload run from 2.975 to 3.000 coefficients a cycle.
        The mixed-layer loss stays, because it comes from chunk order and not
        from the hold. Each RLE-only chunk waits for the Huffman chunk before
-       it, which leaves :math:`\Lambda = B + 1 + 178 + S + 8` cycles after
+       it, which leaves :math:`\Lambda = B + 1 + 180 + S + 8` cycles after
        its own last coefficient, and meanwhile takes in only 4,096 symbols.
        The rate is :math:`2N / (N - 2048/d + \Lambda/2)`, 2.14 coefficients
        a cycle at one symbol a coefficient and never above 2.67. Such a layer keeps

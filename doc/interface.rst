@@ -105,9 +105,10 @@ where it marks the low bytes that are valid. ``payload_tvalid`` can be low
 between two beats of one chunk.
 
 A lane packs a Huffman chunk before the arbiter reaches it. The header is
-followed by the 24 table beats, which take 178 cycles from the header to the
+followed by the 24 table beats, which take 180 cycles from the header to the
 first payload beat, and a chunk that was packed before its grant then sends
-its payload at one beat a cycle. A chunk that is granted while it is still
+its payload at one beat a cycle, less one cycle for each symbol word that the
+lane stores meanwhile. A chunk that is granted while it is still
 being packed sends its payload as it is packed, at one code a cycle, with
 ``payload_tvalid`` low between beats. The specification gives these times in
 section Cycle budgets. An RLE-only chunk's beats leave as its coefficients are

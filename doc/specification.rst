@@ -341,13 +341,15 @@ the output. The table takes
 
 .. math::
 
-   T = 8\,(8 + 7 + 7) + 2 = 178
+   T = 8\,(8 + 7 + 7) + 4 = 180
 
-cycles from the header to the first payload beat, because the 128x64 macro
-gives the 16 beats of the LSB and run contexts at eight words a beat, and the
-64x64 macro's MSB beats and the second half of the 128x64 macro's are read only
-one beat ahead. While the table is read, the bank's read ports belong to it,
-and the second pass waits.
+cycles from the header to the first payload beat. The last table beat leaves
+178 cycles after the header, because the 128x64 macro gives the 16 beats of
+the LSB and run contexts at eight words a beat, and the 64x64 macro's MSB beats
+and the second half of the 128x64 macro's are read only one beat ahead. The
+drain reads the first stored word in the cycle after the last table beat, and
+the word leaves a cycle later. While the table is read, the bank's read ports
+belong to it, and the second pass waits.
 
 A code is up to 12 bits long and a symbol takes 8 bits of its word, so the
 packed stream can run ahead of the symbol words read, and a whole chunk can pack
@@ -393,8 +395,8 @@ its grant the port is busy for at most :math:`1/4 + 1/10.7 + 1/16 < 0.42` of
 the cycles, and packing keeps one code a cycle. On the grant the drain takes
 the port until it has caught up with the stored words, so a chunk that is still
 packing then pauses for as many cycles as there are stored words. During the
-drain the writer takes at most one cycle in four, and only at two symbols a
-coefficient or more.
+drain the symbol writer takes one cycle from it for each word that it stores,
+at any symbol density, and at most one cycle in four.
 
 The words of a Huffman chunk stay held in the ring, and count against its 256
 words, from the symbol writer's write until the chunk's last beat has been
@@ -478,18 +480,21 @@ tables are ready together. The last lane in the rotation waits for the other
    B + \max\left(S + 6,\ (L - 1)(1 + T + P + g)\right) + 1 + T + 128 \le N
 
 With *P* at most 192 (12 bits a symbol) the second term of the maximum is at
-most 1,137 cycles for four lanes. A full tile therefore meets the bound for
+most 1,143 cycles for four lanes. A full tile therefore meets the bound for
 every Huffman chunk, since *B* is at most 4,000 and *S* at most 2,048, which
-gives at most 6,361 cycles. Once the lanes have drifted apart, *W* is small, and the limit is the
-arbiter itself, which must carry *L* chunks in the time one lane takes for one:
+gives at most 6,363 cycles. Once the lanes have drifted apart, *W* is small,
+and the limit is the arbiter itself, which must carry *L* chunks, and their
+share of the size field, in the time one lane takes for one. A size-field chunk
+takes about 206 cycles plus 7 for each tile of its layer from its header to its
+last beat, because the size unit codes one tile in about seven cycles. For a
+layer of *n* tiles
 
 .. math::
 
-   L\,(1 + T + P + g) \le N
+   L\,\left(1 + T + P + g + 7 + \frac{206 + g}{n}\right) \le N
 
-This holds up to *P* = 1,861 for four lanes, above any Huffman chunk.
-Size-field chunks (about two cycles for each lane chunk of a layer) come off
-the same time.
+This holds up to *P* = 1,851 for four lanes on a layer of 255 tiles and up to
+*P* = 1,638 on a layer of one tile, above any Huffman chunk.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -542,12 +547,12 @@ the steady state two chunks take
    R_M(d) = \min\left(3,\ \frac{2N}{N - 2048 / d + \Lambda / 2}\right)
 
 With :math:`S_H` = 2,000, *B* = 860 (the build time measured for such chunks)
-and *d* = 1, :math:`\Lambda` = 3,047 and :math:`R_M` = 2.14 coefficients a cycle
+and *d* = 1, :math:`\Lambda` = 3,049 and :math:`R_M` = 2.14 coefficients a cycle
 (1.92 G/s). Packing ahead does not change this rate, because the arbiter is
 already waiting when the tables are built. Even with :math:`\Lambda` = 0 the
 bound is :math:`2N / (N - 2048 / d)` = 2.67 at *d* = 1, so a mixed layer at one
 symbol a coefficient stays below 2.78 whatever the Huffman chunks cost. With
-:math:`\Lambda` = 3,047 the formula keeps 2.78 up to *d* = 0.53. It is
+:math:`\Lambda` = 3,049 the formula keeps 2.78 up to *d* = 0.53. It is
 about 1% optimistic there: a steady mix of 48 tiles at *d* = 0.53 read 2.767
 coefficients a cycle in the design review's own simulation (R3-3), so such a
 layer keeps 2.5 G/s only below about 0.52.

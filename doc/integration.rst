@@ -24,7 +24,10 @@ the lowest enabled lane. Choose the lane from the rotation alone, never from
 the sequence number.
 
 Number the chunks over all lanes, starting at 0 after a core reset and counting
-modulo 4,096. A change of lane enables does not restart the numbers.
+modulo 4,096. A change of lane enables does not restart the numbers. A number
+must never repeat before the count wraps, because a repeated number can stop
+the block until a core reset, as the specification's section Chunk order
+gives.
 
 Send a layer as one block. All chunks of one stream, plane and layer must carry
 consecutive sequence numbers, in tile order, and the last of them carries the
@@ -42,7 +45,8 @@ After a core reset, drop any chunk that was in progress and wait for
 start with sequence number 0 on the lowest enabled lane. To change the lane
 enables, stop at a chunk boundary, wait until ``STATUS.BUSY`` reads 0, have the
 register master write ``LANE_ENABLE`` and start the rotation again at the
-lowest enabled lane.
+lowest enabled lane. A write that leaves the enables unchanged does not restart
+the rotation.
 
 Rate control
 ------------

@@ -155,28 +155,33 @@ nothing:
 Registers
 ---------
 
-==========  ==========================  ======  ============  ==========================================
-address     name                        access  reset         fields
-==========  ==========================  ======  ============  ==========================================
-0x00        ``VERSION``                 RO      0x00010003    [7:0] ``LANES``, [31:16] 0x0001
-0x04        ``LANE_ENABLE``             RW      0x00000007    [LANES-1:0] one enable for each lane
-0x08        ``CODE_LIMIT``              RW      0x0000000C    [3:0] code-length limit, 8 to 12
-0x0C        ``STATUS``                  RO/W1C  0x00000000    see below
-0x10        ``COUNTER_CLEAR``           WO      0x00000000    [0] write 1 to set every counter to zero.
-                                                              Reads 0.
-0x14        ``LOQ0_GEOMETRY``           RW      0x0037FF0E    see below
-0x18        ``LOQ1_GEOMETRY``           RW      0x001B7E87    see below
-0x20        ``CHUNKS_IN``               RO      0             chunks whose first beat a lane accepted
-0x24        ``CHUNKS_OUT``              RO      0             lane chunks whose last beat left on the
-                                                              payload port
-0x28        ``SEQUENCE_ERRORS``         RO      0             sequence errors found by the arbiter
-0x2C        ``LENGTH_ERRORS``           RO      0             chunks with a length error
-0x30        ``RLE_ONLY_CHUNKS``         RO      0             lane chunks sent RLE-only
-0x34        ``SATURATED_COEFFICIENTS``  RO      0             coefficients saturated to the codable
-                                                              range
-0x38        ``LAYER_ORDER_ERRORS``      RO      0             layers dropped for a layer order error
-0x3C        ``SIZE_FIELDS``             RO      0             size-field chunks sent
-==========  ==========================  ======  ============  ==========================================
+==========  ==========================  ======  ==================  ==========================================
+address     name                        access  reset               fields
+==========  ==========================  ======  ==================  ==========================================
+0x00        ``VERSION``                 RO      0x0001 in [31:16]   [7:0] ``LANES``, [31:16] 0x0001
+                                                and ``LANES`` in
+                                                [7:0] (0x00010003
+                                                with three lanes)
+0x04        ``LANE_ENABLE``             RW      one bit for each    [LANES-1:0] one enable for each lane
+                                                lane (0x00000007
+                                                with three lanes)
+0x08        ``CODE_LIMIT``              RW      0x0000000C          [3:0] code-length limit, 8 to 12
+0x0C        ``STATUS``                  RO/W1C  0x00000000          see below
+0x10        ``COUNTER_CLEAR``           WO      0x00000000          [0] write 1 to set every counter to zero.
+                                                                    Reads 0.
+0x14        ``LOQ0_GEOMETRY``           RW      0x0037FF0E          see below
+0x18        ``LOQ1_GEOMETRY``           RW      0x001B7E87          see below
+0x20        ``CHUNKS_IN``               RO      0                   chunks whose first beat a lane accepted
+0x24        ``CHUNKS_OUT``              RO      0                   lane chunks whose last beat left on the
+                                                                    payload port
+0x28        ``SEQUENCE_ERRORS``         RO      0                   sequence errors found by the arbiter
+0x2C        ``LENGTH_ERRORS``           RO      0                   chunks with a length error
+0x30        ``RLE_ONLY_CHUNKS``         RO      0                   lane chunks sent RLE-only
+0x34        ``SATURATED_COEFFICIENTS``  RO      0                   coefficients saturated to the codable
+                                                                    range
+0x38        ``LAYER_ORDER_ERRORS``      RO      0                   layers dropped for a layer order error
+0x3C        ``SIZE_FIELDS``             RO      0                   size-field chunks sent
+==========  ==========================  ======  ==================  ==========================================
 
 The counters are 32 bits wide and wrap. They count on ``core_clk`` beside
 their events, and all events are counted, also when several events of one
@@ -188,8 +193,9 @@ and the sticky ``STATUS`` bits.
 bit    ``STATUS`` field     access  meaning
 =====  ===================  ======  =========================================
 0      ``BUSY``             RO      a lane, the arbiter or the size unit holds
-                                    a chunk, a symbol or a beat. 0 while the
-                                    core is in reset.
+                                    a chunk, a symbol or a beat. The sizes
+                                    kept for an open layer do not count. 0
+                                    while the core is in reset.
 1      ``SEQUENCE_ERROR``   W1C     the arbiter found a sequence error
 2      ``LENGTH_ERROR``     W1C     a chunk had a length error
 3      ``ORDER_ERROR``      W1C     an open layer was dropped

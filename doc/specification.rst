@@ -198,7 +198,8 @@ Chunks are numbered over all lanes in the order in which they are sent. The
 transform/quantizer gives chunk *s* + 1 to the next enabled lane after the one
 that had chunk *s*, in increasing lane order and wrapping round. After a core
 reset, and after a change of lane enables, the rotation starts at the lowest
-enabled lane. The lane is chosen by this rotation alone, never from the
+enabled lane. A write that leaves the enables unchanged does not restart the
+rotation. The lane is chosen by this rotation alone, never from the
 sequence number, so the wrap of the 12-bit number changes nothing.
 
 The arbiter follows the same rotation. It expects sequence number 0 after a
@@ -209,7 +210,12 @@ serves the enabled lane whose head chunk carries the expected number. When
 every enabled lane presents a head chunk and none carries it, the arbiter takes
 the head chunk whose number follows the expected one most closely (modulo
 4,096) and continues counting from it. A chunk taken out of rotation carries
-the header's sequence error bit, and the rotation continues from its lane.
+the header's sequence error bit, and the rotation continues from its lane. The
+chunk taken by the closest-number rule carries the bit, also on the lane that
+was expected. With more than one lane enabled, a number that repeats, or lies
+behind the expected one, is passed over while another lane presents a chunk
+numbered ahead of the expected one, and once the other lanes run dry the block
+waits until a core reset.
 
 A size-field chunk is sent at the first chunk boundary after it is ready,
 ahead of any lane chunk not yet started.

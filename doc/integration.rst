@@ -353,15 +353,15 @@ the section Register master gives.
 
 A core reset alone drops the chunk that each lane is taking and cuts off a
 chunk that is leaving on the payload port, without ``payload_tlast`` and
-without a size report. ``coefN_tready`` stays low until the lane has cleared its
-histogram banks, ``payload_tvalid`` and ``size_report_valid`` are low during
-the reset, and the register port and ``cfg_clk_out`` keep running. A
-register-domain reset alone drops the register transaction in flight without a
-response and holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low,
-while the coefficient and payload ports keep working. With both asserted,
-``cfg_clk_out`` stops, and it starts again when either is released. The
-Residual entropy encoder specification gives the details in its section
-Resets.
+without a size report. ``coefN_tready`` stays low until the lane has cleared
+its histogram banks, ``payload_tvalid`` and ``size_report_valid`` are held low
+from the first cycles of the reset, and the register port and ``cfg_clk_out``
+keep running. A register-domain reset alone drops the register transaction in
+flight without a response and holds ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` low, while the coefficient and payload ports keep working.
+With both asserted, ``cfg_clk_out`` stops, and it starts again when either is
+released. The Residual entropy encoder specification gives the details in its
+section Resets.
 
 Scan
 ----

@@ -273,12 +273,17 @@ A core reset drops the chunk that each lane is taking. The transform/quantizer
 must start again with a new chunk of sequence number 0 on the lowest enabled
 lane once ``coefN_tready`` rises. A chunk that is leaving on the
 payload port when the core reset comes is cut off without ``payload_tlast``,
-and it gets no size report. The register port keeps working through a core
-reset alone. Counters then read 0 and ``STATUS.CORE_RESET`` reads 1.
+and it gets no size report. The specification's section Resets gives the
+edge from which each port is held. The register port keeps working through a
+core reset alone. Counters then read 0 and ``STATUS.CORE_RESET`` reads 1.
 
-A register-domain reset drops the transaction in flight without a response,
-and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` stay low until it has
-ended. The coefficient and payload ports keep working through it.
+A register-domain reset drops the transaction in flight without a response.
+A response raised up to the third ``core_clk`` rising edge after ``cfg_rst_n``
+falls stays valid until the next ``cfg_clk_out`` edge, where you can still
+take it. From the fifth edge at the latest, ``cfg_awready``, ``cfg_wready``,
+``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` stay low until the reset
+has ended. The coefficient and payload ports keep working through it.
 
-With both resets asserted, ``cfg_clk_out`` stops. It starts again when either
-reset has been released.
+With both resets asserted, ``cfg_clk_out`` stops low from the fifth or sixth
+``core_clk`` rising edge after the second of them falls. It starts again at the
+sixth edge after either reset has been released.

@@ -652,32 +652,50 @@ held in reset.
 The register-domain reset is held until 4 ``core_clk`` cycles after the
 synchronized ``cfg_rst_n`` has been released and the divider is running, so
 that the register flops see at least two ``cfg_clk`` edges in reset. A
-transaction in flight is dropped without a response. A reset of the register
+transaction in flight is dropped without a response, unless its response was
+raised before the reset reached the register flops. A reset of the register
 domain alone does not stop the core. The lanes take the reset geometry and
 code-length limit at the first beat of their next chunk, and the core keeps the
 enables it is using until every lane and the arbiter are idle and then takes
 the reset value (all ones).
 
-The divider is reset only while both synchronized resets are asserted. A reset
-of either domain alone therefore does not stop or shorten a ``cfg_clk`` pulse.
+The divider is stopped only while both synchronized resets are asserted, and
+only once the register flops have seen a ``cfg_clk`` edge in reset and hold no
+response. A reset of either domain alone therefore does not stop or shorten a
+``cfg_clk`` pulse.
 
-While both resets are asserted, ``cfg_clk`` can stop before ``LANE_ENABLE`` has
-taken its reset value, so the core then enables every lane without reading the
+At power-up the register flops start at any value, and ``cfg_clk`` can stop
+before ``LANE_ENABLE`` has taken its reset value. While both resets are
+asserted, the core therefore enables every lane without reading the
 register. By the time the core takes ``LANE_ENABLE`` again, the register holds
 its reset value, and after a reset of both domains every lane is enabled.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer while the logic behind it is in reset. Edges are
+``core_clk`` rising edges, counted from the fall of the reset pin:
 
-===========================================  ====================================
+===========================================  ==================================================
 port                                         held
-===========================================  ====================================
-``coefN_tready``                             low from the core reset until the
-                                             bank clear has finished
-``payload_tvalid``, ``size_report_valid``    low during the core reset
-``cfg_awready``, ``cfg_wready``,             low during the register-domain
-``cfg_arready``, ``cfg_bvalid``,             reset
-``cfg_rvalid``
-===========================================  ====================================
+===========================================  ==================================================
+``coefN_tready``                             low from the second edge after ``core_rst_n``
+                                             falls until the bank clear has finished
+``payload_tvalid``                           low from the second edge after ``core_rst_n``
+                                             falls until the core reset ends
+``size_report_valid``                        low from the third edge after ``core_rst_n``
+                                             falls until the core reset ends. A chunk whose
+                                             last beat was accepted up to the second edge
+                                             still gets its report, which can fall in the
+                                             cycle after that edge, the first of the reset.
+``cfg_awready``, ``cfg_wready``,             low from the fifth edge after ``cfg_rst_n``
+``cfg_arready``, ``cfg_bvalid``,             falls at the latest, until the register-domain
+``cfg_rvalid``                               reset ends. A response can still be raised up
+                                             to the third edge, and it stays valid until the
+                                             next ``cfg_clk_out`` edge, where the master can
+                                             take it.
+``cfg_clk_out``                              stopped low from the fifth or sixth edge after
+                                             the second of the two resets falls. It rises
+                                             again at the sixth edge after either reset is
+                                             released.
+===========================================  ==================================================
 
 A transfer offered in the first cycle after a port's hold ends is accepted
 normally.

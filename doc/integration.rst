@@ -331,6 +331,7 @@ ports                                  ``func``,            ``shift``, ``shift_u
 ``cfg_`` register port, against        1,110 ps each way    not timed
 ``cfg_clk_out`` at the pin
 ``scan_in``, ``scan_out``              444 ps               4 ns
+``scan_en``                            held at 0            4 ns
 =====================================  ===================  =================================
 
 A budget is the external delay that the outside logic may use, counted from
@@ -339,7 +340,9 @@ pin at SS). ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and only bound
 to one ``core_clk`` period of wire from the pin. In the shift modes the tester
 drives and strobes every port at 40% of the 10 ns period, and the functional
 ports carry no shift data, so their paths are not timed. ``test_mode`` is
-static and ``scan_en`` changes only between shift and capture.
+static. ``scan_en`` changes only between shift and capture, and the shift
+modes time it against its budget into every scan flop and every clock gate's
+test enable, for setup and hold at SS and FF.
 
 Resets
 ------
@@ -451,11 +454,10 @@ keep the writer's values, without the derates.
 * ``core_rst_n`` and ``cfg_rst_n`` carry setup arcs to their synchronizers'
   first stages. They mean nothing, since the inputs are asynchronous.
 * The lane 3 ports and the register port's unread bits read or drive nothing.
-* In the shift models only the scan ports are timed. OpenSTA passes no clock
-  edge through a clock gate whose test enable is held at 1, so the shift
-  sessions lift the SDC's case analysis on ``scan_en`` before timing, as the
-  project's clock check does. The SDC views keep it. The writer still gives
-  the functional outputs clock-to-output arcs, which the shift SDC leaves
+* In the shift models only ``scan_in``, ``scan_out`` and ``scan_en`` are
+  timed. The shift SDC leaves ``scan_en`` free, with its budget, so the clock
+  gates pass the clock and the lanes' chains are timed. The writer still
+  gives the functional outputs clock-to-output arcs, which the shift SDC leaves
   untimed, so leave those outputs unconstrained in shift.
 
 The worst figure of each group of ports, at 10 fF on the outputs (late

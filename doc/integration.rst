@@ -24,7 +24,10 @@ the lowest enabled lane. Choose the lane from the rotation alone, never from
 the sequence number.
 
 Number the chunks over all lanes, starting at 0 after a core reset and counting
-modulo 4,096. A change of lane enables does not restart the numbers.
+modulo 4,096. A change of lane enables does not restart the numbers. A number
+must never repeat before the count wraps, because a repeated number can stop
+the block until a core reset, as the specification's section Chunk order
+gives.
 
 Send a layer as one block. All chunks of one stream, plane and layer must carry
 consecutive sequence numbers, in tile order, and the last of them carries the
@@ -42,7 +45,8 @@ After a core reset, drop any chunk that was in progress and wait for
 start with sequence number 0 on the lowest enabled lane. To change the lane
 enables, stop at a chunk boundary, wait until ``STATUS.BUSY`` reads 0, have the
 register master write ``LANE_ENABLE`` and start the rotation again at the
-lowest enabled lane.
+lowest enabled lane. A write that leaves the enables unchanged does not restart
+the rotation.
 
 Rate control
 ------------
@@ -327,6 +331,7 @@ ports                                  ``func``,            ``shift``, ``shift_u
 ``cfg_`` register port, against        1,110 ps each way    not timed
 ``cfg_clk_out`` at the pin
 ``scan_in``, ``scan_out``              444 ps               4 ns
+``scan_en``                            held at 0            4 ns
 =====================================  ===================  =================================
 
 A budget is the external delay that the outside logic may use, counted from
@@ -335,7 +340,9 @@ pin at SS). ``core_rst_n`` and ``cfg_rst_n`` are asynchronous and only bound
 to one ``core_clk`` period of wire from the pin. In the shift modes the tester
 drives and strobes every port at 40% of the 10 ns period, and the functional
 ports carry no shift data, so their paths are not timed. ``test_mode`` is
-static and ``scan_en`` changes only between shift and capture.
+static. ``scan_en`` changes only between shift and capture, and the shift
+modes time it against its budget into every scan flop and every clock gate's
+test enable, for setup and hold at SS and FF.
 
 Resets
 ------
@@ -349,15 +356,15 @@ the section Register master gives.
 
 A core reset alone drops the chunk that each lane is taking and cuts off a
 chunk that is leaving on the payload port, without ``payload_tlast`` and
-without a size report. ``coefN_tready`` stays low until the lane has cleared its
-histogram banks, ``payload_tvalid`` and ``size_report_valid`` are low during
-the reset, and the register port and ``cfg_clk_out`` keep running. A
-register-domain reset alone drops the register transaction in flight without a
-response and holds ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low,
-while the coefficient and payload ports keep working. With both asserted,
-``cfg_clk_out`` stops, and it starts again when either is released. The
-Residual entropy encoder specification gives the details in its section
-Resets.
+without a size report. ``coefN_tready`` stays low until the lane has cleared
+its histogram banks, ``payload_tvalid`` and ``size_report_valid`` are held low
+from the first cycles of the reset, and the register port and ``cfg_clk_out``
+keep running. A register-domain reset alone drops the register transaction in
+flight without a response and holds ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` low, while the coefficient and payload ports keep working.
+With both asserted, ``cfg_clk_out`` stops, and it starts again when either is
+released. The Residual entropy encoder specification gives the details in its
+section Resets.
 
 Scan
 ----
@@ -447,11 +454,10 @@ keep the writer's values, without the derates.
 * ``core_rst_n`` and ``cfg_rst_n`` carry setup arcs to their synchronizers'
   first stages. They mean nothing, since the inputs are asynchronous.
 * The lane 3 ports and the register port's unread bits read or drive nothing.
-* In the shift models only the scan ports are timed. OpenSTA passes no clock
-  edge through a clock gate whose test enable is held at 1, so the shift
-  sessions lift the SDC's case analysis on ``scan_en`` before timing, as the
-  project's clock check does. The SDC views keep it. The writer still gives
-  the functional outputs clock-to-output arcs, which the shift SDC leaves
+* In the shift models only ``scan_in``, ``scan_out`` and ``scan_en`` are
+  timed. The shift SDC leaves ``scan_en`` free, with its budget, so the clock
+  gates pass the clock and the lanes' chains are timed. The writer still
+  gives the functional outputs clock-to-output arcs, which the shift SDC leaves
   untimed, so leave those outputs unconstrained in shift.
 
 The worst figure of each group of ports, at 10 fF on the outputs (late

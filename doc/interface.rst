@@ -105,9 +105,10 @@ where it marks the low bytes that are valid. ``payload_tvalid`` can be low
 between two beats of one chunk.
 
 A lane packs a Huffman chunk before the arbiter reaches it. The header is
-followed by the 24 table beats, which take 178 cycles from the header to the
+followed by the 24 table beats, which take 180 cycles from the header to the
 first payload beat, and a chunk that was packed before its grant then sends
-its payload at one beat a cycle. A chunk that is granted while it is still
+its payload at one beat a cycle, less one cycle for each symbol word that the
+lane stores meanwhile. A chunk that is granted while it is still
 being packed sends its payload as it is packed, at one code a cycle, with
 ``payload_tvalid`` low between beats. The specification gives these times in
 section Cycle budgets. An RLE-only chunk's beats leave as its coefficients are
@@ -154,28 +155,33 @@ nothing:
 Registers
 ---------
 
-==========  ==========================  ======  ============  ==========================================
-address     name                        access  reset         fields
-==========  ==========================  ======  ============  ==========================================
-0x00        ``VERSION``                 RO      0x00010003    [7:0] ``LANES``, [31:16] 0x0001
-0x04        ``LANE_ENABLE``             RW      0x00000007    [LANES-1:0] one enable for each lane
-0x08        ``CODE_LIMIT``              RW      0x0000000C    [3:0] code-length limit, 8 to 12
-0x0C        ``STATUS``                  RO/W1C  0x00000000    see below
-0x10        ``COUNTER_CLEAR``           WO      0x00000000    [0] write 1 to set every counter to zero.
-                                                              Reads 0.
-0x14        ``LOQ0_GEOMETRY``           RW      0x0037FF0E    see below
-0x18        ``LOQ1_GEOMETRY``           RW      0x001B7E87    see below
-0x20        ``CHUNKS_IN``               RO      0             chunks whose first beat a lane accepted
-0x24        ``CHUNKS_OUT``              RO      0             lane chunks whose last beat left on the
-                                                              payload port
-0x28        ``SEQUENCE_ERRORS``         RO      0             sequence errors found by the arbiter
-0x2C        ``LENGTH_ERRORS``           RO      0             chunks with a length error
-0x30        ``RLE_ONLY_CHUNKS``         RO      0             lane chunks sent RLE-only
-0x34        ``SATURATED_COEFFICIENTS``  RO      0             coefficients saturated to the codable
-                                                              range
-0x38        ``LAYER_ORDER_ERRORS``      RO      0             layers dropped for a layer order error
-0x3C        ``SIZE_FIELDS``             RO      0             size-field chunks sent
-==========  ==========================  ======  ============  ==========================================
+==========  ==========================  ======  ==================  ==========================================
+address     name                        access  reset               fields
+==========  ==========================  ======  ==================  ==========================================
+0x00        ``VERSION``                 RO      0x0001 in [31:16]   [7:0] ``LANES``, [31:16] 0x0001
+                                                and ``LANES`` in
+                                                [7:0] (0x00010003
+                                                with three lanes)
+0x04        ``LANE_ENABLE``             RW      one bit for each    [LANES-1:0] one enable for each lane
+                                                lane (0x00000007
+                                                with three lanes)
+0x08        ``CODE_LIMIT``              RW      0x0000000C          [3:0] code-length limit, 8 to 12
+0x0C        ``STATUS``                  RO/W1C  0x00000000          see below
+0x10        ``COUNTER_CLEAR``           WO      0x00000000          [0] write 1 to set every counter to zero.
+                                                                    Reads 0.
+0x14        ``LOQ0_GEOMETRY``           RW      0x0037FF0E          see below
+0x18        ``LOQ1_GEOMETRY``           RW      0x001B7E87          see below
+0x20        ``CHUNKS_IN``               RO      0                   chunks whose first beat a lane accepted
+0x24        ``CHUNKS_OUT``              RO      0                   lane chunks whose last beat left on the
+                                                                    payload port
+0x28        ``SEQUENCE_ERRORS``         RO      0                   sequence errors found by the arbiter
+0x2C        ``LENGTH_ERRORS``           RO      0                   chunks with a length error
+0x30        ``RLE_ONLY_CHUNKS``         RO      0                   lane chunks sent RLE-only
+0x34        ``SATURATED_COEFFICIENTS``  RO      0                   coefficients saturated to the codable
+                                                                    range
+0x38        ``LAYER_ORDER_ERRORS``      RO      0                   layers dropped for a layer order error
+0x3C        ``SIZE_FIELDS``             RO      0                   size-field chunks sent
+==========  ==========================  ======  ==================  ==========================================
 
 The counters are 32 bits wide and wrap. They count on ``core_clk`` beside
 their events, and all events are counted, also when several events of one
@@ -187,8 +193,9 @@ and the sticky ``STATUS`` bits.
 bit    ``STATUS`` field     access  meaning
 =====  ===================  ======  =========================================
 0      ``BUSY``             RO      a lane, the arbiter or the size unit holds
-                                    a chunk, a symbol or a beat. 0 while the
-                                    core is in reset.
+                                    a chunk, a symbol or a beat. The sizes
+                                    kept for an open layer do not count. 0
+                                    while the core is in reset.
 1      ``SEQUENCE_ERROR``   W1C     the arbiter found a sequence error
 2      ``LENGTH_ERROR``     W1C     a chunk had a length error
 3      ``ORDER_ERROR``      W1C     an open layer was dropped
@@ -266,12 +273,17 @@ A core reset drops the chunk that each lane is taking. The transform/quantizer
 must start again with a new chunk of sequence number 0 on the lowest enabled
 lane once ``coefN_tready`` rises. A chunk that is leaving on the
 payload port when the core reset comes is cut off without ``payload_tlast``,
-and it gets no size report. The register port keeps working through a core
-reset alone. Counters then read 0 and ``STATUS.CORE_RESET`` reads 1.
+and it gets no size report. The specification's section Resets gives the
+edge from which each port is held. The register port keeps working through a
+core reset alone. Counters then read 0 and ``STATUS.CORE_RESET`` reads 1.
 
-A register-domain reset drops the transaction in flight without a response,
-and ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` stay low until it has
-ended. The coefficient and payload ports keep working through it.
+A register-domain reset drops the transaction in flight without a response.
+A response raised up to the third ``core_clk`` rising edge after ``cfg_rst_n``
+falls stays valid until the next ``cfg_clk_out`` edge, where you can still
+take it. From the fifth edge at the latest, ``cfg_awready``, ``cfg_wready``,
+``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` stay low until the reset
+has ended. The coefficient and payload ports keep working through it.
 
-With both resets asserted, ``cfg_clk_out`` stops. It starts again when either
-reset has been released.
+With both resets asserted, ``cfg_clk_out`` stops low from the fifth or sixth
+``core_clk`` rising edge after the second of them falls. It starts again at the
+sixth edge after either reset has been released.

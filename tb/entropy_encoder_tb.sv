@@ -384,6 +384,64 @@ module entropy_encoder_tb;
             fail("register port active during the register-domain reset");
     end
 
+    // Payload port across a core reset
+    // Edges are counted from the fall of core_rst_n. The synchronized reset reaches the flops at edge 3,
+    // so a beat may still be taken there, but only with its size report in the next cycle if it ends
+    // the chunk. A beat is seen at a falling edge and taken at the next rising one.
+    localparam int CUT_ACTED_EDGE = 3;
+
+    bit          cut_watch;
+    int          cut_edge;
+    int          cut_last_edge;
+    int          cut_failures;
+    string       cut_trace;
+    logic [15:0] cut_bytes;
+    logic [31:0] cut_tag;
+
+    initial begin
+        cut_watch = 1'b0;
+        cut_failures = 0;
+    end
+
+    function automatic void cut_fail(input string message);
+        cut_failures++;
+        fail(message);
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (cut_watch)
+            cut_edge++;
+    end
+
+    always @(negedge core_clk) begin
+        if (cut_watch) begin
+            // report of a chunk ended at this cycle's edge
+            if (size_report_valid) begin
+                cut_trace = {cut_trace, $sformatf(" report after edge %0d", cut_edge)};
+                if (cut_last_edge != cut_edge)
+                    cut_fail($sformatf("size report after edge %0d of the core reset without a chunk ending there", cut_edge));
+                else if (size_report_bytes != cut_bytes || size_report_tag != cut_tag)
+                    cut_fail($sformatf("size report %0d bytes tag %h after the core reset, expected %0d bytes tag %h",
+                                       size_report_bytes, size_report_tag, cut_bytes, cut_tag));
+            end else if (cut_last_edge == cut_edge) begin
+                cut_fail($sformatf("payload_tlast taken at edge %0d of the core reset without a size report in the next cycle",
+                                   cut_edge));
+            end
+
+            // beat taken at the next edge
+            if (payload_tvalid && payload_tready) begin
+                cut_trace = {cut_trace, $sformatf(" beat at edge %0d", cut_edge + 1)};
+                if (payload_tlast) begin
+                    cut_trace = {cut_trace, " with tlast"};
+                    cut_last_edge = cut_edge + 1;
+                end
+            end
+            if (payload_tvalid && cut_edge >= CUT_ACTED_EDGE)
+                cut_fail($sformatf("payload_tvalid high for edge %0d of the core reset, after the reset acted at edge %0d",
+                                   cut_edge + 1, CUT_ACTED_EDGE));
+        end
+    end
+
     // Case state
     string       case_name;
     logic [31:0] summary [24];
@@ -1065,6 +1123,55 @@ module entropy_encoder_tb;
             for (int phase = 0; phase < 6; phase++)
                 short_reset(kind, phase);
         end
+
+        $display("resets: core reset with 1 to 5 beats of a packed Huffman chunk left on the payload port");
+        for (int left = 1; left <= 5; left++)
+            payload_cut(left);
+        if (cut_failures == 0)
+            $display("case resets_payload_cut: PASS at 1 to 5 beats left");
+        else
+            $display("case resets_payload_cut: FAIL, %0d errors", cut_failures);
+    endtask
+
+    // Drop core_rst_n with a number of beats of lane 1's chunk still to leave
+    // Lane 0's chunk holds the port while lane 1's chunk is packed, so the latter leaves at one beat a cycle.
+    task automatic payload_cut(input int left);
+        longint target;
+        int     failures;
+        int     base;
+        int     beats;
+        prepare_case("resets_payload_cut");
+        beats = int'(u_scoreboard.lane_chunks[1][63:48]);
+        base = int'(u_scoreboard.lane_chunks[1][87:64]);
+        target = longint'(u_scoreboard.lane_chunks[0][63:48]) + beats - left;
+        start_case();
+        while (u_scoreboard.beats_taken < target)
+            step();
+        if (u_scoreboard.beats_taken != target) begin
+            fail($sformatf("case %s: %0d beats taken by the cut, planned %0d", case_name, u_scoreboard.beats_taken, target));
+            return;
+        end
+        if (u_scoreboard.beat_cycles[base + beats - left - 1] != u_scoreboard.beat_cycles[base + beats - left - 2] + 1)
+            fail($sformatf("case %s: lane 1's chunk did not leave at one beat a cycle before the cut, so the case misses the tail",
+                           case_name));
+
+        failures = cut_failures;
+        cut_edge = 0;
+        cut_last_edge = -1;
+        cut_trace = "";
+        cut_bytes = u_scoreboard.lane_chunks[1][47:32];
+        cut_tag = u_scoreboard.shifted(u_scoreboard.lane_chunks[1][31:0]);
+        cut_watch = 1'b1;
+        core_reset(10);
+        cut_watch = 1'b0;
+        if (cut_trace == "")
+            cut_trace = " no beat";
+        if (cut_last_edge < 0)
+            cut_trace = {cut_trace, ", cut without tlast"};
+        if (cut_failures == failures)
+            $display("case %s, %0d beats left:%s: PASS", case_name, left, cut_trace);
+        else
+            $display("case %s, %0d beats left:%s: FAIL", case_name, left, cut_trace);
     endtask
 
     // One minimum-length reset while a strobe crosses from the register domain

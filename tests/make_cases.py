@@ -599,6 +599,17 @@ def resets(rng):
     case.layer(lambda count: sparse(rng, count, 0.3), 3, 1, 3)
     finish(case)
 
+    # Huffman chunk on lane 1 packed while lane 0's denser chunk holds the payload port, cut by a core reset
+    # The layer stays open, so that no size field follows the cut chunk.
+    run.core_reset()
+    case = Case(run, "resets_payload_cut", loq0=geometry(1, 2, 16, 64))
+    case.layer(lambda count: with_symbols(rng, count, 700 if not case.chunks else 300), 0, 0, 4, close=False)
+    finish(case)
+    for chunk in case.chunks:
+        print("    lane %d: %s, %d symbols, %d beats" % (
+            chunk.lane, "Huffman" if chunk.encoded.kind == model.HUFFMAN else "RLE-only",
+            chunk.encoded.symbol_count, len(chunk.encoded.beats)))
+
 
 def registers(rng):
     run = Run()

@@ -384,6 +384,76 @@ module entropy_encoder_tb;
             fail("register port active during the register-domain reset");
     end
 
+    // Register port at power-up
+    // Edges are core_clk edges from time 0. Whatever the flops held at power-up, the register-domain reset
+    // reaches the port by edge 6, after two synchronizer stages, the request register and a cfg_clk_out
+    // period. It then lasts until 4 cycles after both the synchronized release and the restart of
+    // cfg_clk_out. The outputs are those sampled by the register master just before each edge.
+    localparam int POWER_UP_CYCLES = 12;
+    localparam int PORT_HELD_EDGE = 6;
+
+    bit     port_watch;
+    longint port_release_cycle;
+    longint port_running_edge;
+    longint port_reset_end;
+    longint port_held_from;
+    longint port_first_ready;
+    int     port_failures;
+
+    initial port_watch = 1'b0;
+
+    function automatic void port_fail(input string message);
+        port_failures++;
+        fail(message);
+    endfunction
+
+    always @(posedge cfg_clk_out) begin
+        if (port_watch && cycle < 2) begin
+            $display("reset: cfg_clk_out edge at core_clk edge %0d, before the first sample of the register port", cycle);
+        end else if (port_watch) begin
+            bit readies;
+            bit responses;
+            string levels;
+            readies = u_master.sampled_awready || u_master.sampled_wready || u_master.sampled_arready;
+            responses = u_master.sampled_bvalid || u_master.sampled_rvalid;
+            levels = $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", u_master.sampled_awready,
+                               u_master.sampled_wready, u_master.sampled_arready, u_master.sampled_bvalid,
+                               u_master.sampled_rvalid);
+            if (port_release_cycle >= 0 && port_running_edge < 0 && cycle >= port_release_cycle + 2) begin
+                port_running_edge = cycle;
+                port_reset_end = cycle + 4;
+            end
+
+            // Outputs held during the reset
+            if (port_reset_end < 0 || cycle < port_reset_end) begin
+                if (readies || responses) begin
+                    port_held_from = -1;
+                    if (cycle >= PORT_HELD_EDGE)
+                        port_fail($sformatf("register port active at the cfg_clk_out edge of core_clk edge %0d, in the register-domain reset: %s",
+                                            cycle, levels));
+                    else
+                        $display("reset: cfg_clk_out edge at core_clk edge %0d, before the reset reached the port: %s", cycle, levels);
+                end else if (port_held_from < 0) begin
+                    port_held_from = cycle;
+                end
+            end else if (readies && port_first_ready < 0) begin
+                port_first_ready = cycle;
+            end
+
+            // No response without a request
+            if (cycle >= PORT_HELD_EDGE) begin
+                if (u_master.sampled_bvalid && u_master.bready)
+                    port_fail($sformatf("write response taken at the cfg_clk_out edge of core_clk edge %0d, no write was offered", cycle));
+                else if (u_master.sampled_bvalid)
+                    port_fail($sformatf("cfg_bvalid high at the cfg_clk_out edge of core_clk edge %0d, no write was offered", cycle));
+                if (u_master.sampled_rvalid && u_master.rready)
+                    port_fail($sformatf("read data taken at the cfg_clk_out edge of core_clk edge %0d, no read was offered", cycle));
+                else if (u_master.sampled_rvalid)
+                    port_fail($sformatf("cfg_rvalid high at the cfg_clk_out edge of core_clk edge %0d, no read was offered", cycle));
+            end
+        end
+    end
+
     // Payload port across a core reset
     // Edges are counted from the fall of core_rst_n. The synchronized reset reaches the flops at edge 3,
     // so a beat may still be taken there, but only with its size report in the next cycle if it ends
@@ -806,8 +876,8 @@ module entropy_encoder_tb;
             $display("FIGURE %s %0.3f", figure, rate);
     endtask
 
-    // Power-up with both resets together
-    task automatic power_up(input int length);
+    // Power-up with both resets together, or in the bring-up order with cfg_rst_n released first
+    task automatic power_up(input int length, input bit in_order = 1'b0);
         logic [31:0] version;
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
@@ -819,15 +889,19 @@ module entropy_encoder_tb;
         gap_percent = '0;
         for (int lane = 0; lane < LANES; lane++)
             offer_held[lane] = 1'b0;
-        repeat (length) @(posedge core_clk);
-        #(period / 8.0);
+        if (in_order) begin
+            watch_power_up();
+        end else begin
+            repeat (length) @(posedge core_clk);
+            #(period / 8.0);
+            cfg_rst_n = 1'b1;
+            cfg_in_reset = 1'b0;
+            cfg_release_cycle = cycle;
+            $display("reset: both resets released after %0d cycles", length);
+        end
         core_rst_n = 1'b1;
-        cfg_rst_n = 1'b1;
-        cfg_in_reset = 1'b0;
         core_release_cycle = cycle;
-        cfg_release_cycle = cycle;
         checking = 1'b1;
-        $display("reset: both resets released after %0d cycles", length);
         wait_lanes_ready();
         check_register(STATUS, 0, CORE_RESET | BUSY, "after the bank clear");
 
@@ -838,6 +912,44 @@ module entropy_encoder_tb;
             fail($sformatf("VERSION gives %0d lanes, the bench is built for %0d", version[7:0], LANES));
             finish_bench();
         end
+    endtask
+
+    // Register reset released 12 cycles after power-up while the core stays in reset, with no request offered
+    // The responses are taken whenever offered, so that a stray one shows as a handshake.
+    task automatic watch_power_up();
+        #(period / 8.0);
+        u_master.bready = 1'b1;
+        u_master.rready = 1'b1;
+        port_release_cycle = -1;
+        port_running_edge = -1;
+        port_reset_end = -1;
+        port_held_from = -1;
+        port_first_ready = -1;
+        port_failures = 0;
+        port_watch = 1'b1;
+        repeat (POWER_UP_CYCLES) @(posedge core_clk);
+        #(period / 8.0);
+        cfg_rst_n = 1'b1;
+        cfg_in_reset = 1'b0;
+        cfg_release_cycle = cycle;
+        port_release_cycle = cycle;
+        $display("reset: cfg_rst_n released after %0d cycles, core_rst_n held", POWER_UP_CYCLES);
+
+        // Watch the port past the end of the register-domain reset
+        while ((port_reset_end < 0 || cycle < port_reset_end + 16) && cycle < port_release_cycle + 100)
+            step();
+        port_watch = 1'b0;
+        u_master.bready = 1'b0;
+        u_master.rready = 1'b0;
+        if (port_reset_end < 0)
+            port_fail("cfg_clk_out did not run after the register reset was released");
+        $display("case power_up_register_port: cfg_clk_out running from edge %0d, register reset over at edge %0d, port held from edge %0d, first ready at edge %0d",
+                 port_running_edge, port_reset_end, port_held_from, port_first_ready);
+        if (port_failures == 0)
+            $display("case power_up_register_port: PASS");
+        else
+            $display("case power_up_register_port: FAIL, %0d errors", port_failures);
+        $display("reset: core_rst_n released %0d cycles after cfg_rst_n", cycle - port_release_cycle);
     endtask
 
     // Core reset alone; the source drops its chunk and restarts at sequence 0
@@ -1540,7 +1652,7 @@ module entropy_encoder_tb;
             test = "workload";
         $display("test %s: core_clk period %0.3f ns", test, period);
         reset_length = test == "resets" ? 4 : 10;
-        power_up(reset_length);
+        power_up(reset_length, test == "registers" || test == "power_up");
         case (test)
             "workload": run_workload();
             "table_build": run_table_build();
@@ -1554,6 +1666,7 @@ module entropy_encoder_tb;
             "size_field": run_size_field();
             "edge_tiles": run_edge_tiles();
             "packing": run_packing();
+            "power_up": check_reset_values();
             "case": run_one_case();
             default: fail({"unknown test ", test});
         endcase

@@ -222,7 +222,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds the register-file models |
 | `model/` | bit-exact reference model and decoder (Python), with its self-check |
 | `tb/` | self-checking top-level testbench; its cases are in `tests/cases/`, made by `tests/make_cases.py` |
-| `tests/unit/` | unit benches of the lane, the table builder and the shared units |
+| `tests/unit/` | unit benches of the lane, the table builder and the shared units, and the top-level testbench's power-up from forced start states (`power_up`) |
 | `flow/` | constraints by mode, long-life grade script, ORFS configuration and hooks, checks on the placed design |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |

@@ -46,6 +46,8 @@ In kept and buffers the first route stopped on the same pin as the plain route, 
 
 A run from scratch (`./run.sh /tmp/drt_fix/scratch`) built the block in 1,102 s, reproduced DRT-1231 on the same pin, routed the three cases clean in 408 s, 592 s and 504 s with the same rounds, and exited with 0 after 2,850 s.
 
+A second run from scratch on 2026-12-30 (`./run.sh /var/cache/drt_reroute/case`, same OpenROAD 26Q2, on another machine) built the block in 448 s, reproduced DRT-1231 on the same pin at 70% of the plain route's first pass, routed kept, all and buffers clean in 163 s, 234 s and 217 s after 1, 0 and 1 rounds, and exited with 0 after 1,142 s.
+
 With `--rounds 0` the retries must fail on the first DRT-1231. A run with `--rounds 0` (/tmp/drt_fix/case0) failed kept and buffers that way, routed all clean, and exited with 1:
 
     drt_reroute: workaround FAILED after 235 s: eco: detailed route still stops with DRT-1231 after 0 rounds of destroyed wires, on _00659_

@@ -180,3 +180,12 @@ routed layout).
      - none
      - 0 router violations; signoff drc passes
      - die 316.656 x 197.910
+   * - full-pass-k
+     - Run full-pass-k
+     - make signoff from an empty build folder (commit 66daa00, 12 threads), stopped in detailed routing at pass 19 with 62 to 157 violations left over lane 2's symbol memory; a trial global route with M6 reduced over the memories, not taken
+     - +0.06 (flow, after placement); +0.27 (flow, after the tree's repair); +6.80 (flow, global route parasitics)
+     - 
+     - +6.45 (flow, after the tree's repair); +10.00 (flow, global route)
+     - none (20.50%)
+     - 62 router violations after pass 16, 157 after pass 17; not finished
+     - die 316.656 x 197.910

@@ -6,19 +6,26 @@ length-limited canonical prefix codes, and returns the enhancement layers' paylo
 with a size-per-tile field for every layer. It is built for ASAP7 at the long-life grade, 900 MHz at the SS corner,
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-The trial synthesis set `LANES` to 3 (17 macros). The RTL is frozen at commit cb95555, and the outline that 52%
-utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Two
+The trial synthesis set `LANES` to 3 (17 macros). The RTL was frozen at commit cb95555, and the outline that 52%
+utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Three
 RTL changes came after the freeze: at commit 786339f the table builder's length counts read zero outside their
-index range, because sign-off's `rtl` check failed on the layout of run full-pass-b, and at commit 26bad0d the lanes
-pack ahead of the grant, for the throughput goal (see Closed and open). The layout runs below are of the RTL
-before the second change.
+index range, at commit 26bad0d the lanes pack ahead of the grant, for the throughput goal, and at commit ed5af50 the
+payload and register ports hold their handshakes low in reset (see Closed and open).
 
-The block is **not signed off**. Run full-pass-i, a `make signoff` of commit add6a31 (the current RTL) from an empty
+The block is **not signed off**. The layout of the current RTL, constraints and checks (run full-pass-k, a `make signoff` of commit 66daa00 from an
+empty build folder at 12 threads) reached detailed routing and was stopped there: after 2 h 35 min its passes were
+still at 62 to 157 violations, all on M5 and M6 over lane 2's symbol memory and its left edge, where the global
+router had given 702 nets M6 guides across the memory against 235 across each of lanes 0 and 1. Through global
+routing it read +6.80 ps of setup and +10.00 ps of hold on the flow's parasitics, with no overflow
+(`runs/full_pass_k.rst`). It has no final layout, so no sign-off run and none of the project's layout checks ran on
+it, and the new trunk-layer rule and the timing of `scan_en` in the shift modes have not been measured on a layout.
+The last layout run through sign-off is run full-pass-i, of the RTL before commit ed5af50 and of the constraints and
+checks before commits 7bb0d12 and 9671b1c. Run full-pass-i, a `make signoff` of commit add6a31 from an empty
 build folder at 12 threads (4 h 52 min), reads **SIGNOFF OPEN** with 26 checks passing: data transition fails on 2
 pins of one net (worst 100.1 ps against 80 ps) and the mixed-layer rate goal stays at 2.14. Setup reads +12.5 ps and
 hold +3.8 ps at sign-off, DRC, LVS, IR, `rtl` and gate-level simulation pass, and detailed routing ended with 0
 violations at a 47.8 GB peak. The project's clock check passes insertion and skew and fails clock slew on 1 tree pin
-(49.7 ps) and trunk layers on 69 of 489 nets; the design check, scan shift and the reset simulation pass
+(49.7 ps) and, under the earlier trunk-layer rule, trunk layers on 69 of 489 nets; the design check, scan shift and the reset simulation pass
 (`runs/full_pass_i.rst`). The targets table below still gives run full-pass-d's figures.
 
 Run full-pass-d, of the RTL
@@ -76,7 +83,7 @@ extracted parasitics, in `func`.
 | cfg_clk insertion | at most 420 ps | latest 285.7 ps at SS | full-pass-d, clock check |
 | skew per domain | 80 ps | core_clk 49.7 ps (memories included), cfg_clk 9.4 ps at SS | full-pass-d, clock check |
 | clock slew | 45 ps | **26 of 26,583 tree pins over** at SS (23 at FF), worst 63.1 ps; sign-off's clock pin slew at TT passes | full-pass-d, clock check, signoff clocks |
-| trunk layers | M6 and M7 | **46 of 400 trunk nets** have a piece off M6 and M7 longer than their widest cell, up to 9.96 um | full-pass-d, clock check |
+| trunk layers | no trunk wire below M6 apart from vias down to buffers | under the earlier rule (no piece off M6 and M7 longer than the net's widest cell): **46 of 400 trunk nets** over, up to 9.96 um; not yet measured under the current rule, which fails every piece | full-pass-d, clock check |
 | global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-d |
 | detailed routing | no violation | 0 after eight passes, 2 h 24 min on 12 threads, 47.8 GB | full-pass-d |
 | scan chains | 16, balanced | 1,379 to 1,391 flops; shift simulation passes on the final netlist | full-pass-d |
@@ -126,6 +133,15 @@ Closed:
   (`flow/checks/design_check.tcl`), scan shift and four-state reset simulation of the netlist (`tests/netlist/`).
   The reset simulation passes on the frozen netlist after the tree.
 
+- Reset handshakes at the ports (commit ed5af50). `payload_tvalid` is held low while the arbiter's reset is
+  asserted, so no beat is taken at the core_clk edge where the core reset acts, and a chunk whose last beat was taken
+  before then is reported. The register clock divider stops only once the registered cfg reset is high and no
+  response is pending, a condition read from the flops themselves, so `cfg_bvalid`, `cfg_rvalid` and the readies are
+  low at every `cfg_clk_out` edge of the register-domain reset from any power-up state. The testbench's resets run
+  cuts a payload tail with the core reset (`resets_payload_cut`) and brings both resets up in the integration notes'
+  order, and the unit bench `tests/unit/power_up` starts the block from 16 forced power-up states; both fail on the
+  RTL before that commit and pass on it. The layout of this RTL is not finished (run full-pass-k).
+
 - Packing ahead of the grant (commits f579b3a to 26bad0d, for the failing throughput goal and the second
   review's case R2-1). The workload lost 1,144 cycles on lane 2 because one chunk's bank was not free in time for
   the chunk after an edge tile: build 850, wait for the grant 2,839, hold 1,421 and clear 129 cycles against 4,096.
@@ -166,8 +182,10 @@ Open:
   where an M7 supply strap covers the gcell column), and their pieces off M6 and M7 (1.2 to 3.9 um) are the detailed
   router's. The core grid's rail stacks (M6 pads of 0.288 by 0.054 um every 0.54 um along each strap, the two nets'
   rows 0.27 um apart) leave a straight M6 wire two or three tracks between pad rows where it crosses both nets'
-  straps, and the short M4 steps there (0.40 to 0.52 um, run full-pass-c's record) stay under the trunk-layer limit;
-  the pieces over it are the ones above. Not yet changed.
+  straps, where the detailed router laid M4 steps of 0.40 to 0.52 um (run full-pass-c's record). Since commit
+  9671b1c the clock check fails every non-via shape of a trunk net below M6, however short, and reports the count and
+  length of such wire for each net, so those steps count as misses too; no layout has been checked under that rule
+  yet. Not yet changed.
 - Data transition: 24 pins over 80 ps at SS on run full-pass-d (342 on run full-pass-c, 981 on run full-pass-b),
   worst 87.46 ps, on two nets whose drivers are already SLVT: a lane 1 histogram net (14 pins) and a size unit net of
   32 pins on one BUFx6f (10 pins). The global-route preparation (commit bc9cb30) mended the kinds traced on run
@@ -191,15 +209,19 @@ Open:
   database took 39.1 GB at 20% of the first pass and reported `DRT-1231` (a scan flop pin without an access
   point), which the router also gives on a 9,059-instance block routed a second time with nothing changed
   (`tests/cases/drt_reroute`, a minimal reproduction listed as a `tool:` row), so the buffers stay off
-  (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`).
+  (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`). Run again from scratch on 2026-12-30 with the same OpenROAD 26Q2, the case still
+  stops on DRT-1231 in the plain second route, and the ECO's retries (`detailed_route_with_retries`) route its three
+  prepared copies to 0 violations; the full-size ECO with buffers was not tried again.
 - Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
   full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
-- Shift-mode timing. With `scan_en` held at 1 by case analysis, OpenSTA passes no clock edge through the nine
-  integrated clock gates, so a plain OpenSTA session of the `shift` mode leaves 28,989 endpoints unconstrained on run
-  full-pass-d's final layout. Sign-off times them: its `shift` timing of run full-pass-d at SS lists 46,688 setup
-  endpoints against 24,827 in `func`, 22,245 of them scan inputs, the lane registers behind the clock gates among
-  them. The flow reads its constraints with `scan_en` free, and the project's clock check and the hand-off models lift
-  the case analysis in shift, so no check of the project depends on it.
+- Shift-mode timing of `scan_en` (commit 7bb0d12). `shift` and `shift_unaged` hold only `test_mode` by case
+  analysis and give `scan_en` its 4 ns budget (input delay 4 ns max and 0 min from the mean clock arrival, the
+  integration notes' port table), so its setup and hold into every scan flop's SE and every clock gate's test enable
+  are timed at SS and FF, and OpenSTA passes clock edges through the clock gates in those modes. The flow keeps
+  `scan_en` free with a hold check and no setup check at the functional period, and gives transfers from `cfg_clk`
+  to `core_clk` 50 ps more hold uncertainty, since in test mode the clock mux clocks the `cfg_clk` flops without the
+  divider flop's delay. The constraint check (`flow/checks/constraints.tcl`) passes both modes on run full-pass-k's placed pins; no sign-off run has
+  timed the shift modes with `scan_en` free yet, since run full-pass-k did not reach its final layout.
 - The design review of the packing change (R3-1 to R3-3): R3-1 is fixed in the RTL; R3-2 and R3-3 are fixed in the
   specification, and no run of the testbench measures a mixed layer at 0.52 symbols a coefficient.
 - Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle

@@ -151,10 +151,12 @@ lengthened it::
     Total          7197707       1722160           23.93%             0 /  0 /  0
 
 against 89,139 on M5, 106,186 on M6 and 1,503,380 in all (20.50%) without it.
-The stock repair on its parasitics then inserted over 3,265 buffers in 1,589
-nets before the trial was stopped at landing, against 1,786 in 1,008 nets
-without the adjustment. An adjustment on every memory, at that value, costs
-about 15% more global wire, so it was not taken into the flow; a smaller one
+The stock repair on its parasitics then found 2,388 slew violations and
+inserted 4,640 buffers in 2,289 nets (53 min), against 1,786 in 1,008 nets
+without the adjustment; the setup repair started at -434.4 ps and the stage
+ended at -3.15 ps of setup and +10.00 ps of hold after 1 h 30 min, against
++6.80 ps in 39 min. An adjustment on every memory, at that value, costs about
+15% more global wire and 10 ps of setup, so it was not taken into the flow; a smaller one
 over the symbol memories alone, or a placement that keeps the nets' pins on one
 side of the memory, are the next trials, each to
 be judged at global route and then in detailed routing.

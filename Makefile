@@ -56,7 +56,7 @@ signoff: final
 	@status=0; \
 	echo "signoff: sign-off run ($$(date +%H:%M:%S))"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
-	for check in clock-check design-check scan-shift reset-x; do \
+	for check in clock-check design-check scan-en-paths scan-shift reset-x; do \
 	    echo "signoff: $$check ($$(date +%H:%M:%S))"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

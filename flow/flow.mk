@@ -49,7 +49,7 @@ define update_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
-.PHONY: grade synth floorplan pins place pin-check place-check cts grt route final clock-check design-check FORCE
+.PHONY: grade synth floorplan pins place pin-check place-check cts grt route final clock-check design-check scan-en-paths FORCE
 
 # Long-life grade
 grade:
@@ -219,6 +219,18 @@ clock-check: $(FLOW_RESULTS)/6_final.gds $(GRADE)
 	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	    CHECK_SPEF=$(wildcard $(FLOW_RESULTS)/6_final.spef) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/checks/clock_check.tcl || status=1; \
+	done; done; exit $$status
+
+# Paths from scan_en in the shift modes at each corner on the final layout
+# A report of the worst setup and hold path and the endpoints reached; sign-off's slack items judge them.
+SCAN_EN_MODES = shift shift_unaged
+
+scan-en-paths: $(FLOW_RESULTS)/6_final.gds
+	@status=0; \
+	for corner in slow fast; do for mode in $(SCAN_EN_MODES); do \
+	    FLOW_RESULTS=$(FLOW_RESULTS) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_SPEF=$(wildcard $(FLOW_RESULTS)/6_final.spef) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/scripts/scan_en_paths.tcl || status=1; \
 	done; done; exit $$status
 
 # Vt mix and utilization of the L on the final layout

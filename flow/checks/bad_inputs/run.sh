@@ -31,7 +31,7 @@ run_case() {
     local name=$1 input=$2 check=$3 item=$4
     local clean_log=$work/clean_${check}_$(basename "$input" .odb).log
     echo "bad_inputs: $name ($(date +%H:%M:%S))"
-    rm -f "$work/$name.odb.nets"
+    rm -f "$work/$name.odb.nets" "$work/${name}_clean.odb"
     unset CHECK_TRUNK_NETS
     if ! CASE_IN=$input CASE_OUT=$work/$name.odb openroad -exit -no_init -no_splash \
         flow/checks/bad_inputs/$name.tcl >"$work/$name.make.log" 2>&1; then
@@ -40,6 +40,12 @@ run_case() {
         return
     fi
     grep "^$name:" "$work/$name.make.log"
+    # A generator that writes a clean copy of its own (NAME_clean.odb) is judged against it
+    if [ -f "$work/${name}_clean.odb" ]; then
+        input=$work/${name}_clean.odb
+        clean_log=$work/clean_$name.log
+        rm -f "$clean_log"
+    fi
     if [ -f "$work/$name.odb.nets" ]; then
         export CHECK_TRUNK_NETS="$(cat "$work/$name.odb.nets")"
         clean_log=$work/clean_$name.log

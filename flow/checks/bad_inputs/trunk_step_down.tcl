@@ -6,41 +6,35 @@ set tech [[ord::get_db] getTech]
 set lowest_level [[$tech findLayer M6] getRoutingLevel]
 set step_layer [$tech findLayer M4]
 
-# Take a trunk buffer's output net that has no wire below M6
+# Take a trunk buffer's output net that drives another tree buffer, and lay it
+# on M6 and M7 alone for the clean input
+source [file dirname [info script]]/trunk_clean.tcl
 set chosen ""
 foreach inst [$block getInsts] {
     if {![string match clock_trunk_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL"} {
         continue
     }
-    set clean 1
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    while {$clean && [$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $shape]} {
-            set box [$shape cget -shape]
-            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] < $lowest_level} {
-                set clean 0
-                break
-            }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set chosen $net
         }
     }
-    if {$clean} {
-        set chosen $net
+    if {$chosen ne ""} {
         break
     }
 }
 if {$chosen eq ""} {
-    error "trunk_step_down: no trunk buffer net without wire below M6"
+    error "trunk_step_down: no trunk buffer net that drives a tree buffer"
 }
+puts "trunk_step_down: [$chosen getName] laid on M6 and M7 to [route_on_trunk_layers $chosen] loads"
+write_db [file rootname $::env(CASE_OUT)]_clean.odb
 
 # Add a 0.3 um M4 piece at the driver, shorter than any cell on the net
-set driver [[$chosen getITerms] 0]
+set driver [lindex [$chosen getITerms] 0]
 foreach iterm [$chosen getITerms] {
     if {[$iterm isOutputSignal]} {
         set driver $iterm

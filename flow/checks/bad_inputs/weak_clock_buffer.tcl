@@ -3,11 +3,12 @@
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 
-# Find the clock buffer with the largest load
+# Find the clock buffer with the largest load, of any drive strength
+# (the tree stage sizes its buffers, so no one size is sure to be on a large net)
 set chosen ""
 set most 0
 foreach inst [$block getInsts] {
-    if {![string match BUFx12* [[$inst getMaster] getName]]} {
+    if {![string match BUFx* [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]

@@ -1,8 +1,9 @@
-# Lay one net on the trunk layers alone, for a clean input of the trunk-layer cases
+# Lay one net on chosen layers, for the clean and damaged inputs of the trunk-layer cases
 # The routed layout may have no trunk net without wire below M6, so a case makes
 # its own clean net: each load is reached from the driver by a via stack from M1
-# to M6, an M6 run to the load's x, an M7 run to its y and a via stack down to M1.
-# Only the layers matter to the check; the wire is not meant to be DRC clean.
+# to the lower layer, a run on it to the load's x, a run on the upper layer to its
+# y and a via stack down to M1 (route_on_trunk_layers: M6 and M7). Only the layers
+# matter to the check; the wire is not meant to be DRC clean.
 
 proc trunk_clean_stack {encoder tech from to} {
     # Vias from routing level $from to $to, up or down
@@ -13,7 +14,7 @@ proc trunk_clean_stack {encoder tech from to} {
     }
 }
 
-proc route_on_trunk_layers {net} {
+proc route_on_layers {net lower upper} {
     set tech [[ord::get_db] getTech]
     set m1 [$tech findLayer M1]
     set driver ""
@@ -42,13 +43,17 @@ proc route_on_trunk_layers {net} {
         set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
         $encoder newPath $m1 ROUTED
         $encoder addPoint $x0 $y0
-        trunk_clean_stack $encoder $tech 1 6
+        trunk_clean_stack $encoder $tech 1 $lower
         $encoder addPoint $x1 $y0
-        trunk_clean_stack $encoder $tech 6 7
+        trunk_clean_stack $encoder $tech $lower $upper
         $encoder addPoint $x1 $y1
-        trunk_clean_stack $encoder $tech 7 1
+        trunk_clean_stack $encoder $tech $upper 1
         incr loads
     }
     $encoder end
     return $loads
+}
+
+proc route_on_trunk_layers {net} {
+    return [route_on_layers $net 6 7]
 }

@@ -31,34 +31,8 @@ source [file dirname [info script]]/trunk_clean.tcl
 puts "trunk_on_m3: [$chosen getName] laid on M6 and M7 to [route_on_trunk_layers $chosen] loads"
 write_db [file rootname $::env(CASE_OUT)]_clean.odb
 
-# Replace its wire by straight M3 paths from the driver to each load
-set layer [[[ord::get_db] getTech] findLayer M3]
-set driver ""
-foreach iterm [$chosen getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set driver [$iterm getBBox]
-    }
-}
-set x0 [expr {([$driver xMin] + [$driver xMax]) / 2}]
-set y0 [expr {([$driver yMin] + [$driver yMax]) / 2}]
-if {[$chosen getWire] ne "NULL"} {
-    odb::dbWire_destroy [$chosen getWire]
-}
-set encoder [odb::dbWireEncoder]
-$encoder begin [odb::dbWire_create $chosen]
-foreach iterm [$chosen getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
-    }
-    set box [$iterm getBBox]
-    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
-    $encoder newPath $layer ROUTED
-    $encoder addPoint $x0 $y0
-    $encoder addPoint $x0 $y1
-    $encoder addPoint $x1 $y1
-}
-$encoder end
+# Replace its wire by M3 paths from the driver to each load
+route_on_layers $chosen 3 3
 puts "trunk_on_m3: [$chosen getName] rerouted on M3"
 set channel [open $::env(CASE_OUT).nets w]
 puts $channel [$chosen getName]

@@ -189,3 +189,12 @@ routed layout).
      - none (20.50%)
      - 62 router violations after pass 16, 157 after pass 17; not finished
      - die 316.656 x 197.910
+   * - full-pass-l
+     - Run full-pass-l
+     - make signoff from an empty build folder (flow of commit 5816d13, 12 threads; the sign-off run and the project's checks side by side): SIGNOFF FAIL on crossings (644 unlisted in each shift mode) and clocks (2 pins at 45.471 ps at TT), open on electrical (141 pins at SS) and the mixed-layer goal; own checks: core_clk insertion 363.0 ps, clock slew 15 pins, trunk layers 470 nets and the reset simulation's unknown start fail, design check and scan shift pass
+     - +0.10 (flow, after placement); -0.90 (flow, after the tree's repair); +7.92 (flow, global route parasitics); +9.60 (flow, after the ECO); +9.6 (signoff)
+     - 0.00 (signoff)
+     - +7.74 (flow, after the tree's repair); +10.00 (flow, global route); +2.84 (flow, after the ECO); +4.6 (signoff, FF)
+     - none (21.79%)
+     - 0 router violations after nine passes; signoff drc passes
+     - die 316.656 x 197.910

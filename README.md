@@ -12,21 +12,20 @@ RTL changes came after the freeze: at commit 786339f the table builder's length 
 index range, at commit 26bad0d the lanes pack ahead of the grant, for the throughput goal, and at commit ed5af50 the
 payload and register ports hold their handshakes low in reset (see Closed and open).
 
-The block is **not signed off**. The layout of the current RTL, constraints and checks (run full-pass-k, a `make signoff` of commit 66daa00 from an
-empty build folder at 12 threads) reached detailed routing and was stopped there: after 2 h 35 min its passes were
-still at 62 to 157 violations, all on M5 and M6 over lane 2's symbol memory and its left edge, where the global
-router had given 702 nets M6 guides across the memory against 235 across each of lanes 0 and 1. Through global
-routing it read +6.80 ps of setup and +10.00 ps of hold on the flow's parasitics, with no overflow
-(`runs/full_pass_k.rst`). It has no final layout, so no sign-off run and none of the project's layout checks ran on
-it, and the new trunk-layer rule and the timing of `scan_en` in the shift modes have not been measured on a layout.
-The last layout run through sign-off is run full-pass-i, of the RTL before commit ed5af50 and of the constraints and
-checks before commits 7bb0d12 and 9671b1c. Run full-pass-i, a `make signoff` of commit add6a31 from an empty
-build folder at 12 threads (4 h 52 min), reads **SIGNOFF OPEN** with 26 checks passing: data transition fails on 2
-pins of one net (worst 100.1 ps against 80 ps) and the mixed-layer rate goal stays at 2.14. Setup reads +12.5 ps and
-hold +3.8 ps at sign-off, DRC, LVS, IR, `rtl` and gate-level simulation pass, and detailed routing ended with 0
-violations at a 47.8 GB peak. The project's clock check passes insertion and skew and fails clock slew on 1 tree pin
-(49.7 ps) and, under the earlier trunk-layer rule, trunk layers on 69 of 489 nets; the design check, scan shift and the reset simulation pass
-(`runs/full_pass_i.rst`). The targets table below still gives run full-pass-d's figures.
+The block is **not signed off**. Run full-pass-l is the layout of the current RTL, constraints and checks: a `make
+signoff` of the flow at commit 5816d13 from an empty build folder at 12 threads, with the sign-off run (`signoff run
+-j 8 --record`) and the project's checks run side by side (`runs/full_pass_l.rst`). The global router now counts the
+M6 tracks that the memory grid's stack pads block over each memory, and detailed routing ended with 0 violations
+after nine passes (1 h 34 min, 47.8 GB), where run full-pass-k had stalled over lane 2's symbol memory. Its sign-off
+run reads **SIGNOFF FAIL** (24 checks pass; `crossings` and `clocks` fail, on misses that were not on the pending list when it ran and are listed now; `electrical` and `goals` are open): setup (+9.6 ps in `func` at SS), hold (+4.6 ps at FF in `func` and `shift`), DRC, LVS,
+IR, `rtl`, equivalence, gate-level simulation, exceptions and constraints pass, with `scan_en` timed in the shift
+modes. What fails stands in `signoff/pending`: data transition on 141 pins at SS (2 in run full-pass-i, worst
+193.8 ps), clock pin slew at TT on 2 pins (45.471 ps), 644 unlisted crossings in each shift mode from functional
+inputs that the shift constraints cut by a false path while `scan_en` is now free, and the mixed-layer rate goal. The
+project's clock check fails `core_clk` insertion at SS in `func` and `shift` (363.0 ps), clock slew (15 tree pins,
+worst 61.1 ps) and trunk layers (all 470 trunk nets have wire below M6, 1,262 um in 7,638 pieces, under the rule that
+fails every such piece); the design check and scan shift pass, and the reset simulation fails its run from unknown
+flop states (the register port's outputs and `cfg_clk_out` stay unknown), while its 0 and 1 starts pass.
 
 Run full-pass-d, of the RTL
 before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
@@ -51,18 +50,17 @@ goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and sta
 
 Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 
-![run full-pass-i routed](runs/full_pass_i_routed.png)
+![run full-pass-l routed](runs/full_pass_l_routed.png)
 
-The routed block of run full-pass-i as the flow's final report draws it (its routing view, scaled down): the L core
+The routed block of run full-pass-l as the flow's final report draws it (its routing view, scaled down): the L core
 with the notch at the top right, which the rate-control block takes.
 
 ## Targets and results
 
 Figures come from the sign-off run of the testbench, coverage and mutants on commit 695d38d (the CI target
-`verify`, RTL of cb95555) and from run full-pass-d (floorplan and placement at commit 6d71791, clock tree and
-global routing at commit e8c1e49, detailed routing at 612f556, the timing ECO, GDS and the whole sign-off run at
-023707a), whose records are in `runs/`. Clock figures are the project's clock check on the final layout with its
-extracted parasitics, in `func`.
+`verify`, RTL of cb95555), the testbench runs named in each row, and run full-pass-l (the layout of the current RTL,
+a `make signoff` from an empty build folder, `runs/full_pass_l.rst`). Clock figures are the project's clock check on
+the final layout with its extracted parasitics, in `func`.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -71,23 +69,25 @@ extracted parasitics, in `func`.
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 97.6% of branches | signoff coverage, commit 26bad0d |
 | mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 95% (19 of 20) | signoff mutants, commit 26bad0d |
-| size | about 150,000 cells, 17 macros (trial synthesis) | 150,016 synthesized at commit 26bad0d; run full-pass-d (RTL of cb95555): 146,155 synthesized, 165,269 routed (standard cells, without fill and taps); 17 macros | full-pass-d |
-| setup at SS, OCV and aging | met | +15.7 ps in `func` at SS, +74.1 ps in `func_unaged` | full-pass-d, signoff slack |
-| hold at SS and FF | met | +0.8 ps in `func` and `shift` at FF (a size unit flop into the size memory) | full-pass-d, signoff slack |
-| data transition | 80 ps | **24 pins over** at SS (342 in run full-pass-c), worst 87.46 ps on a lane 1 histogram net | full-pass-d, signoff electrical |
-| static IR drop | 2.5% per rail | 1.66% on VDD, 1.55% on VSS (bumps on a 50 um checkerboard) | full-pass-d, signoff ir |
-| RTL to netlist | proved equal | rtl and equiv pass | full-pass-d, signoff |
-| DRC, LVS | clean | no DRC marker (the item failed only to ask for the M5.W.3 pending row's removal, now done); LVS passes | full-pass-d, signoff |
-| SLVT share | at most 25% | 18.6% of 165,269 cells | full-pass-d, design check |
-| core_clk insertion | about 300 ps, at most 350 ps | mean 287.7 ps, latest 317.7 ps at SS; latest 227.4 ps at FF | full-pass-d, clock check |
-| cfg_clk insertion | at most 420 ps | latest 285.7 ps at SS | full-pass-d, clock check |
-| skew per domain | 80 ps | core_clk 49.7 ps (memories included), cfg_clk 9.4 ps at SS | full-pass-d, clock check |
-| clock slew | 45 ps | **26 of 26,583 tree pins over** at SS (23 at FF), worst 63.1 ps; sign-off's clock pin slew at TT passes | full-pass-d, clock check, signoff clocks |
-| trunk layers | no trunk wire below M6 apart from vias down to buffers | under the earlier rule (no piece off M6 and M7 longer than the net's widest cell): **46 of 400 trunk nets** over, up to 9.96 um; not yet measured under the current rule, which fails every piece | full-pass-d, clock check |
-| global route overflow | none | none, 22.5% of M2 to M7 used | full-pass-d |
-| detailed routing | no violation | 0 after eight passes, 2 h 24 min on 12 threads, 47.8 GB | full-pass-d |
-| scan chains | 16, balanced | 1,379 to 1,391 flops; shift simulation passes on the final netlist | full-pass-d |
-| reset to known outputs | no unknown control output | passes on the final netlist (four-state simulation) | full-pass-d |
+| size | about 150,000 cells, 17 macros (trial synthesis) | 150,016 synthesized at commit 26bad0d; run full-pass-l: 150,219 synthesized, 170,567 standard cells in the final layout (without fill and taps), 17 macros | design check, full-pass-l |
+| setup at SS, OCV and aging | met | +9.6 ps in `func` at SS, +64.3 ps in `func_unaged`; shift modes met | full-pass-l, signoff slack |
+| hold at SS and FF | met | +4.6 ps at FF in `func` and `shift` | full-pass-l, signoff slack |
+| `scan_en` in shift, SS and FF | 4 ns budget, met | setup +2,231.51 ps at SS, hold +46.56 ps at FF in `shift`, 22,449 endpoints | full-pass-l, `make scan-en-paths` |
+| data transition | 80 ps | **141 pins over** at SS (2 in run full-pass-i), worst 193.8 ps on a payload arbiter net | full-pass-l, signoff electrical |
+| static IR drop | 2.5% per rail | 1.86% on VDD, 1.56% on VSS (bumps on a 50 um checkerboard) | full-pass-l, signoff ir |
+| RTL to netlist | proved equal | rtl and equiv pass | full-pass-l, signoff |
+| DRC, LVS | clean | drc and lvs pass | full-pass-l, signoff |
+| crossings | every crossing listed and bounded | **644 unlisted** in each shift mode (functional inputs under a full false path); the functional modes pass | full-pass-l, signoff crossings |
+| SLVT share | at most 25% | 17.2% of 170,567 cells | full-pass-l, design check |
+| core_clk insertion | about 300 ps, at most 350 ps | mean 321.5 ps, **latest 363.0 ps** at SS; latest 264.3 ps at FF | full-pass-l, clock check |
+| cfg_clk insertion | at most 420 ps | latest 360.4 ps at SS | full-pass-l, clock check |
+| skew per domain | 80 ps | core_clk 74.3 ps (memories included), cfg_clk 6.7 ps at SS | full-pass-l, clock check |
+| clock slew | 45 ps | **15 of 26,909 tree pins over** at SS (12 at FF), worst 61.1 ps; sign-off's clock pin slew at TT: **2 pins at 45.471 ps** | full-pass-l, clock check, signoff clocks |
+| trunk layers | no trunk wire below M6 apart from vias down to buffers | **all 470 trunk nets** have wire below M6: 7,638 pieces, 1,262.24 um, longest 20.61 um | full-pass-l, clock check |
+| global route overflow | none | none, 21.79% of M2 to M7 used | full-pass-l |
+| detailed routing | no violation | 0 after nine passes, 1 h 34 min on 12 threads, 47.8 GB | full-pass-l |
+| scan chains | 16, balanced | longest 1,403 flops; shift simulation passes on the final netlist | full-pass-l |
+| reset to known outputs | no unknown control output | **fails from unknown flop states** (register port outputs and `cfg_clk_out` unknown); passes from all-0 and all-1 starts | full-pass-l, reset simulation |
 
 ## Closed and open
 
@@ -140,7 +140,7 @@ Closed:
   low at every `cfg_clk_out` edge of the register-domain reset from any power-up state. The testbench's resets run
   cuts a payload tail with the core reset (`resets_payload_cut`) and brings both resets up in the integration notes'
   order, and the unit bench `tests/unit/power_up` starts the block from 16 forced power-up states; both fail on the
-  RTL before that commit and pass on it. The layout of this RTL is not finished (run full-pass-k).
+  RTL before that commit and pass on it. Run full-pass-l is the layout of this RTL.
 
 - Packing ahead of the grant (commits f579b3a to 26bad0d, for the failing throughput goal and the second
   review's case R2-1). The workload lost 1,144 cycles on lane 2 because one chunk's bank was not free in time for
@@ -168,37 +168,29 @@ Open:
   grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over
   each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
   reads 1.66% and 1.55% at sign-off (run full-pass-d).
-- The project's clock check fails slew on run full-pass-d (26 tree pins over 45 ps at SS, 52 on run full-pass-c;
-  worst 63.1 ps at the input of a leaf buffer) and trunk layers (46 of 400 trunk nets leave M6 and M7, for up to
-  9.96 um). Twenty of the 26 are inputs of tree buffers and one a histogram bank clock gate; five are size unit flops
-  at 45.1 to 45.8 ps (49.7 ps on run full-pass-c), since leaf nets are judged on the platform's clock wire estimate
-  at 38 ps (commit e8c1e49). Read on run full-pass-d's routed wires: every one of the 21 tree cell inputs sits on a
-  buffer net with a memory between its driver and a load, where the routed slew read up to 2.1 times the tree
-  stage's M6 estimate (a leaf-level net detoured 32 um around lane 2's symbol buffer; the H-tree net into
-  clkbuf_6_0 to 6_3 read 1.54 times), while the median pin of the tree read 1.0. The tree stage therefore holds such
-  nets to 29 ps on its estimate (commit fd8fad4, `CTS_CROSSING_FACTOR`); run full-pass-e carries it and is not yet
-  routed. Of the 46 trunk-layer misses, two nets also clock a register, so the global router routes them as leaf
-  nets; the other 44 have global-route guides on M6 and M7 except three (M5 runs of 4.0 to 12.5 um, the longest
-  where an M7 supply strap covers the gcell column), and their pieces off M6 and M7 (1.2 to 3.9 um) are the detailed
-  router's. The core grid's rail stacks (M6 pads of 0.288 by 0.054 um every 0.54 um along each strap, the two nets'
-  rows 0.27 um apart) leave a straight M6 wire two or three tracks between pad rows where it crosses both nets'
-  straps, where the detailed router laid M4 steps of 0.40 to 0.52 um (run full-pass-c's record). Since commit
-  9671b1c the clock check fails every non-via shape of a trunk net below M6, however short, and reports the count and
-  length of such wire for each net, so those steps count as misses too; no layout has been checked under that rule
-  yet. Not yet changed.
-- Data transition: 24 pins over 80 ps at SS on run full-pass-d (342 on run full-pass-c, 981 on run full-pass-b),
-  worst 87.46 ps, on two nets whose drivers are already SLVT: a lane 1 histogram net (14 pins) and a size unit net of
-  32 pins on one BUFx6f (10 pins). The global-route preparation (commit bc9cb30) mended the kinds traced on run
-  full-pass-c (output ports judged at their drivers, nets held constant by `test_mode`'s case analysis or by tie
-  cells), and the ECO's swaps took 9 nets over 76 ps down to 2 over 80 ps on the flow's extraction. Nets of more
-  than 28 loads are now split in the placement repair (`flow/scripts/place_fanout.tcl`): on run full-pass-f it
-  repaired 194 fanout violations with 492 buffers, and setup after placement ended at +0.306 ps as run full-pass-d's
-  did (+0.261 ps); the global-route preparation then found 6 (195 on run full-pass-e, where the limit applied only
-  there). Run full-pass-f is not yet routed (`runs/full_pass_f.rst`).
-- Hold at FF is met by 0.8 ps only on run full-pass-d, in `func` and `shift` alike: a size unit flop into the size
-  memory's input. The ECO swapped for hold only below zero; it now swaps below its 5 ps margin (commit fd8fad4),
-  which on run full-pass-d's routed database took hold from +0.77 to +3.55 ps on the flow's extraction with 14
-  swaps (one endpoint left under 5 ps). That database did not go on to the final stage and sign-off.
+- The project's clock check on run full-pass-l fails `core_clk` insertion at SS in `func` and `shift` (latest
+  363.0 ps against 350 ps, mean 321.5 ps; 317.7 ps on run full-pass-d), clock slew (15 tree pins over 45 ps at SS,
+  worst 61.1 ps at a leaf buffer input) and trunk layers; sign-off's clock pin slew at TT fails on 2 pins at 45.471
+  ps. None of these is traced yet on this run. The trunk-layer item fails every non-via shape of a trunk net below M6,
+  however short (commit 9671b1c), and reports each net's count and length of such wire (`build/checks/clock_trunks.txt`):
+  every one of the 470 trunk nets has some, 7,638 pieces and 1,262.24 um in all (M2 203 um, M3 407 um, M4 362 um,
+  M5 290 um); a net's longest piece is 0.53 um at the median and over 1 um on 107 nets, up to 20.61 um. Nothing yet
+  removes them. The check's bad-input cases (`flow/checks/bad_inputs/run.sh`) pass on run full-pass-l: each trunk
+  case lays one trunk net on M6 and M7 alone as its clean input, which passes, and its damaged copy (an M3 route, a
+  0.3 um M4 piece) fails.
+- Data transition: 141 pins over 80 ps at SS on run full-pass-l (73 at TT, 51 at FF), worst 193.8 ps on a payload
+  arbiter net and 186.7 ps on a lane 2 net, against 2 pins on run full-pass-i; the flow's own extraction after the
+  timing ECO counted 81 data nets over the limit. The global route's repair on run full-pass-l inserted 2,996 buffers
+  against 1,786 on run full-pass-k, with M6 cut over the memories; whether the cut caused the rise is not yet traced.
+  The ECO's transition buffers stay off (DRT-1231, below).
+- Crossings in the shift modes: `shift_mode.sdc` cuts every path from the functional inputs by a false path, written
+  while `scan_en` was held at 1; with `scan_en` free the capture paths through the flops' D pins are live, and
+  sign-off lists 644 unbounded crossings in each shift mode. Those inputs are to be timed against their shift budget
+  instead, which needs a sign-off run of its own; not yet changed.
+- The four-state reset simulation from unknown flop states fails on run full-pass-l: the register port's outputs and
+  `cfg_clk_out` stay unknown after the release, since the divider's stop condition (commit ed5af50) reads flops that
+  a four-state start leaves unknown (reasoned from the RTL, not traced); the starts from all 0 and all 1 pass, and
+  the unit bench `power_up` passes from 16 forced power-up states.
 - The timing ECO mends setup and hold only by threshold-voltage swaps on the routed wires. On run full-pass-c they
   took hold from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to
   +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. The 1.9 million router
@@ -220,8 +212,11 @@ Open:
   are timed at SS and FF, and OpenSTA passes clock edges through the clock gates in those modes. The flow keeps
   `scan_en` free with a hold check and no setup check at the functional period, and gives transfers from `cfg_clk`
   to `core_clk` 50 ps more hold uncertainty, since in test mode the clock mux clocks the `cfg_clk` flops without the
-  divider flop's delay. The constraint check (`flow/checks/constraints.tcl`) passes both modes on run full-pass-k's placed pins; no sign-off run has
-  timed the shift modes with `scan_en` free yet, since run full-pass-k did not reach its final layout.
+  divider flop's delay. On run full-pass-l's final layout with its extraction `make scan-en-paths` reads setup slack
+  +2,231.51 ps at SS and +3,820.93 ps at FF in `shift` (+2,432.71 and +3,927.38 ps in `shift_unaged`) and hold slack
+  +63.69 ps at SS and +46.56 ps at FF (+74.52 and +54.83 ps), on 22,449 endpoints. The scan enable reaches them
+  through a chain of buffers that the placement repair built: 69 buffers in series and 3.66 ns at SS to the farthest
+  flop, which meets the 10 ns shift period but is no balanced tree; nothing in the flow builds one.
 - The design review of the packing change (R3-1 to R3-3): R3-1 is fixed in the RTL; R3-2 and R3-3 are fixed in the
   specification, and no run of the testbench measures a mixed layer at 0.52 symbols a coefficient.
 - Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle
@@ -267,11 +262,14 @@ place-check` checks the same way, legal placement included. The flow part took 3
 detailed route; the sign-off run of the testbench took 16 minutes at the last CI run.
 
 `make signoff` builds the layout (`make cts grt route final`) and runs the whole sign-off, `signoff run
-signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-shift
-reset-x`. Each stage reruns only when the content of its inputs changed. Before global routing
+signoff/entropy_encoder.toml`, followed by the project's own checks: `make clock-check design-check scan-en-paths
+scan-shift reset-x` (`scan-en-paths` only reports the worst setup and hold path from `scan_en` in the shift modes
+at SS and FF, into `build/checks/`; sign-off's slack items judge those paths). Each stage reruns only when the content of its inputs changed. Before global routing
 (`flow/scripts/grt_prepare.tcl`), each output port's buffer moves to its port, design repair runs with `test_mode`
 free, a 20% slew margin and a fanout limit of 28, and the drivers of nets that the netlist holds constant, which the repair skips, are
-upsized. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then two ECO stages
+upsized. The global router's M6 capacity over each memory is cut by the share of M6 tracks that the memory grid's
+stack pads block (a third over the symbol memories), since the pads lie inside one global-route cell and its model
+counts no track lost to them. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then two ECO stages
 on the routed database. The timing ECO (`flow/scripts/eco.tcl`) extracts the routed wires and times them at SS and
 FF. Below 5 ps of setup it swaps cells on the failing paths to a faster threshold voltage, and below 5 ps of hold to
 a slower one, keeping every wire; the driver of each data net within 5% of the transition limit takes a faster

@@ -19,8 +19,8 @@ M6 tracks that the memory grid's stack pads block over each memory, and detailed
 after nine passes (1 h 34 min, 47.8 GB), where run full-pass-k had stalled over lane 2's symbol memory. Its sign-off
 run reads **SIGNOFF FAIL** (24 checks pass; `crossings` and `clocks` fail, on misses that were not on the pending list when it ran and are listed now; `electrical` and `goals` are open): setup (+9.6 ps in `func` at SS), hold (+4.6 ps at FF in `func` and `shift`), DRC, LVS,
 IR, `rtl`, equivalence, gate-level simulation, exceptions and constraints pass, with `scan_en` timed in the shift
-modes. What fails stands in `signoff/pending`: data transition on 141 pins at SS (2 in run full-pass-i, worst
-193.8 ps), clock pin slew at TT on 2 pins (45.471 ps), 644 unlisted crossings in each shift mode from functional
+modes. What fails stands in `signoff/pending`: data transition on 141 pins at SS, worst 193.8 ps (2 pins in run
+full-pass-i), clock pin slew at TT on 2 pins (45.471 ps), 644 unlisted crossings in each shift mode from functional
 inputs that the shift constraints cut by a false path while `scan_en` is now free, and the mixed-layer rate goal. The
 project's clock check fails `core_clk` insertion at SS in `func` and `shift` (363.0 ps), clock slew (15 tree pins,
 worst 61.1 ps) and trunk layers (all 470 trunk nets have wire below M6, 1,262 um in 7,638 pieces, under the rule that

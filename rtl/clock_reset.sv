@@ -54,7 +54,11 @@ module clock_reset (
     // At power-up the delay and the cfg_clk flops start at any value, so the stop
     // also waits for the registered cfg reset and for both responses to be cleared.
     // The port then shows no ready or response at the first edge after the restart.
-    assign divider_stop = divider_stop_delay[2] & cfg_reset_register & ~cfg_response_pending;
+    // While the delayed stop outlasts the resets, the divider is held at 0 as well: a term
+    // of core_clk flops alone that the released synchronizers define, so the divider and
+    // its core copy restart from a known value whatever state the cfg_clk flops hold.
+    assign divider_stop = divider_stop_delay[2]
+                        & ((cfg_reset_register & ~cfg_response_pending) | ~both_reset);
 
     // Divide core_clk by two
     // The register keeps the instance name that the clock constraints look for.

@@ -900,6 +900,13 @@ foreach name {M6 M7} {
     lappend adjustments $name [[$technology findLayer $name] getLayerAdjustment]
 }
 set_global_routing_layer_adjustment M6-M7 0
+
+# Cut M6 over each memory, as the global route stage does
+# On run full-pass-l the tree was judged without the cut and read no net over
+# 42 ps, while the routed tree, laid out on the global route stage's guides
+# with the cut, had 15 pins over 45 ps, worst 61.1 ps at a leaf buffer of
+# region 21, whose nets the first judging route had read worst.
+source $::env(FLOW_DIR)/scripts/memory_m6.tcl
 set routes 4
 for {set route 1} {$route <= $routes} {incr route} {
     puts "cts_finish: global route $route ([clock format [clock seconds] -format %H:%M:%S])"

@@ -662,7 +662,12 @@ the reset value (all ones).
 The divider is stopped only while both synchronized resets are asserted, and
 only once the register flops have seen a ``cfg_clk`` edge in reset and hold no
 response. A reset of either domain alone therefore does not stop or shorten a
-``cfg_clk`` pulse.
+``cfg_clk`` pulse. When either reset of such a pair is released, the divider is
+held low until it restarts, whether or not it had stopped, so it restarts low
+from the core domain alone. In a four-state simulation from unknown flop states
+``cfg_clk_out`` is therefore unknown while both resets are asserted, because the
+stop waits on register flops that only ``cfg_clk`` can set, and known from the
+release on.
 
 At power-up the register flops start at any value, and ``cfg_clk`` can stop
 before ``LANE_ENABLE`` has taken its reset value. While both resets are

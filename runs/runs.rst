@@ -198,3 +198,12 @@ routed layout).
      - none (21.79%)
      - 0 router violations after nine passes; signoff drc passes
      - die 316.656 x 197.910
+   * - full-pass-m
+     - Run full-pass-m
+     - make final from an empty build folder (commit e76269a, 12 threads), then the sign-off run and the project's checks side by side: SIGNOFF FAIL on a stale pending row of clocks (sign-off's clock pin slew passes), open on electrical (120 pins at SS), crossings (644 unlisted in each shift mode) and the mixed-layer goal; own checks: core_clk insertion 356.1 ps, clock slew 6 pins and trunk layers 475 nets fail, design check, scan shift and the reset simulation (unknown, 0 and 1 starts) pass
+     - +1.01 (flow, after placement); -14.53 (flow, after the tree's repair); +8.37 (flow, global route parasitics); +9.16 (flow, after the ECO); +11.9 (signoff)
+     - 0.00 (signoff)
+     - +6.18 (flow, after the tree's repair); +9.71 (flow, global route); -0.28 (flow, after the ECO); +0.8 (signoff, FF, shift)
+     - none (21.66%)
+     - 0 router violations after six passes; signoff drc passes
+     - die 316.656 x 197.910

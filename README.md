@@ -7,25 +7,26 @@ with a size-per-tile field for every layer. It is built for ASAP7 at the long-li
 with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The trial synthesis set `LANES` to 3 (17 macros). The RTL was frozen at commit cb95555, and the outline that 52%
-utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Three
+utilization gives for its netlist is fixed at a die of 316.656 x 197.910 um (62,670 um2 bounding box, 1.6:1). Four
 RTL changes came after the freeze: at commit 786339f the table builder's length counts read zero outside their
-index range, at commit 26bad0d the lanes pack ahead of the grant, for the throughput goal, and at commit ed5af50 the
-payload and register ports hold their handshakes low in reset (see Closed and open).
+index range, at commit 26bad0d the lanes pack ahead of the grant, for the throughput goal, at commit ed5af50 the
+payload and register ports hold their handshakes low in reset, and at commit 3c08d65 the register clock divider
+restarts from a known value after an unknown start (see Closed and open).
 
-The block is **not signed off**. Run full-pass-l is the layout of the current RTL, constraints and checks: a `make
-signoff` of the flow at commit 5816d13 from an empty build folder at 12 threads, with the sign-off run (`signoff run
--j 8 --record`) and the project's checks run side by side (`runs/full_pass_l.rst`). The global router now counts the
-M6 tracks that the memory grid's stack pads block over each memory, and detailed routing ended with 0 violations
-after nine passes (1 h 34 min, 47.8 GB), where run full-pass-k had stalled over lane 2's symbol memory. Its sign-off
-run reads **SIGNOFF FAIL** (24 checks pass; `crossings` and `clocks` fail, on misses that were not on the pending list when it ran and are listed now; `electrical` and `goals` are open): setup (+9.6 ps in `func` at SS), hold (+4.6 ps at FF in `func` and `shift`), DRC, LVS,
-IR, `rtl`, equivalence, gate-level simulation, exceptions and constraints pass, with `scan_en` timed in the shift
-modes. What fails stands in `signoff/pending`: data transition on 141 pins at SS, worst 193.8 ps (2 pins in run
-full-pass-i), clock pin slew at TT on 2 pins (45.471 ps), 644 unlisted crossings in each shift mode from functional
-inputs that the shift constraints cut by a false path while `scan_en` is now free, and the mixed-layer rate goal. The
-project's clock check fails `core_clk` insertion at SS in `func` and `shift` (363.0 ps), clock slew (15 tree pins,
-worst 61.1 ps) and trunk layers (all 470 trunk nets have wire below M6, 1,262 um in 7,638 pieces, under the rule that
-fails every such piece); the design check and scan shift pass, and the reset simulation fails its run from unknown
-flop states (the register port's outputs and `cfg_clk_out` stay unknown), while its 0 and 1 starts pass.
+The block is **not signed off**. Run full-pass-m is the layout of the current RTL, constraints and checks: the flow
+of commit e76269a (`make final` at 12 threads from an empty build folder, 3 h 56 min), then the sign-off run
+(`signoff run -j 8 --record`) and the project's checks side by side (`runs/full_pass_m.rst`). Its sign-off run reads
+**SIGNOFF FAIL** (24 checks pass; `clocks` fails only because its pending row for clock pin slew was left
+while nothing failed under it any more, and the row is removed now; `crossings`, `electrical` and `goals` are open): setup (+11.9 ps in `func` at SS), hold (+5.6 ps at FF in `func`, +0.8 ps in `shift`), DRC, LVS, IR,
+`rtl`, equivalence, gate-level simulation and the testbench pass. What fails stands in `signoff/pending`: data
+transition on 120 pins at SS, worst 184.9 ps (141 pins in run full-pass-l, 2 in run full-pass-i), 644
+unlisted crossings in each shift mode from functional inputs that the shift constraints cut by a false path while
+`scan_en` is free, and the mixed-layer rate goal. The project's clock check fails `core_clk` insertion at SS in
+`func` and `shift` (356.1 ps against 350 ps), clock slew (6 trunk buffer inputs, worst 53.6 ps) and trunk layers
+(all 475 trunk nets have wire below M6); the design check, scan shift and the reset simulation pass, the last from
+unknown, all-0 and all-1 flop states. The rise of data transition and clock slew since run full-pass-i is traced to
+the global route's M6 cut over lane 2's symbol memory, which detailed routing needs and which sends the nets that
+cross that memory round its end; the remedy is a floorplan change (see Closed and open).
 
 Run full-pass-d, of the RTL
 before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
@@ -50,16 +51,16 @@ goal. Setup and hold are met in every mode and corner, DRC and LVS pass, and sta
 
 Each miss stands in `signoff/pending` with its figure, and `runs/` holds the records.
 
-![run full-pass-l routed](runs/full_pass_l_routed.png)
+![run full-pass-m routed](runs/full_pass_m_routed.png)
 
-The routed block of run full-pass-l as the flow's final report draws it (its routing view, scaled down): the L core
+The routed block of run full-pass-m as the flow's final report draws it (its routing view, scaled down): the L core
 with the notch at the top right, which the rate-control block takes.
 
 ## Targets and results
 
 Figures come from the sign-off run of the testbench, coverage and mutants on commit 695d38d (the CI target
-`verify`, RTL of cb95555), the testbench runs named in each row, and run full-pass-l (the layout of the current RTL,
-a `make signoff` from an empty build folder, `runs/full_pass_l.rst`). Clock figures are the project's clock check on
+`verify`, RTL of cb95555), the testbench runs named in each row, and run full-pass-m (the layout of the current RTL,
+built from an empty build folder and put through the sign-off run and the project's checks, `runs/full_pass_m.rst`). Clock figures are the project's clock check on
 the final layout with its extracted parasitics, in `func`.
 
 | target | specification | measured | from |
@@ -69,25 +70,25 @@ the final layout with its extracted parasitics, in `func`.
 | buffer read to packed word | 6 cycles | 6 | lane unit bench |
 | coverage | 90% of lines and branches | 99.4% of lines, 97.6% of branches | signoff coverage, commit 26bad0d |
 | mutants | 85% caught (all), 70% (control) | 90% (27 of 30), 95% (19 of 20) | signoff mutants, commit 26bad0d |
-| size | about 150,000 cells, 17 macros (trial synthesis) | 150,016 synthesized at commit 26bad0d; run full-pass-l: 150,219 synthesized, 170,567 standard cells in the final layout (without fill and taps), 17 macros | design check, full-pass-l |
-| setup at SS, OCV and aging | met | +9.6 ps in `func` at SS, +64.3 ps in `func_unaged`; shift modes met | full-pass-l, signoff slack |
-| hold at SS and FF | met | +4.6 ps at FF in `func` and `shift` | full-pass-l, signoff slack |
-| `scan_en` in shift, SS and FF | 4 ns budget, met | setup +2,231.51 ps at SS, hold +46.56 ps at FF in `shift`, 22,449 endpoints | full-pass-l, `make scan-en-paths` |
-| data transition | 80 ps | **141 pins over** at SS (2 in run full-pass-i), worst 193.8 ps on a payload arbiter net | full-pass-l, signoff electrical |
-| static IR drop | 2.5% per rail | 1.86% on VDD, 1.56% on VSS (bumps on a 50 um checkerboard) | full-pass-l, signoff ir |
-| RTL to netlist | proved equal | rtl and equiv pass | full-pass-l, signoff |
-| DRC, LVS | clean | drc and lvs pass | full-pass-l, signoff |
-| crossings | every crossing listed and bounded | **644 unlisted** in each shift mode (functional inputs under a full false path); the functional modes pass | full-pass-l, signoff crossings |
-| SLVT share | at most 25% | 17.2% of 170,567 cells | full-pass-l, design check |
-| core_clk insertion | about 300 ps, at most 350 ps | mean 321.5 ps, **latest 363.0 ps** at SS; latest 264.3 ps at FF | full-pass-l, clock check |
-| cfg_clk insertion | at most 420 ps | latest 360.4 ps at SS | full-pass-l, clock check |
-| skew per domain | 80 ps | core_clk 74.3 ps (memories included), cfg_clk 6.7 ps at SS | full-pass-l, clock check |
-| clock slew | 45 ps | **15 of 26,909 tree pins over** at SS (12 at FF), worst 61.1 ps; sign-off's clock pin slew at TT: **2 pins at 45.471 ps** | full-pass-l, clock check, signoff clocks |
-| trunk layers | no trunk wire below M6 apart from vias down to buffers | **all 470 trunk nets** have wire below M6: 7,638 pieces, 1,262.24 um, longest 20.61 um | full-pass-l, clock check |
-| global route overflow | none | none, 21.79% of M2 to M7 used | full-pass-l |
-| detailed routing | no violation | 0 after nine passes, 1 h 34 min on 12 threads, 47.8 GB | full-pass-l |
-| scan chains | 16, balanced | longest 1,403 flops; shift simulation passes on the final netlist | full-pass-l |
-| reset to known outputs | no unknown control output | **fails from unknown flop states** (register port outputs and `cfg_clk_out` unknown); passes from all-0 and all-1 starts | full-pass-l, reset simulation |
+| size | about 150,000 cells, 17 macros (trial synthesis) | 150,016 synthesized at commit 26bad0d; run full-pass-m: 150,190 synthesized, 170,388 standard cells in the final layout (without fill and taps), 17 macros | design check, full-pass-m |
+| setup at SS, OCV and aging | met | +11.9 ps in `func` at SS, +67.7 ps in `func_unaged`; shift modes met | full-pass-m, signoff slack |
+| hold at SS and FF | met | +5.6 ps at FF in `func`, +0.8 ps at FF in `shift` (a scan input) | full-pass-m, signoff slack |
+| `scan_en` in shift, SS and FF | 4 ns budget, met | setup +2,655.73 ps at SS, hold +60.43 ps at FF in `shift`, 22,449 endpoints | full-pass-m, `make scan-en-paths` |
+| data transition | 80 ps | **120 pins over** at SS (53 at TT, 31 at FF; 141 in run full-pass-l, 2 in run full-pass-i), worst 184.9 ps at a hold buffer and 178.5 ps at a payload arbiter repair buffer | full-pass-m, signoff electrical |
+| static IR drop | 2.5% per rail | 1.87% on VDD, 1.56% on VSS (bumps on a 50 um checkerboard) | full-pass-m, signoff ir |
+| RTL to netlist | proved equal | rtl and equiv pass (rtl: 14 of 70,171 compare points on 20,000 random cycles, not a full proof) | full-pass-m, signoff |
+| DRC, LVS | clean | drc and lvs pass | full-pass-m, signoff |
+| crossings | every crossing listed and bounded | **644 unlisted** in each shift mode (functional inputs under a full false path); the functional modes pass | full-pass-m, signoff crossings |
+| SLVT share | at most 25% | 17.0% of 170,388 cells | full-pass-m, design check |
+| core_clk insertion | about 300 ps, at most 350 ps | mean 308.1 ps, **latest 356.1 ps** at SS in `func` and `shift` (341.6 ps unaged); latest 260.5 ps at FF | full-pass-m, clock check |
+| cfg_clk insertion | at most 420 ps | latest 365.8 ps at SS | full-pass-m, clock check |
+| skew per domain | 80 ps | core_clk 70.2 ps (memories included), cfg_clk 7.2 ps at SS | full-pass-m, clock check |
+| clock slew | 45 ps | **6 of 26,855 tree pins over** at SS (4 at FF), worst 53.6 ps, all trunk buffer inputs; sign-off's clock pin slew passes at every corner | full-pass-m, clock check, signoff clocks |
+| trunk layers | no trunk wire below M6 apart from vias down to buffers | **all 475 trunk nets** have wire below M6: 7,624 pieces, 1,495.05 um | full-pass-m, clock check |
+| global route overflow | none | none, 21.66% of M2 to M7 used | full-pass-m |
+| detailed routing | no violation | 0 after six passes, 1 h 26 min on 12 threads, 47.8 GB | full-pass-m |
+| scan chains | 16, balanced | longest 1,403 flops; shift simulation passes on the final netlist | full-pass-m |
+| reset to known outputs | no unknown control output | every control output known from cycle 5 after the release from unknown flop states, and from cycle 0 from all-0 and all-1 starts; RTL from unknown flop states: register port known from the sixth edge after the `cfg_rst_n` release | full-pass-m, reset simulation; `tests/unit/reset_x` |
 
 ## Closed and open
 
@@ -135,12 +136,22 @@ Closed:
 
 - Reset handshakes at the ports (commit ed5af50). `payload_tvalid` is held low while the arbiter's reset is
   asserted, so no beat is taken at the core_clk edge where the core reset acts, and a chunk whose last beat was taken
-  before then is reported. The register clock divider stops only once the registered cfg reset is high and no
+  before then is reported. Inside a reset the register clock divider stops only once the registered cfg reset is high and no
   response is pending, a condition read from the flops themselves, so `cfg_bvalid`, `cfg_rvalid` and the readies are
   low at every `cfg_clk_out` edge of the register-domain reset from any power-up state. The testbench's resets run
   cuts a payload tail with the core reset (`resets_payload_cut`) and brings both resets up in the integration notes'
   order, and the unit bench `tests/unit/power_up` starts the block from 16 forced power-up states; both fail on the
-  RTL before that commit and pass on it. Run full-pass-l is the layout of this RTL.
+  RTL before that commit and pass on it.
+
+- Register clock divider from unknown flop states (commit 3c08d65). The divider also stops while the delayed stop
+  outlasts the resets, a term of `core_clk` flops alone, so it restarts low from a known value whatever the `cfg_clk`
+  flops hold. Inside a reset it still waits for the registered cfg reset and the responses, and `power_up` passes
+  from its 16 start states. `tests/unit/reset_x` (in `make unit-test`) runs the RTL, flattened by Yosys, in Icarus
+  from unknown flop states through the integration notes' bring-up, with register accesses during the core reset;
+  its negative run (`run.sh negative`) builds the divider of the commit before and fails. The clock-gate enables and
+  the reset synchronizers were read for the same pattern (a flop whose clock, or whose only path to a known value,
+  runs through flops that no reset defines) and none was found. Run full-pass-m is the layout of this RTL, and the
+  netlist reset simulation passes on it from unknown, all-0 and all-1 starts.
 
 - Packing ahead of the grant (commits f579b3a to 26bad0d, for the failing throughput goal and the second
   review's case R2-1). The workload lost 1,144 cycles on lane 2 because one chunk's bank was not free in time for
@@ -168,29 +179,31 @@ Open:
   grid): a 1.6 um mesh on M8 and M9, thin M7 straps that join the rails and the memories to it, and feed points over
   each bump's 16 um pad on a 50 um checkerboard. Every trial grid on M8 and M9 alone read 9.5% or more; this one
   reads 1.66% and 1.55% at sign-off (run full-pass-d).
-- The project's clock check on run full-pass-l fails `core_clk` insertion at SS in `func` and `shift` (latest
-  363.0 ps against 350 ps, mean 321.5 ps; 317.7 ps on run full-pass-d), clock slew (15 tree pins over 45 ps at SS,
-  worst 61.1 ps at a leaf buffer input) and trunk layers; sign-off's clock pin slew at TT fails on 2 pins at 45.471
-  ps. None of these is traced yet on this run. The trunk-layer item fails every non-via shape of a trunk net below M6,
-  however short (commit 9671b1c), and reports each net's count and length of such wire (`build/checks/clock_trunks.txt`):
-  every one of the 470 trunk nets has some, 7,638 pieces and 1,262.24 um in all (M2 203 um, M3 407 um, M4 362 um,
-  M5 290 um); a net's longest piece is 0.53 um at the median and over 1 um on 107 nets, up to 20.61 um. Nothing yet
-  removes them. The check's bad-input cases (`flow/checks/bad_inputs/run.sh`) pass on run full-pass-l: each trunk
-  case lays one trunk net on M6 and M7 alone as its clean input, which passes, and its damaged copy (an M3 route, a
-  0.3 um M4 piece) fails.
-- Data transition: 141 pins over 80 ps at SS on run full-pass-l (73 at TT, 51 at FF), worst 193.8 ps on a payload
-  arbiter net and 186.7 ps on a lane 2 net, against 2 pins on run full-pass-i; the flow's own extraction after the
-  timing ECO counted 81 data nets over the limit. The global route's repair on run full-pass-l inserted 2,996 buffers
-  against 1,786 on run full-pass-k, with M6 cut over the memories; whether the cut caused the rise is not yet traced.
-  The ECO's transition buffers stay off (DRT-1231, below).
+- The project's clock check on run full-pass-m fails `core_clk` insertion at SS in `func` and `shift` (latest
+  356.1 ps against 350 ps, mean 308.1 ps; 363.0 ps on run full-pass-l), clock slew (6 tree pins over 45 ps at SS,
+  worst 53.6 ps, all of them trunk buffer inputs; 15 pins and 61.1 ps on run full-pass-l) and trunk layers. The
+  latest sinks are the size unit's bins, at the end of the longest trunk (four buffers to x 253.8 um) and of the
+  region tree that the tree stage's slew repair splits most; on the tree stage's own estimate they already read 25.6
+  ps past the mean (`runs/full_pass_m.rst`). Nothing in the flow yet balances a branch's latest sink rather than
+  its mean. The trunk-layer item fails every non-via shape of a trunk net below M6, however short (commit 9671b1c),
+  and reports each net's count and length of such wire (`build/checks/clock_trunks.txt`): every one of the 475
+  trunk nets has some, 7,624 pieces and 1,495.05 um in all. Nothing yet removes them. The check's bad-input cases
+  (`flow/checks/bad_inputs/run.sh`) passed on run full-pass-l and were not run again on run full-pass-m.
+- Data transition: 120 pins over 80 ps at SS on run full-pass-m (53 at TT, 31 at FF), worst 184.9 ps at a hold
+  buffer's input and 178.5 ps at a payload arbiter repair buffer's input, against 141 pins and 193.8 ps on run
+  full-pass-l and 2 pins on run full-pass-i; the flow's extraction after the timing ECO counted 72 data nets over
+  the limit. The cause traced is the M6 cut over the memories (commit 5816d13), which detailed routing
+  needs (run full-pass-k stalled without it); no global route of this placement without the cut was run to compare. Over a memory M6 is the only horizontal layer, and with a third of it
+  cut over lane 2's symbol memory the global router sends the nets that cross that memory round its top end: on run
+  full-pass-m's global route 3,042 of 22,127 nets with a box of 10 um or more have guides of over twice that, up to
+  5.3 times for lane 2's store data, and the detours come back down the memory's right edge, where the payload
+  arbiter's nets and region 21's clock tree lie. Lane 2's logic lies on both sides of its symbol memory, and the
+  remedy is a floorplan that keeps it on one side, a change to the frozen floorplan that has not been made. The
+  ECO's transition buffers stay off (DRT-1231, below).
 - Crossings in the shift modes: `shift_mode.sdc` cuts every path from the functional inputs by a false path, written
   while `scan_en` was held at 1; with `scan_en` free the capture paths through the flops' D pins are live, and
   sign-off lists 644 unbounded crossings in each shift mode. Those inputs are to be timed against their shift budget
   instead, which needs a sign-off run of its own; not yet changed.
-- The four-state reset simulation from unknown flop states fails on run full-pass-l: the register port's outputs and
-  `cfg_clk_out` stay unknown after the release, since the divider's stop condition (commit ed5af50) reads flops that
-  a four-state start leaves unknown (reasoned from the RTL, not traced); the starts from all 0 and all 1 pass, and
-  the unit bench `power_up` passes from 16 forced power-up states.
 - The timing ECO mends setup and hold only by threshold-voltage swaps on the routed wires. On run full-pass-c they
   took hold from -3.04 to +0.98 ps on the flow's reading; on run full-pass-b's database they met setup (-65.89 to
   +5.13 ps) but left hold at -31.48 ps on 32 scan links, where a buffer is needed. The 1.9 million router
@@ -212,11 +225,12 @@ Open:
   are timed at SS and FF, and OpenSTA passes clock edges through the clock gates in those modes. The flow keeps
   `scan_en` free with a hold check and no setup check at the functional period, and gives transfers from `cfg_clk`
   to `core_clk` 50 ps more hold uncertainty, since in test mode the clock mux clocks the `cfg_clk` flops without the
-  divider flop's delay. On run full-pass-l's final layout with its extraction `make scan-en-paths` reads setup slack
-  +2,231.51 ps at SS and +3,820.93 ps at FF in `shift` (+2,432.71 and +3,927.38 ps in `shift_unaged`) and hold slack
-  +63.69 ps at SS and +46.56 ps at FF (+74.52 and +54.83 ps), on 22,449 endpoints. The scan enable reaches them
-  through a chain of buffers that the placement repair built: 69 buffers in series and 3.66 ns at SS to the farthest
-  flop, which meets the 10 ns shift period but is no balanced tree; nothing in the flow builds one.
+  divider flop's delay. On run full-pass-m's final layout with its extraction `make scan-en-paths` reads setup slack
+  +2,655.73 ps at SS and +4,057.28 ps at FF in `shift` (+2,832.43 and +4,152.58 ps in `shift_unaged`) and hold slack
+  +79.25 ps at SS and +60.43 ps at FF (+92.27 and +68.65 ps), on 22,449 endpoints. The scan enable reaches them
+  through a chain of buffers that the placement repair built (on run full-pass-l, 69 buffers in series and 3.66 ns at
+  SS to the farthest flop; not counted on run full-pass-m). That meets the 10 ns shift period but is no balanced
+  tree, and nothing in the flow builds one.
 - The design review of the packing change (R3-1 to R3-3): R3-1 is fixed in the RTL; R3-2 and R3-3 are fixed in the
   specification, and no run of the testbench measures a mixed layer at 0.52 symbols a coefficient.
 - Four mutants survive on commit 26bad0d. Three of them no legal input reveals (an equal state compare, idle
@@ -239,7 +253,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds the register-file models |
 | `model/` | bit-exact reference model and decoder (Python), with its self-check |
 | `tb/` | self-checking top-level testbench; its cases are in `tests/cases/`, made by `tests/make_cases.py` |
-| `tests/unit/` | unit benches of the lane, the table builder and the shared units, and the top-level testbench's power-up from forced start states (`power_up`) |
+| `tests/unit/` | unit benches of the lane, the table builder and the shared units, the top-level testbench's power-up from forced start states (`power_up`), and the RTL's bring-up from unknown flop states in four-state simulation (`reset_x`) |
 | `flow/` | constraints by mode, long-life grade script, ORFS configuration and hooks, checks on the placed design |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
@@ -269,7 +283,8 @@ at SS and FF, into `build/checks/`; sign-off's slack items judge those paths). E
 free, a 20% slew margin and a fanout limit of 28, and the drivers of nets that the netlist holds constant, which the repair skips, are
 upsized. The global router's M6 capacity over each memory is cut by the share of M6 tracks that the memory grid's
 stack pads block (a third over the symbol memories), since the pads lie inside one global-route cell and its model
-counts no track lost to them. Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then two ECO stages
+counts no track lost to them. The tree stage's own global routes, on which it judges clock slew, take the same cut
+(`flow/scripts/memory_m6.tcl`). Global routing then repairs setup (10 ps margin) and hold on its own parasitics. `make route` runs detailed routing, then two ECO stages
 on the routed database. The timing ECO (`flow/scripts/eco.tcl`) extracts the routed wires and times them at SS and
 FF. Below 5 ps of setup it swaps cells on the failing paths to a faster threshold voltage, and below 5 ps of hold to
 a slower one, keeping every wire; the driver of each data net within 5% of the transition limit takes a faster

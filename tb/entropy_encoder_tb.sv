@@ -1536,6 +1536,45 @@ module entropy_encoder_tb;
         play_case("packing_edge");
         collect_cycles();
         report_bank_free(0);
+
+        $display("packing: lane 1's RLE-only chunk waits behind lane 0's full tile, while lane 1 codes two Huffman chunks, the second in the same bank");
+        play_case("rle_head");
+        collect_cycles();
+        check_rle_head();
+    endtask
+
+    // rle_head: an RLE-only chunk waits for its grant while its lane codes and builds the two chunks behind it, the
+    // second of them in the RLE-only chunk's histogram bank (Arbiter hold, Bank-free deadline). Input chunks 1, 4
+    // and 7 of the case are lane 1's; chunk 0 holds the arbiter back on lane 0.
+    localparam int RLE_HEAD_CHUNK = 1;
+    localparam int RLE_HEAD_SAME_BANK = 7;
+    localparam int BUILD_DEADLINE = 4000;
+
+    task automatic check_rle_head();
+        int     rle_chunk;
+        longint last_beat;
+        longint built_by;
+        rle_chunk = -1;
+        for (int lane_chunk = 0; lane_chunk < int'(summary[1]); lane_chunk++)
+            if (input_index(lane_chunk) == RLE_HEAD_CHUNK)
+                rle_chunk = lane_chunk;
+        if (rle_chunk < 0 || chunk_table[RLE_HEAD_SAME_BANK][35:32] != chunk_table[RLE_HEAD_CHUNK][35:32]) begin
+            fail($sformatf("case %s: input chunks %0d and %0d are not on one lane, or the first never left",
+                           case_name, RLE_HEAD_CHUNK, RLE_HEAD_SAME_BANK));
+            return;
+        end
+
+        // The codes of a chunk are written within 4,000 cycles of its last coefficient (Table build time), so the
+        // later chunk is built before the RLE-only chunk's last beat only if its last coefficient came that much earlier
+        last_beat = u_scoreboard.beat_cycles[int'(u_scoreboard.lane_chunks[rle_chunk][87:64])
+                                             + int'(u_scoreboard.lane_chunks[rle_chunk][63:48]) - 1];
+        built_by = chunk_last_cycle[RLE_HEAD_SAME_BANK] + BUILD_DEADLINE;
+        $display("case %s: lane %0d: chunk %0d (RLE-only) header at cycle %0d, last beat at %0d; chunk %0d last coefficient at %0d, built by %0d",
+                 case_name, chunk_table[RLE_HEAD_CHUNK][35:32], RLE_HEAD_CHUNK, u_scoreboard.header_cycles[rle_chunk], last_beat,
+                 RLE_HEAD_SAME_BANK, chunk_last_cycle[RLE_HEAD_SAME_BANK], built_by);
+        if (built_by >= last_beat)
+            fail($sformatf("case %s: chunk %0d may not be built before the RLE-only chunk's last beat, so the case misses the wait",
+                           case_name, RLE_HEAD_SAME_BANK));
     endtask
 
     // Input chunk of a lane chunk, by its tag

@@ -861,6 +861,25 @@ def packing(rng):
     print("    first chunk: %d symbols, %d occupied bins, then %d coefficients on lane %d" % (
         len(symbols), len(set(symbols)), tile_size(case.chunks[1]), case.chunks[1].lane))
 
+    # Lane 1: an RLE-only chunk (A) waits for its grant behind lane 0's full tile, while the lane codes and builds
+    # B and then C, which takes A's histogram bank again. C's tables must stay in that bank until C is packed.
+    case = Case(run, "rle_head", loq0=geometry(2, 8, 20, 64))
+    narrow = iter(range(8))
+
+    def edge(values, last=False):
+        return case.send(values, 0, 0, 3, 1, next(narrow), last)
+
+    case.send(with_symbols(rng, 8192, 2000, limit=2048), 0, 0, 3, 0, 0)
+    edge(long_chunk(rng, 1280, 800))
+    for _ in range(6):
+        edge(sparse(rng, 1280, 0.05))
+    edge(sparse(rng, 1280, 0.05), last=True)
+    finish(case)
+    for index, chunk in enumerate(case.chunks):
+        print("    chunk %d on lane %d: %5d coefficients, %4d symbols, %s" % (
+            index, chunk.lane, len(chunk.values), symbol_count(chunk.values),
+            "RLE-only" if chunk.encoded.kind == model.RLE_ONLY else "Huffman"))
+
 
 def main():
     # Remove the testbench's own case folders only; other test inputs share tests/cases

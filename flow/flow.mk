@@ -160,19 +160,21 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call update_hash,$(ROUTE_INPUTS),)
 
-# Detailed routing peaked at 47.8 GB on 12 threads (run full-pass-d), so it
-# needs this much free memory and swap together before it starts.
+# Detailed routing peaked at 47.8 GB on 12 threads with up to 18 GB more in
+# swap (run full-pass-m), so it needs this much free memory and swap together
+# before it starts. Where they fall short, the guard adds a swap file of
+# ROUTE_SWAP_GB in the build folder for the detailed route and deletes it
+# afterwards (root only; ROUTE_SWAP=off stops instead).
 ROUTE_MEMORY_GB ?= 56
+ROUTE_SWAP ?= auto
+ROUTE_SWAP_GB ?= 48
+ROUTE_SWAP_FILE ?= $(CURDIR)/build/route.swap
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash
-	@free_gb=$$(awk '/^(MemAvailable|SwapFree):/ {sum += $$2} END {printf "%d", sum / 1048576}' /proc/meminfo); \
-	if [ "$$free_gb" -lt $(ROUTE_MEMORY_GB) ]; then \
-	    echo "flow: detailed routing needs $(ROUTE_MEMORY_GB) GB of free memory and swap, and $$free_gb GB are free."; \
-	    echo "flow: add swap (see the README, Running it) or stop other runs, then run make route again."; \
-	    exit 1; \
-	fi
 	@echo "flow: detailed route ($$(date +%H:%M:%S))"
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) ROUTE_SWAP=$(ROUTE_SWAP) ROUTE_SWAP_GB=$(ROUTE_SWAP_GB) \
+	    ROUTE_SWAP_FILE=$(ROUTE_SWAP_FILE) bash flow/scripts/route_memory.sh -- \
+	    $(ORFS) do-5_2_route do-5_3_fillcell
 	@echo "flow: detailed route done ($$(date +%H:%M:%S))"
 
 # Timing ECO on the routed database (threshold-voltage swaps), which writes

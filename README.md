@@ -103,8 +103,10 @@ Closed:
   indices 1 to 16, where the table steps run past both ends and the RTL read unknown values. With it, and with
   Yosys's FSM extraction switched off so that each table builder keeps its own state encoding, `rtl` passed 7 of 7
   and `equiv` 6 of 6 on the new synthesized netlist, and the bench 13 of 13 (scratch sign-off runs).
-- The top-level testbench: ten runs, all passing on the RTL; coverage and mutants pass under
-  `signoff run --only lock,design,bench,coverage,mutants`, which CI runs.
+- The top-level testbench: twelve runs, all passing on the RTL; coverage and mutants pass under
+  `signoff run --only lock,design,bench,coverage,mutants`, which CI runs. The packing run's `rle_head` case holds a lane's RLE-only
+  chunk back from its grant while the lane codes and builds the two chunks behind it, the second in the RLE-only
+  chunk's histogram bank, whose tables must stay there until that chunk is packed.
 - Constraints for the four modes, the long-life grade script, and the flow through placement with the L outline,
   macro columns, pins by interface, power grid, taps and scan flops.
 - Scan chains stitched by placement, one clock gate's branch at a time, with a lock-up latch at each change of branch
@@ -217,8 +219,9 @@ Open:
   (`ECO_SLEW_BUFFERS`, `ECO_REROUTE`). Run again from scratch on 2026-12-30 with the same OpenROAD 26Q2, the case still
   stops on DRT-1231 in the plain second route, and the ECO's retries (`detailed_route_with_retries`) route its three
   prepared copies to 0 violations; the full-size ECO with buffers was not tried again.
-- Detailed routing needs about 48 GB, more than the 48 GB machine: give it swap before `make route`. On run
-  full-pass-d, 12 threads peaked at 47.8 GB as 14 had, with up to 12 GB in swap.
+- Detailed routing needs more memory than a 48 GB machine has: on run full-pass-d, 12 threads peaked at 47.8 GB as
+  14 had, with up to 12 GB in swap. The route stage adds a swap file for it where memory and swap fall short (root
+  only, see Running it); what in the router takes the memory has not been traced.
 - Shift-mode timing of `scan_en` (commit 7bb0d12). `shift` and `shift_unaged` hold only `test_mode` by case
   analysis and give `scan_en` its 4 ns budget (input delay 4 ns max and 0 min from the mean clock arrival, the
   integration notes' port table), so its setup and hold into every scan flop's SE and every clock gate's test enable
@@ -253,7 +256,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds the register-file models |
 | `model/` | bit-exact reference model and decoder (Python), with its self-check |
 | `tb/` | self-checking top-level testbench; its cases are in `tests/cases/`, made by `tests/make_cases.py` |
-| `tests/unit/` | unit benches of the lane, the table builder and the shared units, the top-level testbench's power-up from forced start states (`power_up`), and the RTL's bring-up from unknown flop states in four-state simulation (`reset_x`) |
+| `tests/unit/` | unit benches of the lane, the table builder and the shared units, the top-level testbench's power-up from forced start states (`power_up`), the RTL's bring-up from unknown flop states in four-state simulation (`reset_x`), and the detailed route's memory guard (`route_memory`) |
 | `flow/` | constraints by mode, long-life grade script, ORFS configuration and hooks, checks on the placed design |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | runs table, run records, layout picture |
@@ -299,8 +302,12 @@ cells) and left hold at -31.48 ps (187 cells, 183 endpoints under 5 ps down to 3
 48 GB it needs swap (that run had a 90 GB swap file) and nothing else large running beside it. On run full-pass-d,
 14 threads peaked at 47.75 GB in the first pass and kept 13 to 16 GB in swap through the second, which slowed it.
 
-`make route` first checks that free memory and swap together hold `ROUTE_MEMORY_GB` (56 GB), and stops with a
-message if not. On a 48 GB machine add a swap file first, for example:
+`make route` runs the detailed route through a memory guard (`flow/scripts/route_memory.sh`), which first checks
+that free memory and swap together hold `ROUTE_MEMORY_GB` (56 GB). Where they don't, as on a 48 GB machine without
+swap, it adds a swap file of `ROUTE_SWAP_GB` (48 GB) at `build/route.swap` for the length of the detailed route, then
+takes it off and deletes it, and it reports the peak of memory and swap in use during the route. Adding swap needs
+root and 52 GB free on the build folder's file system; without them, or with `ROUTE_SWAP=off`, the guard stops with
+a message and routes nothing. To give the machine swap by hand instead:
 
 ```
 fallocate -l 48G /var/cache/swapfile && chmod 600 /var/cache/swapfile

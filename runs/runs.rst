@@ -157,7 +157,7 @@ routed layout).
      - Run full-pass-h
      - global route of the packing change's netlist on the frozen die (second tree of commit 7f39611, global route at 6b56f90); its detailed route was stopped in the first pass with the machine, whose build folder was lost
      - +0.17 (flow, after placement); -1.92 (flow, after the tree's repair); +6.55 (flow, global route parasitics)
-     - 
+     - not read
      - +5.99 (flow, after the tree's repair); +10.00 (flow, global route)
      - none
      - not routed in detail
@@ -184,7 +184,7 @@ routed layout).
      - Run full-pass-k
      - make signoff from an empty build folder (commit 66daa00, 12 threads), stopped in detailed routing at pass 19 with 62 to 157 violations left over lane 2's symbol memory; a trial global route with M6 reduced over the memories, not taken
      - +0.06 (flow, after placement); +0.27 (flow, after the tree's repair); +6.80 (flow, global route parasitics)
-     - 
+     - not read
      - +6.45 (flow, after the tree's repair); +10.00 (flow, global route)
      - none (20.50%)
      - 62 router violations after pass 16, 157 after pass 17; not finished
@@ -206,4 +206,13 @@ routed layout).
      - +6.18 (flow, after the tree's repair); +9.71 (flow, global route); -0.28 (flow, after the ECO); +0.8 (signoff, FF, shift)
      - none (21.66%)
      - 0 router violations after six passes; signoff drc passes
+     - die 316.656 x 197.910
+   * - full-pass-n
+     - Run full-pass-n
+     - make grt, then make final (commits 401a477 and 17cbf63, same stage inputs, 12 threads) from an empty build folder on a 48 GB machine without swap: the route stage's memory guard found 46 GB free against 56 GB, added a 48 GB swap file and the detailed route ran; stopped in its third pass for the landing (59,571 and 9,869 violations after two passes, peak 47.8 GB)
+     - +0.41 (flow, after placement); -0.38 (flow, after the tree's repair); +8.24 (flow, global route parasitics)
+     - not read
+     - +7.39 (flow, after the tree's repair); +9.56 (flow, global route)
+     - none (21.77%)
+     - not reached (stopped in the third pass)
      - die 316.656 x 197.910

@@ -28,6 +28,11 @@ unknown, all-0 and all-1 flop states. The rise of data transition and clock slew
 the global route's M6 cut over lane 2's symbol memory, which detailed routing needs and which sends the nets that
 cross that memory round its end; the remedy is a floorplan change (see Closed and open).
 
+Run full-pass-n (`runs/full_pass_n.rst`) built the same stage inputs from an empty build folder on a 48 GB machine
+without swap, to take the route stage's memory guard through a full-size route: the guard found 46 GB free against
+56 GB, added a 48 GB swap file, and the detailed route ran. That run was stopped in the router's third pass, so it
+gives no layout figures, and its placement already differed from run full-pass-m's.
+
 Run full-pass-d, of the RTL
 before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
 Its latest sign-off run, with the pending list of commit 35e3a51, reads **SIGNOFF OPEN**: 26 checks pass, and what
@@ -221,7 +226,9 @@ Open:
   prepared copies to 0 violations; the full-size ECO with buffers was not tried again.
 - Detailed routing needs more memory than a 48 GB machine has: on run full-pass-d, 12 threads peaked at 47.8 GB as
   14 had, with up to 12 GB in swap. The route stage adds a swap file for it where memory and swap fall short (root
-  only, see Running it); what in the router takes the memory has not been traced.
+  only, see Running it; run full-pass-n, stopped in the router's third pass). What in the router takes the memory
+  has not been traced: in run full-pass-n it grew from 5 to 38 GB in the first 30% of the first pass, before the
+  router first counted violations, and by 10 GB more over the rest of that pass.
 - Shift-mode timing of `scan_en` (commit 7bb0d12). `shift` and `shift_unaged` hold only `test_mode` by case
   analysis and give `scan_en` its 4 ns budget (input delay 4 ns max and 0 min from the mean clock arrival, the
   integration notes' port table), so its setup and hold into every scan flop's SE and every clock gate's test enable

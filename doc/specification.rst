@@ -841,20 +841,24 @@ macro                      size (um)        count  area (um2)
 total                                       17     7,888
 =========================  ===============  =====  ==========
 
-The west 60% of the width holds the lanes, one column each. Lanes 0 and 1 stand
-back to back about x = 64 um and lane 2 at x = 162 to 197 um. Each
-lane has its symbol buffer at the foot of its column, flush with the south
+The west 60% of the width holds the lanes, one column of 62.6 um each. Lanes 0
+and 1 stand back to back at x = 63.7 um, with their macros from x = 36.9 to
+90.4 um. Lane 2 has no partner, so its macros stand at the west edge of its
+column, from x = 126.3 to 153.0 um, with their pins facing east. Its logic then
+lies in one piece between its macros and the shared units of the lower arm.
+Each lane has its symbol buffer at the foot of its column, flush with the south
 edge, and its four register files at the head, flush with the north edge. The
-register files form a two-by-two block of 16.72 x 61.6 um, one bank in each
-half, with the 128x64 (33.6 um) above the 64x64 (28 um). Between the two a
-corridor of at least 10 um carries the lane-to-arbiter bus, so the core must be
-at least :math:`84 + 61.6 + 10 = 156` um high. At 192 um the corridor is about
-46 um. If the outline from the trial synthesis is lower than 156 um, the
-register files are placed beside the symbol buffers in the lower arm instead.
+register files stand in two columns of 8.36 um, one for each bank, 10 um apart,
+with the 128x64 (33.6 um) above the 64x64 (28 um). Between the symbol buffer
+and the register files a corridor of at least 10 um carries the lane-to-arbiter
+bus, so the core must be at least :math:`84 + 61.6 + 10 = 156` um high. In this
+outline the corridor runs from y = 85.1 to 135.2 um. If the outline from the trial synthesis is
+lower than 156 um, the register files are placed beside the symbol buffers in
+the lower arm instead.
 
 Macros are placed in R0 or MY only. Their pins are on M4 along one vertical
 edge and their obstructions cover M1 to M4, so M5 to M7 pass over them. Lanes
-are mirrored in pairs so that their macro walls stand back to back, and each
+are mirrored in pairs so that their macro walls stand back to back, and every
 macro's pin edge faces the logic of its lane across a channel of about 10 um
 for hold buffers.
 

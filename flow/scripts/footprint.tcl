@@ -22,14 +22,19 @@ proc notch_box {die} {
 }
 
 # Return {wall orientation} of each lane column; pairs of lanes put their macro walls back to back
+# A lane left without a partner stands at the west edge of its column with its
+# pins facing east, so that its logic lies in one piece between its memories and
+# the shared units. Facing west, its logic took both sides of its symbol buffer,
+# and the nets between the two crossed the memory on M6 or went round its end.
 proc lane_walls {zone_x0 zone_x1 lanes} {
     set column [expr {($zone_x1 - $zone_x0) / $lanes}]
     set site $::footprint_site_width
     set walls {}
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        set edge [expr {$lane % 2 == 0 ? $lane + 1 : $lane}]
+        set paired [expr {$lane % 2 == 1 || $lane + 1 < $lanes}]
+        set edge [expr {$lane % 2 == 0 && $paired ? $lane + 1 : $lane}]
         set wall [expr {$zone_x0 + round($edge * $column / $site) * $site}]
-        lappend walls [list $wall [expr {$lane % 2 == 0 ? "R0" : "MY"}]]
+        lappend walls [list $wall [expr {$lane % 2 == 0 && $paired ? "R0" : "MY"}]]
     }
     return $walls
 }

@@ -765,16 +765,23 @@ would otherwise treat the gates as sinks and pad the register tree to meet
 them. The builder makes each register tree alone: the shared core tree, one
 below each lane gate and one below the clock mux, with SLVT BUFx16f buffers.
 
-After it, a root buffer at the pin drives buffered trunks (BUFx24, SLVT, at most
-100 um a segment) to the core tree, to each lane gate and to the ``cfg_clk``
-tree, and the divider hangs on the port net. The branches are balanced by
+After it, a root buffer at the pin drives buffered trunks (BUFx24, SLVT) to the
+core tree, to each lane gate and to the ``cfg_clk`` tree, and the divider hangs
+on the port net. A trunk stage costs about 35 ps at SS however long its
+segment, so each trunk takes the fewest buffers that keep its segments within
+100 um and give every segment an L-shaped route clear of the memories, and its
+segments are made equal. The branches are balanced by
 their arrival with delay buffers where needed. Each bank gate is placed beside
 its memories, and every memory clock pin gets a buffer of its own, hung on the
 net of its tree whose arrival matches the flops'. The tree is balanced and
 timed on M6 wire estimates. Buffer nets over 42 ps on them, and leaf nets over
 38 ps on the platform's clock wire estimate of 51 ohm/um (leaf nets reach their
 registers on the lower layers), are then split, or their drivers are upsized or
-moved toward the far loads. The
+moved toward the far loads. Those repairs are judged again on global routes
+with the memories' M6 cut. Once no net is slow there, every leaf whose
+registers end more than 10 ps past the latest branch is moved to the net of
+its branch whose arrival brings it nearest that branch, and the tree is routed
+and judged once more. The
 constraints are read again with the built tree, since a generated clock keeps
 the source latency that it had when it was defined, and setup and hold are
 repaired at SS and FF.

@@ -62,26 +62,73 @@ proc clear_of_macros {point} {
     return [list $x $y]
 }
 
-# Buffer sites along a path around the memories
-# The first site is at the start. Another is added where the path has run the
-# spacing since the last one, or where a memory would come between the last one
-# and the path, so that no trunk net crosses a memory.
-proc trunk_points {from to spacing} {
-    set points [list $from]
-    set last $from
-    set previous $from
+# Whether an axis-parallel segment passes through a memory
+proc segment_crosses_memory {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    lassign [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]] low_x high_x low_y high_y
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$low_x < $bx1 && $high_x > $bx0 && $low_y < $by1 && $high_y > $by0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether both L-shaped routes between two points pass through a memory
+proc routes_blocked {from to} {
+    foreach corner [list [list [lindex $to 0] [lindex $from 1]] [list [lindex $from 0] [lindex $to 1]]] {
+        if {![segment_crosses_memory $from $corner] && ![segment_crosses_memory $corner $to]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Buffer sites along a path, at most a run apart
+# A site is added where the path has run that far since the last one, or where
+# every L-shaped route from the last one would pass through a memory, so that no
+# trunk net crosses a memory. The path keeps off the memories, so a site beside
+# a memory's side sees the path past the memory's corner.
+proc path_sites {path run_limit} {
+    set sites [list [lindex $path 0]]
+    set last [lindex $path 0]
+    set previous $last
     set run 0
-    foreach point [lrange [grid_path $from $to] 1 end] {
+    foreach point [lrange $path 1 end] {
         set step [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
         incr run $step
-        if {$previous ne $last && ($run > $spacing || [memory_between $last $point])} {
-            lappend points $previous
+        if {$previous ne $last && ($run > $run_limit || [routes_blocked $last $point])} {
+            lappend sites $previous
             set last $previous
             set run $step
         }
         set previous $point
     }
-    return $points
+    return $sites
+}
+
+# Buffer sites along a path around the memories
+# The trunk takes the fewest sites that the spacing allows, with its nets as
+# short as that number allows. With a site wherever a memory spanned the gap to
+# the last one, and a site at every full spacing, the trunk to the size unit
+# took five buffers and its nets ran up to the full 100 um, at 44.9 ps of
+# estimated slew.
+proc trunk_points {from to spacing} {
+    set path [grid_path $from $to]
+    set count [llength [path_sites $path $spacing]]
+    set low [expr {$spacing / 2.0}]
+    set high [expr {double($spacing)}]
+    for {set step 0} {$step < 10} {incr step} {
+        set middle [expr {($low + $high) / 2.0}]
+        if {[llength [path_sites $path $middle]] <= $count} {
+            set high $middle
+        } else {
+            set low $middle
+        }
+    }
+    return [path_sites $path $high]
 }
 
 # Drive pins from a net through buffers at the given sites, the first site nearest the net
@@ -476,6 +523,57 @@ proc upsize_slow {nets target master_name {limit ""}} {
         }
     }
     return $count
+}
+
+# Pull in the leaves that end late
+# The branches are balanced on their means, and a leaf buffer that hangs far
+# from its parent ends well past them: on run full-pass-o a leaf of region 1,
+# 60 um from its parent, clocked the latest flops 19.8 ps past the region's
+# mean, after the slew repairs on the global route. A leaf whose registers come
+# more than the margin past the latest branch moves to the net of its own
+# branch, trunks aside, whose arrival brings it nearest that branch. cfg_clk
+# keeps its tree.
+proc pull_in_late_leaves {margin} {
+    global branches
+    set latest 0.0
+    foreach branch $branches {
+        if {[lindex $branch 0] ne "divider"} {
+            set latest [expr {max($latest, [mean_arrival [lindex $branch 3]])}]
+        }
+    }
+    set moved 0
+    foreach branch $branches {
+        lassign $branch name input nets
+        if {$name eq "divider"} {
+            continue
+        }
+        set branch_nets [tree_nets [lindex $nets 0]]
+        set candidates {}
+        foreach net $branch_nets {
+            if {![string match clock_trunk_net_* [$net getName]]} {
+                lappend candidates $net 0.0
+            }
+        }
+        foreach net $branch_nets {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![drives_registers $net]} {
+                continue
+            }
+            set registers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![tree_cell [$iterm getInst]]} {
+                    lappend registers [pin_name $iterm]
+                }
+            }
+            set excess [expr {[mean_arrival $registers] - $latest}]
+            if {$excess > $margin} {
+                set leaf_input [[$driver getInst] findITerm A]
+                hang_by_arrival $leaf_input $candidates [expr {[clock_arrival [pin_name $leaf_input]] - $excess}]
+                incr moved
+            }
+        }
+    }
+    return $moved
 }
 
 # Collect every net of the clock tree below a net
@@ -907,7 +1005,10 @@ set_global_routing_layer_adjustment M6-M7 0
 # with the cut, had 15 pins over 45 ps, worst 61.1 ps at a leaf buffer of
 # region 21, whose nets the first judging route had read worst.
 source $::env(FLOW_DIR)/scripts/memory_m6.tcl
-set routes 4
+# Once no net is slow, the late leaves are pulled in on the route's timing and
+# the route is judged again.
+set routes 5
+set pulled_in 0
 for {set route 1} {$route <= $routes} {incr route} {
     puts "cts_finish: global route $route ([clock format [clock seconds] -format %H:%M:%S])"
     global_route -congestion_iterations 30
@@ -916,11 +1017,16 @@ for {set route 1} {$route <= $routes} {incr route} {
     lassign [lindex [lsort -real -decreasing -index 1 [slow_nets $tree 0.0 0.0]] 0] worst_net worst
     set over [llength [slow_nets $tree $slew_target $grade_clock_transition]]
     puts "cts_finish: global route $route, $over nets over $slew_target ps of slew (one load: $grade_clock_transition ps), worst [format %.1f $worst] ps on [$worst_net getName]"
-    if {!$over || $route == $routes} {
+    if {(!$over && $pulled_in) || $route == $routes} {
         break
     }
-    puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] buffers upsized for slew on the global route"
-    puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] nets split for slew on the global route"
+    if {$over} {
+        puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] buffers upsized for slew on the global route"
+        puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] nets split for slew on the global route"
+    } else {
+        puts "cts_finish: [pull_in_late_leaves $::env(CTS_LATE_MARGIN)] late leaves pulled in"
+        set pulled_in 1
+    }
     detailed_placement
 }
 foreach {name adjustment} $adjustments {

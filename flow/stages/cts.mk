@@ -19,5 +19,7 @@ export CTS_MEMORY_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_MEMORY_DELAY = 30
 export CTS_GATE_DELAY = 30
 export CTS_LEAF_CELL = BUFx16f_ASAP7_75t_SL
+# Leaves that end this far past the latest branch are hung higher (ps)
+export CTS_LATE_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

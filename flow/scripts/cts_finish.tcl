@@ -734,7 +734,27 @@ foreach region $::clock_regions {
     set buffer [$block findInst $name]
     set region_net [[$buffer findITerm Y] getNet]
     if {$parent eq "core"} {
-        add_branch core/$name $root_net [list [$buffer findITerm A]] [center [$buffer getBBox]] "" [tree_sinks $region_net]
+        # Run the trunk on to the tree builder's first buffer where the group
+        # buffer drives only that one. The builder puts it in the middle of
+        # the group, up to 100 um from the group buffer (region 1 on run
+        # clock-tree-o2, 47.8 ps of slew on the global route), and the net
+        # between them can be neither split nor shortened.
+        set sinks [tree_sinks $region_net]
+        set loads {}
+        foreach iterm [$region_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set first [lindex $loads 0]
+        if {[llength $loads] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
+            add_branch core/$name $root_net [list $first] [center [[$first getInst] getBBox]] "" $sinks
+            puts "cts_finish: trunk of $name runs on to [[$first getInst] getName], and $name is removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $region_net
+        } else {
+            add_branch core/$name $root_net [list [$buffer findITerm A]] [center [$buffer getBBox]] "" $sinks
+        }
     } else {
         [$buffer findITerm A] connect [$block findNet $parent_net]
     }
@@ -1005,8 +1025,8 @@ set_global_routing_layer_adjustment M6-M7 0
 # with the cut, had 15 pins over 45 ps, worst 61.1 ps at a leaf buffer of
 # region 21, whose nets the first judging route had read worst.
 source $::env(FLOW_DIR)/scripts/memory_m6.tcl
-# Once no net is slow, the late leaves are pulled in on the route's timing and
-# the route is judged again.
+# Once no net is slow, or at the last route but one, the late leaves are pulled
+# in on the route's timing, and the route is judged again.
 set routes 5
 set pulled_in 0
 for {set route 1} {$route <= $routes} {incr route} {
@@ -1020,12 +1040,13 @@ for {set route 1} {$route <= $routes} {incr route} {
     if {(!$over && $pulled_in) || $route == $routes} {
         break
     }
+    if {!$pulled_in && (!$over || $route == $routes - 1)} {
+        puts "cts_finish: [pull_in_late_leaves $::env(CTS_LATE_MARGIN)] late leaves pulled in"
+        set pulled_in 1
+    }
     if {$over} {
         puts "cts_finish: [upsize_slow $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] buffers upsized for slew on the global route"
         puts "cts_finish: [repair_slew $tree $slew_target $::env(CTS_TRUNK_CELL) $grade_clock_transition] nets split for slew on the global route"
-    } else {
-        puts "cts_finish: [pull_in_late_leaves $::env(CTS_LATE_MARGIN)] late leaves pulled in"
-        set pulled_in 1
     }
     detailed_placement
 }

@@ -216,3 +216,21 @@ routed layout).
      - none (21.77%)
      - not reached (stopped in the third pass)
      - die 316.656 x 197.910
+   * - full-pass-o
+     - Run full-pass-o
+     - make synth, make place and make final from an empty build folder (commit 4fd50ff, lane 2's macros facing east, run full-pass-m's tree stage, 12 threads) on a 48 GB machine without swap; stopped after global routing for the new tree stage
+     - +0.25 (flow, after placement); -1.16 (flow, after the tree's repair); +5.98 (flow, global route parasitics)
+     - not read
+     - +9.08 (flow, after the tree's repair); +9.95 (flow, global route)
+     - none (21.32%)
+     - not routed
+     - die 316.656 x 197.910
+   * - clock-tree-o1, clock-tree-o2, clock-tree-o3
+     - Run full-pass-o, Tree experiments
+     - make cts from run full-pass-o's placement, 3 threads: trunk sites by L-shaped routes (o1), with equal segments and late leaves pulled in (o2, commit d971336), with core trunks run on to the tree builder's first buffer (o3, commit b813629); core_clk branches 310.9 to 330.1 ps and latest sink 343.6 ps on the tree stage's estimate in o1, against 338.7 to 350.4 ps and 368.4 ps with run full-pass-m's tree stage
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - die 316.656 x 197.910

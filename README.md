@@ -13,9 +13,19 @@ index range, at commit 26bad0d the lanes pack ahead of the grant, for the throug
 payload and register ports hold their handshakes low in reset, and at commit 3c08d65 the register clock divider
 restarts from a known value after an unknown start (see Closed and open).
 
-The block is **not signed off**. Run full-pass-m is the layout of the current RTL, constraints and checks: the flow
-of commit e76269a (`make final` at 12 threads from an empty build folder, 3 h 56 min), then the sign-off run
-(`signoff run -j 8 --record`) and the project's checks side by side (`runs/full_pass_m.rst`). Its sign-off run reads
+The block is **not signed off**. The last finished layout is run full-pass-m, of the flow of commit e76269a and
+the RTL of commit 3c08d65 (`make final` at 12 threads from an empty build folder, 3 h 56 min), then the sign-off
+run (`signoff run -j 8 --record`) and the project's checks side by side (`runs/full_pass_m.rst`). It lacks the two
+mends made since for its clock and transition misses: lane 2's macros stand at the west edge of their column with
+their pins facing east, so that the lane's logic lies on one side of them (commit 4fd50ff), and the tree stage gives
+each trunk the fewest buffers, runs the core trunks on to the tree builder's first buffer and pulls in the leaves
+that end late (commits d971336 and b813629). Run full-pass-o (`runs/full_pass_o.rst`) took the first of them
+through global routing with no overflow: 183 of its 23,144 nets with a box of 10 um or more have guides over twice
+their box, against 3,042 of 22,127 on run full-pass-m by a similar count. Run full-pass-p, `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder at commit b813629 on a 48 GB machine without swap, makes the
+layout of both; it has not finished, so every layout figure below is still run full-pass-m's.
+
+Run full-pass-m's sign-off run reads
 **SIGNOFF FAIL** (24 checks pass; `clocks` fails only because its pending row for clock pin slew was left
 while nothing failed under it any more, and the row is removed now; `crossings`, `electrical` and `goals` are open): setup (+11.9 ps in `func` at SS), hold (+5.6 ps at FF in `func`, +0.8 ps in `shift`), DRC, LVS, IR,
 `rtl`, equivalence, gate-level simulation and the testbench pass. What fails stands in `signoff/pending`: data
@@ -24,14 +34,12 @@ unlisted crossings in each shift mode from functional inputs that the shift cons
 `scan_en` is free, and the mixed-layer rate goal. The project's clock check fails `core_clk` insertion at SS in
 `func` and `shift` (356.1 ps against 350 ps), clock slew (6 trunk buffer inputs, worst 53.6 ps) and trunk layers
 (all 475 trunk nets have wire below M6); the design check, scan shift and the reset simulation pass, the last from
-unknown, all-0 and all-1 flop states. The rise of data transition and clock slew since run full-pass-i is traced to
-the global route's M6 cut over lane 2's symbol memory, which detailed routing needs and which sends the nets that
-cross that memory round its end; the remedy is a floorplan change (see Closed and open).
+unknown, all-0 and all-1 flop states.
 
-Run full-pass-n (`runs/full_pass_n.rst`) built the same stage inputs from an empty build folder on a 48 GB machine
-without swap, to take the route stage's memory guard through a full-size route: the guard found 46 GB free against
-56 GB, added a 48 GB swap file, and the detailed route ran. That run was stopped in the router's third pass, so it
-gives no layout figures, and its placement already differed from run full-pass-m's.
+Run full-pass-n (`runs/full_pass_n.rst`) built run full-pass-m's stage inputs from an empty build folder on a 48 GB
+machine without swap, to take the route stage's memory guard through a full-size route: the guard found 46 GB free
+against 56 GB, added a 48 GB swap file, and the detailed route ran. That run was stopped in the router's third
+pass, so it gives no layout figures.
 
 Run full-pass-d, of the RTL
 before packing ahead, is routed to zero router violations, streamed to GDS and put through the whole sign-off run.
@@ -191,8 +199,12 @@ Open:
   worst 53.6 ps, all of them trunk buffer inputs; 15 pins and 61.1 ps on run full-pass-l) and trunk layers. The
   latest sinks are the size unit's bins, at the end of the longest trunk (four buffers to x 253.8 um) and of the
   region tree that the tree stage's slew repair splits most; on the tree stage's own estimate they already read 25.6
-  ps past the mean (`runs/full_pass_m.rst`). Nothing in the flow yet balances a branch's latest sink rather than
-  its mean. The trunk-layer item fails every non-via shape of a trunk net below M6, however short (commit 9671b1c),
+  ps past the mean (`runs/full_pass_m.rst`). With lane 2's macros moved, the old tree stage gave the size unit's
+  trunk five buffers, and a trunk stage costs about 35 ps however short (run full-pass-o, 368.4 ps latest on its
+  estimate). The tree stage now takes the fewest trunk buffers that keep each segment within 100 um and clear of
+  the memories, and pulls in the leaves that end more than 10 ps past the latest branch (commits d971336 and
+  b813629); on run full-pass-o's placement the first of these alone gave branches of 310.9 to 330.1 ps and a latest
+  sink of 343.6 ps on the estimate (run clock-tree-o1). No routed layout of these changes exists yet. The trunk-layer item fails every non-via shape of a trunk net below M6, however short (commit 9671b1c),
   and reports each net's count and length of such wire (`build/checks/clock_trunks.txt`): every one of the 475
   trunk nets has some, 7,624 pieces and 1,495.05 um in all. Nothing yet removes them. The check's bad-input cases
   (`flow/checks/bad_inputs/run.sh`) passed on run full-pass-l and were not run again on run full-pass-m.
@@ -204,9 +216,11 @@ Open:
   cut over lane 2's symbol memory the global router sends the nets that cross that memory round its top end: on run
   full-pass-m's global route 3,042 of 22,127 nets with a box of 10 um or more have guides of over twice that, up to
   5.3 times for lane 2's store data, and the detours come back down the memory's right edge, where the payload
-  arbiter's nets and region 21's clock tree lie. Lane 2's logic lies on both sides of its symbol memory, and the
-  remedy is a floorplan that keeps it on one side, a change to the frozen floorplan that has not been made. The
-  ECO's transition buffers stay off (DRT-1231, below).
+  arbiter's nets and region 21's clock tree lie. Lane 2's logic lay on both sides of its symbol memory. Its
+  macros now stand at the west edge of their column with their pins facing east (commit 4fd50ff; the outline and
+  pins are unchanged), and on run full-pass-o's global route 183 of 23,144 such nets have guides over twice their
+  box. That layout was not routed, so no routed transition figure of the new floorplan exists yet. The ECO's
+  transition buffers stay off (DRT-1231, below).
 - Crossings in the shift modes: `shift_mode.sdc` cuts every path from the functional inputs by a false path, written
   while `scan_en` was held at 1; with `scan_en` free the capture paths through the flops' D pins are live, and
   sign-off lists 644 unbounded crossings in each shift mode. Those inputs are to be timed against their shift budget

@@ -71,9 +71,13 @@ clock-tree-o2      as o1, with equal segments and late leaves     the same trunk
                    pulled in once no net is slow (commit          ``clock_region_net_1`` stayed at 47.8 ps on
                    d971336)                                       routes 2 to 5, so no leaf was pulled in;
                                                                   stopped before its ``4_1_tree.odb``
-clock-tree-o3      as o2, with core trunks run on to the tree     see below
-                   builder's first buffer and the leaves pulled
-                   in by the last route but one (commit b813629)
+clock-tree-o3      as o2, with core trunks run on to the tree     trunks of 4 buffers to the size unit's first
+                   builder's first buffer and the leaves pulled   tree buffer, 2 to lane 2's gate; 3 leaves
+                   in by the last route but one (commit b813629)  pulled in at route 4; branches 309.1 to
+                                                                  325.4 ps; latest sink 342.7 ps (region 1,
+                                                                  20.4 ps past its mean), region 3's 335.9 ps;
+                                                                  ``clock_trunk_net_36`` at 47.3 ps on routes
+                                                                  2 to 5
 =================  =============================================  ==========================================
 
 In clock-tree-o2 the core group buffer of region 1 stood at the point nearest
@@ -82,6 +86,21 @@ its first buffer in the middle of the group, about 100 um away. That net can be
 neither split nor shortened by the repairs. In clock-tree-o3 the trunk runs on
 to the builder's first buffer instead; the size unit's group keeps its stage
 count (four trunk buffers in place of three and the group buffer).
+
+The trunk rule took about 20 ps off every branch, but the latest sink did not
+follow: in clock-tree-o3 it is region 1's, 342.7 ps on the estimate, on a
+leaf that the slew repair made (``clock_trunk_197``, five loads over a box of
+64 um) in a branch that its one delay buffer left 6.5 ps past the latest
+branch. The leaves were judged on the global route's timing, where the tree
+reads lower than on the placement estimate that balances the branches (the
+moved leaves' inputs at 292 to 296 ps), so only three were moved, and to nets
+of about their own arrival. With run full-pass-m's routed layout reading 15 ps
+past its tree stage's estimate, a tree like clock-tree-o3's would miss the 350
+ps limit after routing. Still to try: judge the late leaves on the timing that
+balances the branches, and keep the slew repair from making leaves that span
+60 um or more. ``clock_trunk_net_36``, a trunk net with one load, stayed at
+47.3 ps on the judging routes; its length was not read. clock-tree-o3 was
+stopped after its ``4_1_tree.odb``, before the timing repair.
 
 Global route
 ------------
@@ -115,3 +134,34 @@ The run was stopped at 15:48, once ``5_1_grt.odb`` was written, so that the
 routed layout is made with the new tree stage (run full-pass-p). No detailed
 route, extraction or sign-off run was made of this layout, so it gives no
 figure of routed data transition, clock slew or insertion.
+
+Run full-pass-p
+---------------
+
+Run full-pass-p is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at commit
+b813629 (the tree stage of clock-tree-o3) from an empty build folder
+(``/var/cache/araratin-p``) on this 48 GB machine without swap, started at
+15:23. Synthesis ended at 15:33 and placement at 16:12 (501 buffers in 340
+nets, setup 0.00 ps, so its placement is not run full-pass-o's), and its tree
+stage gave the same trunks as clock-tree-o3. Its leaf step pulled in 21 leaves
+at route 4, and that made the tree worse. On its ``4_1_tree.odb`` (SS,
+``func``, M6 estimate) the branches read 308.9 to 328.2 ps, but the latest
+sinks are region 13's, a group of 93 flops of lane 1 between its register
+files, at 364.3 ps on average and 366.3 ps at the latest::
+
+    g_lane\[1\].g_used.u_lane/u_lane_clock_gate.u_icg/CLK   ICGx8DC   139.0 ps
+    clock_trunk_131/A, clock_trunk_129/A                  BUFx12    168.3, 200.7 ps (the group's two delay buffers)
+    clock_region_13/A                                     BUFx24    234.1 ps
+    clkbuf_0_clock_region_net_13/A                        BUFx16f   269.0 ps
+    clkbuf_3_4_0_clock_region_net_13/A                    BUFx16f   300.1 ps   fanout 16
+    clkbuf_4_0__f_clock_region_net_13/A                   BUFx16f   340.2 ps   44.6 ps of slew
+
+The group took two delay buffers at 254.4 ps, a bank gate was hung on its net,
+and the slew repair moved its buffer 39 um north. The leaf step then moved four
+of its last-level buffers onto ``clknet_3_4_0_clock_region_net_13``, whose
+arrival matched, and so gave that net 16 loads; the last judging route read it
+at 48.1 ps. The step chooses a net by its arrival alone and does not count the
+load that it adds, and a group delayed at its buffer is never trimmed when it
+ends late, as the branches are. Both are to be mended before a routed layout of
+this tree stage can meet the insertion limit. The run was left going to the end
+of the session, and it has its own record once it finishes.

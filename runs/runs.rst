@@ -234,3 +234,12 @@ routed layout).
      - not routed
      - not routed
      - die 316.656 x 197.910
+   * - full-pass-p
+     - Run full-pass-o, Run full-pass-p
+     - make signoff SIGNOFF_ARGS=--record from an empty build folder (commit b813629, 12 threads) on a 48 GB machine without swap, from 15:23 on 2027-01-01; placement done at 16:12; its tree reads a latest core_clk sink of 366.3 ps on the tree stage's estimate (lane 1's region 13, see the record); not finished
+     - 0.00 (flow, after placement)
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - die 316.656 x 197.910

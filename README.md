@@ -203,8 +203,13 @@ Open:
   trunk five buffers, and a trunk stage costs about 35 ps however short (run full-pass-o, 368.4 ps latest on its
   estimate). The tree stage now takes the fewest trunk buffers that keep each segment within 100 um and clear of
   the memories, and pulls in the leaves that end more than 10 ps past the latest branch (commits d971336 and
-  b813629); on run full-pass-o's placement the first of these alone gave branches of 310.9 to 330.1 ps and a latest
-  sink of 343.6 ps on the estimate (run clock-tree-o1). No routed layout of these changes exists yet. The trunk-layer item fails every non-via shape of a trunk net below M6, however short (commit 9671b1c),
+  b813629). On run full-pass-o's placement they gave branches of 309.1 to 325.4 ps and a latest sink of 342.7 ps
+  on the tree stage's estimate (run clock-tree-o3), on a leaf that the slew repair made (five loads over 64 um);
+  only three leaves were pulled in. Run full-pass-m's routed layout read 15 ps past its estimate, so such a tree is
+  likely to miss 350 ps after routing. On run full-pass-p's placement the leaf step made things worse: it piled four
+  buffers onto one net of lane 1's region 13 (16 loads), whose flops read 366.3 ps on the estimate. The step picks a
+  net by arrival alone, without the load that it adds, and a lane group delayed at its buffer is not trimmed when it
+  ends late; both are still to be mended. No routed layout of these changes exists yet. The trunk-layer item fails every non-via shape of a trunk net below M6, however short (commit 9671b1c),
   and reports each net's count and length of such wire (`build/checks/clock_trunks.txt`): every one of the 475
   trunk nets has some, 7,624 pieces and 1,495.05 um in all. Nothing yet removes them. The check's bad-input cases
   (`flow/checks/bad_inputs/run.sh`) passed on run full-pass-l and were not run again on run full-pass-m.
